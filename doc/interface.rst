@@ -7,7 +7,7 @@ pulse, tests each ratio against the running mean of its accumulator, and adds th
 accepted ratios into 64-bit accumulator words. After a sweep the words are
 streamed out on the result stream and cleared. This document gives everything
 that can be seen at the ports and registers, and it is the reference for the
-testbench and for the model in ``model/rainy_avg_model.py``.
+testbench and for the reference model.
 
 Clocks and resets
 -----------------
@@ -45,16 +45,20 @@ rst_n alone returns the engine to its reset state. The stream FIFOs are emptied
 (up to four beats a stream are lost), the sweep in progress is lost, and the
 configuration copy is cleared. After release the engine clears every accumulator
 word (the clear pass, 512 cycles) and is then idle. The APB register file keeps
-its contents. While rst_n is low, and until the apb_pclk side has seen it released
-again, a COMMAND write is refused with apb_pslverr and BUSY reads 1. BUSY returns
-to 0 after the clear pass, when a status report taken after the reset shows the
-engine idle.
+its contents. The register file sees rst_n through a synchronizer, at most three
+apb_pclk periods after it falls. From then until it has seen rst_n released
+again, a COMMAND write is refused with apb_pslverr and BUSY reads 1. A command
+accepted in the three periods before the register file sees the reset is
+cancelled without an error, and so is a command still crossing when the reset is
+seen. Either way no sweep starts, and BUSY returns to 0 after the clear pass,
+when a status report taken after the reset shows the engine idle.
 
 apb_presetn alone returns the register file to its reset values and sets BUSY.
 The engine is not disturbed: a running sweep goes on, and its packet is still
 streamed. BUSY returns to 0 only when a status report taken after the reset shows
 the engine idle. No command is issued by an APB reset, and none is lost that the
-engine had already taken.
+engine had already taken. A command that was accepted but not yet taken by the
+engine when apb_presetn falls is dropped.
 
 Both resets together give the reset state of the whole block. Ready outputs are
 low while the logic behind them is in reset: rx_*_tready and res_tvalid are 0

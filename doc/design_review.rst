@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from the
+same documents. Each row gives the failing case, its severity, what was changed
+and what covers it. The plan in this repository carries every fix. No
+requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - PL = 1, K = 410. A second update two cycles after the first read the old
+       count from the SRAM, compared against K·0 and lost the first update's
+       outlier flag, because only the sum was forwarded.
+     - serious
+     - The E4 stage takes the whole previous word from the E5 register and chooses
+       n·r or n·r + r and K·n or K·n + K by the previous decision. The zero-count
+       rule uses the chosen count.
+     - bench run ``test=short_profiles`` (PL = 1, 2, 3, 5 at full rate, outlier
+       test on, every word against the model)
+   * - R2
+     - A configuration write right after START was accepted before BUSY crossed
+       back, and a write in the capture window could tear a value.
+     - serious
+     - The register file sets its own BUSY at the START or ABORT write and clears
+       it only on a fresh idle status. Configuration writes are refused while BUSY.
+     - bench run ``test=registers`` (START, then back-to-back configuration
+       writes with pslverr, unchanged readback and the sweep checked against the
+       old configuration)
+   * - R3
+     - ABORT at PL = 1 let lane writes land after clear writes had started, and
+       an ABORT in readout cut the packet without res_tlast.
+     - serious
+     - ABORT stops the gate, drains the ratio unit and the lanes, lets a running
+       readout finish its packet with res_tlast and only then runs the clear
+       pass.
+     - bench run ``test=abort`` (ABORT in accumulation at PL = 1, in drain, in
+       readout with res_tready low, then a sweep from zero)
+   * - R4
+     - A glitched first ratio becomes the reference for its word.
+     - minor
+     - None. The requirements define the test against the running mean. The
+       interface specification states the outcome, and the host sees count 1
+       and the outlier flag.
+     - bench run ``test=arithmetic``, model test
+   * - R5
+     - The memory access rule was stated as "one read and one write in two
+       cycles", which is false at PL = 1, at PL of 4 or more, and in the clear
+       pass.
+     - minor
+     - Each lane reads a macro only in its own parity and writes it only in the
+       other.
+     - assertion in the bank wrapper that read and write never coincide, and
+       parity assertions in the lane
+   * - R6
+     - scan_out driven by a clk register could not meet its 10 ns budget in
+       func (about −2.2 ns).
+     - serious
+     - Each scan_out is test_mode AND its chain's tail through a kit AND cell
+       kept from the RTL, so the port is constant in func.
+     - sign-off timing in func and shift; scan shift simulation (with the first
+       full pass)
+   * - R7
+     - A reset of one domain alone could repeat or invent a command.
+     - serious
+     - Crossing registers at both ends of every handshake are cleared by both
+       resets, the foreign one through a synchronizer (see the second review's
+       case 2).
+     - bench runs ``test=resets`` with two seeds (each reset alone in each cycle
+       of a START transfer and around status transfers, both together, a random
+       start state)
+   * - R8
+     - After rst_n alone in mid-traffic the streams never realigned.
+     - serious
+     - Each stream drops beats on its own until its head carries a pulse start,
+       and the join resumes when all three do, within a search window (see the
+       second review's case 1).
+     - bench run ``test=alignment`` (uneven stalls, rst_n mid-traffic, offset
+       streams)
+   * - R9
+     - A short last pulse never ended, so the sweep hung.
+     - minor
+     - A pulse also ends when the gate flag falls after gated beats.
+     - bench run ``test=alignment``, model test
+   * - R10
+     - The clock slew target of 0.35 ns at slow allowed 0.227 ns at typical,
+       over sign-off's 150 ps at register clock pins.
+     - serious
+     - The tree is built to 0.23 ns at slow. The own clock-tree slew script still
+       holds every tree pin to 0.35 ns at every corner and mode.
+     - clock tree stage of the first full pass, sign-off clocks check
+   * - R11
+     - A drive-1 root gate could not drive its trunk (0.66 ns transition).
+     - serious
+     - Each root gate sits at its region's clock entry and drives only an
+       sg13g2_buf_16 beside it.
+     - clock tree stage of the first full pass, own clock-tree slew script
+   * - R12
+     - No signal could cross a macro row north to south, so a branch from the
+       spine to channel N detoured about 1.9 mm.
+     - serious
+     - A 40 um street between the two macros of each row on the centre line.
+     - floorplan check in CI; insertion delay by branch in the first full pass
+   * - R13
+     - The SRAM read budget left out setup and skew (8.59 ns against 8.435 ns).
+     - serious
+     - 7.25 ns derated clock to DOUT and 0.29 ns setup leave 0.9 ns. DOUT goes
+       straight into a capture register beside the pins, and A_CLK shares a leaf
+       driver with its capture registers.
+     - placed timing of the SRAM to capture paths at slow (trial netlist run),
+       then sign-off slack
+   * - R14
+     - The cell ceiling was misstated as 64,000.
+     - minor
+     - The size check allows 1.5 times the setting, so synthesis may hold up to
+       96,000. The design aims at about 32,000 through DIV_BITS.
+     - first synthesis count and the size check
+   * - R15
+     - The core was sized from synthesis area, which gives 55% final
+       utilization.
+     - minor
+     - The core is sized from the projected final area and confirmed by the
+       first full pass.
+     - own utilization check on the placed and final layouts
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After rst_n with stream a two beats ahead, a dropped its partial pulse
+       and the join paired a's pulse N+1 with b's pulse N for good, with no
+       further error. A lost start beat did the same.
+     - serious
+     - A head that holds a pulse start waits at most 16 cycles for the other
+       two. Then the held starts are dropped as well and all three look for the
+       next start.
+     - bench run ``test=alignment``; model test of the search
+   * - S2
+     - Each reset cleared the other domain's crossing registers asynchronously
+       while live logic sampled them, which could invent a command.
+     - serious
+     - Each domain sees the other's reset only through a two-flop synchronizer
+       reset by its own reset, and uses it as a synchronous clear of its crossing
+       registers. The request synchronizer has one stage more than the reset's,
+       so a reset is always seen no later than the request edge it explains.
+     - bench runs ``test=resets``; crossings check at sign-off
+   * - S3
+     - apb_presetn alone cleared BUSY while the engine kept sweeping, so a new
+       configuration and START were accepted over old sums.
+     - serious
+     - BUSY is set by apb_presetn and clears only on an idle status that the
+       engine reported after the reset.
+     - bench runs ``test=resets``
+   * - S4
+     - A START written while rst_n was low was accepted and lost, and BUSY
+       stayed set for good.
+     - serious
+     - The register file sees rst_n through a synchronizer. While it is low,
+       START and ABORT are refused with pslverr and a pending command is
+       cancelled. BUSY clears on a fresh idle status after the clear pass.
+     - bench runs ``test=resets``

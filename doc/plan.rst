@@ -1,0 +1,226 @@
+Rainy-AVG plan
+==============
+
+Rainy-AVG is the averaging engine in the receiver of a pulsed network analyzer.
+It takes gated IQ samples from the reference receiver (a) and two test receivers
+(b1, b2), forms the ratios b1/a and b2/a for every time bin of every pulse,
+rejects outliers against the running mean and adds the accepted ratios into
+accumulators held in eight 512x64 SRAMs, one word for each sweep point and time
+bin. When the sweep ends, a readout sequencer streams the sums out and clears
+them. The block is one flat level, ``rainy_avg``, on IHP SG13G2 at 115 MHz,
+closed under long-life rules. Everything seen at its ports and registers is
+specified in the interface specification. This document
+explains how the block is built and derives its main sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Registers
+   * - clk
+     - clk
+     - 115 MHz, 8.695 ns
+     - 25 MHz, 40 ns
+     - everything but the APB register file
+   * - apb_pclk
+     - apb_pclk
+     - 50 MHz, 20 ns
+     - 25 MHz, 40 ns
+     - APB slave and register file
+
+The two clocks are asynchronous. Each has its own active-low reset (rst_n,
+apb_presetn), asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The engine stays on rst_n and the register file
+on apb_presetn. Each domain also watches the other domain's reset through a plain
+two-flop synchronizer and uses it to clear its own end of every handshake
+synchronously, so a reset of one domain alone can neither repeat nor invent a
+command or a status event. The interface specification gives each reset's
+outcome and its minimum length.
+
+The minimum reset length is 100 ns for both resets. It follows from the slower
+clock. The other domain's synchronizer needs the reset to span two rising edges
+of apb_pclk (40 ns) plus one more period for a sample that resolves late (20 ns),
+which gives 60 ns. We ask for 100 ns to leave margin for a clock that starts or
+stops near the reset.
+
+There are two sign-off modes. In ``func``, scan_en and test_mode are 0. In
+``shift``, test_mode is 1 and scan_en is left free, so one set of 25 MHz
+constraints times both the shift and the capture cycle. test_mode makes every
+clock gate transparent and replaces each reset synchronizer's output with its
+reset port. Scan is full: chains 0 to 7 hold the clk registers, balanced, and
+chain 8 the apb_pclk registers, so no chain crosses a domain. Each scan_out is
+the AND of test_mode and its chain's last register, through a kit AND cell that
+the RTL instantiates, so in func the port is constant and no clk path reaches it.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - input gate
+     - rx_gate
+     - clk_front, clk_ratio
+     - 4-deep FIFO per stream, join, alignment and search, bin, pulse and point
+       counters, accumulator index, \|a\|^2 and the floor test
+   * - ratio unit
+     - ratio_unit, recip_seed
+     - clk_ratio
+     - normalization, reciprocal seed, one Newton step, b·conj(a), multiply by
+       the reciprocal, shift, round and saturate
+   * - accumulator lane
+     - acc_lane (two)
+     - clk_lane_n, clk_lane_s
+     - bank mux, forwarding, outlier test, add and write-back for one ratio
+   * - accumulator bank
+     - acc_bank (eight)
+     - clk_lane_n, clk_lane_s
+     - one SRAM macro with its read capture register
+   * - engine control
+     - engine_ctrl
+     - clk_front
+     - phase, state machine, counters, clock requests
+   * - readout
+     - readout
+     - clk_out
+     - clear pass, read-and-clear, result FIFO and stream
+   * - registers
+     - apb_regs
+     - apb_pclk
+     - APB slave and register file, BUSY
+   * - crossings
+     - cfg_sync, status_sync
+     - both
+     - commands and configuration to clk, status back to apb_pclk
+   * - wrappers
+     - clock_gate, sync_2ff, reset_sync
+     - any
+     - sg13g2_slgcp_1 clock gate, two-flop synchronizer, reset synchronizer
+
+The engine runs on a fixed two-cycle slot. A free-running phase bit gives b1/a
+the even cycles and b2/a the odd ones, and the gate takes a beat from all three
+streams only in an even cycle, when all three FIFOs hold one. One bin every two
+cycles at 115 MHz is 57.5 Msample/s on each stream. Lane 1 reads its banks only
+in even cycles and lane 2 only in odd ones, and each writes in the other parity.
+The pipeline never stalls, so the only back-pressure is tready.
+
+Accumulator lane
+----------------
+
+Each lane updates one word per bin. The read-modify-write loop below is the
+block's hardest path, because a short profile revisits a word before its previous
+update has been written. Rather than stall, the lane forwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the read
+     - Stage
+   * - E0
+     - SRAM samples the read address
+   * - E1
+     - DOUT captured in the bank's register beside the macro
+   * - E2
+     - bank mux and forward select
+   * - E3
+     - n·rI, n·rQ and K·n for the incoming count
+   * - E4
+     - count chosen (n or n + 1 from the previous decision), differences with
+       the forwarded word
+   * - E5
+     - L1 sum, compare, decision and the new word
+   * - E6
+     - write register
+   * - E7
+     - SRAM samples the write
+
+Read to write-back is 7 cycles, which is odd, so a lane's reads and writes fall
+in opposite parities and a single-port macro never sees both in one cycle. A
+revisit 2 cycles later takes the whole previous word from the E5 register into
+its E4 stage. Revisits 4 and 6 cycles later take it into E2 from the E5 register
+or the write register. At 8 cycles the SRAM already holds it.
+
+Memories
+--------
+
+Eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, 784.48 x 191.34 um, with every
+signal pin on Metal2 along the bottom edge and the supply pins on Metal4. Bank
+(k, b) holds ratio k and the words with i mod 4 = b at address i div 4. BIST
+inputs are tied off, A_DLY is tied to 1 and the bit mask is all ones.
+
+The read path sets the clock. At the slow corner the macro's clock to DOUT is
+6.53 ns, or 7.25 ns with the 1.11 late derate. With 0.26 ns of setup uncertainty
+and 0.29 ns of scan-flop setup, 8.695 − 7.25 − 0.26 − 0.29 = 0.9 ns is left for
+wire and for skew between A_CLK and the capture register. DOUT therefore goes
+straight into a capture register beside each pin, with at most 0.2 ns of wire,
+and the bank mux comes a cycle later. A_CLK and its 64 capture registers hang on
+one leaf driver, and A_CLK never arrives after them.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+          north edge of the core
+        +-----------+--------------+------+--------------+-----------+
+        |           | b1 bank 0 R0 |      | b1 bank 1 R0 |           |
+        | west      |-------- channel N: lane 1 ---------|  east     |
+        | rx_gate   | b1 bank 2 MX |      | b1 bank 3 MX |  readout  |
+   rx_* | ratio_unit|              | st   |              | apb_regs  | res_*
+   clk >| clk_ratio |=========== spine: trunk ===========|  crossings| apb_*
+        |           | b2 bank 0 R0 | reet | b2 bank 1 R0 | clk_out   |
+        |           |-------- channel S: lane 2 ---------|           |
+        |           | b2 bank 2 MX |      | b2 bank 3 MX |           |
+        +-----------+--------------+------+--------------+-----------+
+          south edge: scan ports   (R0 pins face down, MX pins face up)
+
+The macros form two quads, north for lane 1 and south for lane 2. In each quad
+two macros face down and two face up across a horizontal channel that holds the
+lane, the capture registers and the write drivers, so the 64-bit buses stay in
+the channel. A 40 um street between the two macros of each row joins the spine
+to both channels, because no signal can cross a macro row north to south on
+Metal1 to Metal4. The quads need 2 x 784.48 + 40 = 1609 um of width and
+4 x 191.34 = 765 um of height plus the two channels and the spine.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clk period
+     - 8.695 ns, 0.26 ns setup and 0.05 ns hold uncertainty
+   * - derates
+     - late 1.11 on cells (5% OCV and 6% end of life), 1.05 on nets, early 0.95,
+       every corner and mode
+   * - placed timing before routing
+     - slow-corner WNS within 5% of the period (−0.43 ns), with scan, clock gates,
+       derates and uncertainty
+   * - SRAM read
+     - 0.9 ns for wire and skew, wire at most 0.2 ns
+   * - ports
+     - rx 3.5 ns, res 3.9 ns, APB 10 ns, test 10 ns (scan_out constant in func)
+   * - crossings
+     - set_max_delay 8.695 ns
+   * - slew
+     - 0.75 ns data, 0.35 ns clock at slow; tree built to 0.23 ns at slow
+   * - clock tree
+     - skew 0.6 ns, insertion delay 2.7 ns
+   * - IR drop
+     - 2% of 1.2 V, 24 mV per rail
+   * - idle power
+     - standard cells at most 15% of the workload's
+   * - throughput
+     - 57.5 Msample/s per receiver (bench figure rx_msps)
