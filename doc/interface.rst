@@ -301,8 +301,9 @@ room. The gate takes one beat from each of the three FIFOs together once every t
 clk cycles, when all three hold a beat, so the sustained rate is 57.5 Msample/s on
 each stream.
 
-A bin is one beat whose gate flag (tuser[1]) is 1, taken from all three streams
-together. Within a pulse the bins are numbered from 0. Bins numbered PL or more
+A bin is one beat triple, taken from all three streams together, in which the
+reference stream's gate flag (rx_a_tuser[1]) is 1. The test streams' gate flags
+are not used. Within a pulse the bins are numbered from 0. Bins numbered PL or more
 are dropped. A pulse ends when
 
 - its bin PL-1 is taken,
@@ -315,7 +316,9 @@ pulse start always begins a new pulse, and it is itself bin 0 if its gate flag i
 1.
 
 After PULSE_COUNT pulses the point advances, and after POINT_COUNT points the
-sweep ends at once: tready falls, the engine drains, and then reads out. Bin b of
+sweep ends at once: tready falls, the engine drains, and then reads out. Beats
+that the FIFOs still hold, and at most one more beat a stream accepted in the
+cycle the sweep ends, are discarded at the next START. Bin b of
 point p updates accumulator index i = p·PL + b in both lanes (b1/a and b2/a).
 
 Ratio arithmetic
@@ -412,9 +415,9 @@ if it had a bin), and the gate goes into search.
 In search the gate takes (and drops) one beat every two cycles from each head
 that does not carry a pulse start, and holds a head that does. When all three
 heads hold a pulse start, the search ends and that triple is taken as the first
-beat of a pulse. The search window is 16 clk cycles: if one or two heads have held
-a start for 16 cycles while the rest have not found one, the held starts are
-dropped too and the search goes on. The window is far shorter than the pulse
+beat of a pulse. The search window is 16 clk cycles, timed by one counter that starts when the
+first head holds a start. If the window runs out before all three heads hold a
+start, every held start is dropped and the search goes on. The window is far shorter than the pulse
 spacing of the instrument, so the three streams always pair the same pulse once
 the sources deliver beats without gaps of more than 8 cycles. The search does not
 count further errors. START puts the gate in search, so the first pulse of a

@@ -449,16 +449,31 @@ module rainy_avg #(
   );
 
   // Scan outputs
-  // Kit cells that synthesis keeps, so scan_out is constant while test_mode is 0.
-  // Scan insertion moves each B pin to the last register of its chain.
-  sg13g2_and2_1 u_scan_out_and_0 (.A(test_mode), .B(scan_in[0]), .X(scan_out[0]));
-  sg13g2_and2_1 u_scan_out_and_1 (.A(test_mode), .B(scan_in[1]), .X(scan_out[1]));
-  sg13g2_and2_1 u_scan_out_and_2 (.A(test_mode), .B(scan_in[2]), .X(scan_out[2]));
-  sg13g2_and2_1 u_scan_out_and_3 (.A(test_mode), .B(scan_in[3]), .X(scan_out[3]));
-  sg13g2_and2_1 u_scan_out_and_4 (.A(test_mode), .B(scan_in[4]), .X(scan_out[4]));
-  sg13g2_and2_1 u_scan_out_and_5 (.A(test_mode), .B(scan_in[5]), .X(scan_out[5]));
-  sg13g2_and2_1 u_scan_out_and_6 (.A(test_mode), .B(scan_in[6]), .X(scan_out[6]));
-  sg13g2_and2_1 u_scan_out_and_7 (.A(test_mode), .B(scan_in[7]), .X(scan_out[7]));
-  sg13g2_and2_1 u_scan_out_and_8 (.A(test_mode), .B(scan_in[8]), .X(scan_out[8]));
+  // Scan input and output gates
+  // Kit AND cells that synthesis keeps. With test_mode at 0 every scan_in is cut
+  // from the chain heads and every scan_out is constant, so no functional path
+  // starts or ends at a test port. The flow stitches each chain from
+  // scan_chain_head[k] to the B pin of u_scan_out_and_k.
+  logic [8:0] scan_chain_head;
+
+  sg13g2_and2_1 u_scan_in_and_0 (.A(test_mode), .B(scan_in[0]), .X(scan_chain_head[0]));
+  sg13g2_and2_1 u_scan_in_and_1 (.A(test_mode), .B(scan_in[1]), .X(scan_chain_head[1]));
+  sg13g2_and2_1 u_scan_in_and_2 (.A(test_mode), .B(scan_in[2]), .X(scan_chain_head[2]));
+  sg13g2_and2_1 u_scan_in_and_3 (.A(test_mode), .B(scan_in[3]), .X(scan_chain_head[3]));
+  sg13g2_and2_1 u_scan_in_and_4 (.A(test_mode), .B(scan_in[4]), .X(scan_chain_head[4]));
+  sg13g2_and2_1 u_scan_in_and_5 (.A(test_mode), .B(scan_in[5]), .X(scan_chain_head[5]));
+  sg13g2_and2_1 u_scan_in_and_6 (.A(test_mode), .B(scan_in[6]), .X(scan_chain_head[6]));
+  sg13g2_and2_1 u_scan_in_and_7 (.A(test_mode), .B(scan_in[7]), .X(scan_chain_head[7]));
+  sg13g2_and2_1 u_scan_in_and_8 (.A(test_mode), .B(scan_in[8]), .X(scan_chain_head[8]));
+
+  sg13g2_and2_1 u_scan_out_and_0 (.A(test_mode), .B(scan_chain_head[0]), .X(scan_out[0]));
+  sg13g2_and2_1 u_scan_out_and_1 (.A(test_mode), .B(scan_chain_head[1]), .X(scan_out[1]));
+  sg13g2_and2_1 u_scan_out_and_2 (.A(test_mode), .B(scan_chain_head[2]), .X(scan_out[2]));
+  sg13g2_and2_1 u_scan_out_and_3 (.A(test_mode), .B(scan_chain_head[3]), .X(scan_out[3]));
+  sg13g2_and2_1 u_scan_out_and_4 (.A(test_mode), .B(scan_chain_head[4]), .X(scan_out[4]));
+  sg13g2_and2_1 u_scan_out_and_5 (.A(test_mode), .B(scan_chain_head[5]), .X(scan_out[5]));
+  sg13g2_and2_1 u_scan_out_and_6 (.A(test_mode), .B(scan_chain_head[6]), .X(scan_out[6]));
+  sg13g2_and2_1 u_scan_out_and_7 (.A(test_mode), .B(scan_chain_head[7]), .X(scan_out[7]));
+  sg13g2_and2_1 u_scan_out_and_8 (.A(test_mode), .B(scan_chain_head[8]), .X(scan_out[8]));
 
 endmodule
