@@ -303,15 +303,18 @@ each stream.
 
 A bin is one beat triple, taken from all three streams together, in which the
 reference stream's gate flag (rx_a_tuser[1]) is 1. The test streams' gate flags
-are not used. Within a pulse the bins are numbered from 0. Bins numbered PL or more
-are dropped. A pulse ends when
+are not used. Within a pulse the bins are numbered from 0. A pulse ends when
 
 - its bin PL-1 is taken,
 - a beat with the gate flag 0 is taken after at least one bin of the pulse, or
 - a beat with a pulse start is taken after at least one bin of the pulse.
 
 A pulse with no bin does not count. Beats taken after a pulse has ended and
-before the next pulse start are dropped, whatever their gate flag. A beat with a
+before the next pulse start are dropped, whatever their gate flag, so gated beats
+past bin PL-1 are dropped. A pulse ends only on a beat that is taken: the sources
+deliver beats continuously, and a short last pulse ends on the first beat after
+it whose gate flag is 0. If the sources stop altogether, the sweep waits, and
+ABORT ends it. A beat with a
 pulse start always begins a new pulse, and it is itself bin 0 if its gate flag is
 1.
 
@@ -407,21 +410,37 @@ engine idle, once the last word has transferred.
 Alignment
 ---------
 
-While the three FIFO heads all carry a pulse start, or none does, the gate takes
-them together. If the pulse-start flags of the three heads differ, that is an
-alignment error: ALIGN_ERRORS counts it, the pulse in progress ends (it counts
-if it had a bin), and the gate goes into search.
+The sources deliver their beats continuously and in step, so in normal operation
+the three FIFO heads carry a pulse start together. A slot is a phase-0 cycle, in
+which the gate can take one beat from each stream.
 
-In search the gate takes (and drops) one beat every two cycles from each head
-that does not carry a pulse start, and holds a head that does. When all three
-heads hold a pulse start, the search ends and that triple is taken as the first
-beat of a pulse. The search window is 16 clk cycles, timed by one counter that starts when the
-first head holds a start. If the window runs out before all three heads hold a
-start, every held start is dropped and the search goes on. The window is far shorter than the pulse
-spacing of the instrument, so the three streams always pair the same pulse once
-the sources deliver beats without gaps of more than 8 cycles. The search does not
-count further errors. START puts the gate in search, so the first pulse of a
-sweep is always a common pulse start.
+While the three heads all carry a pulse start, or none does, the gate takes them
+together. If the pulse-start flags of the three heads differ, that is an
+alignment error: ALIGN_ERRORS counts it, the pulse in progress ends (it counts if
+it had a bin), the three heads are not taken, and the gate goes into search.
+
+In search, in each slot, the gate drops a head that does not carry a pulse start
+and holds a head that does. When all three heads hold a pulse start in one slot,
+the search ends and that triple is taken as the first beat of a pulse. The search
+window is 8 slots (16 clk cycles), counted from the first slot in which a head
+holds a start. If the three heads do not all hold a start by the eighth such
+slot, every held start is dropped in that slot, and the gate catches up before it
+searches again. Each stream that held a start falls one beat behind the others
+for every slot it held without being dropped. In catch-up, each stream that is
+behind drops one head a slot, whatever it carries, until it is level, while the
+streams that are level take nothing. Then the search starts afresh.
+
+For example, a lone false start on stream a is held for seven slots while b1 and
+b2 drop seven beats, and all three drop a beat in the eighth slot. In catch-up a
+drops seven more beats while b1 and b2 wait, so the streams are level again and
+the next common pulse start pairs. An offset of up to seven beats between the
+streams, such as the one that rst_n leaves when it empties the FIFOs unevenly, is
+absorbed by the hold within the window. These outcomes assume that every stream
+has a beat at its head in each slot of the search and catch-up; with gaps, the
+search pairs the streams as the beats arrive.
+
+The search and the catch-up count no further errors. START puts the gate in
+search, so the first pulse of a sweep is always a common pulse start.
 
 ABORT
 -----
