@@ -435,9 +435,13 @@ b2 drop seven beats, and all three drop a beat in the eighth slot. In catch-up a
 drops seven more beats while b1 and b2 wait, so the streams are level again and
 the next common pulse start pairs. An offset of up to seven beats between the
 streams, such as the one that rst_n leaves when it empties the FIFOs unevenly, is
-absorbed by the hold within the window. These outcomes assume that every stream
-has a beat at its head in each slot of the search and catch-up; with gaps, the
-search pairs the streams as the beats arrive.
+absorbed by the hold within the window. An offset of eight beats or more is not
+closed, because a window and its catch-up drop the same number of beats from
+every stream. The streams then pair only starts that lie within seven beats of
+each other, and if none do, the sweep waits until ABORT. These outcomes assume
+that every stream has a beat at its head in each slot of the search and catch-up.
+With gaps, the search pairs the streams as the beats arrive. ALIGNED in STATUS
+reads 0 during search and catch-up.
 
 The search and the catch-up count no further errors. START puts the gate in
 search, so the first pulse of a sweep is always a common pulse start.

@@ -208,13 +208,12 @@ class GateResult:
 
 
 class InputGate:
-    """Join, alignment check, search and bin, pulse and point counting.
+    """Join, alignment check, search, catch-up and bin, pulse and point counting.
 
     We step in join slots and look only at the order of the beats, so the
     16-cycle search window becomes 8 slots. That holds while every stream has a
-    beat at its head in every search slot, which the sources give when they
-    deliver without gaps of more than 8 cycles. Heads whose start flags disagree
-    are not taken, and the search then drops or holds them.
+    beat at its head in every slot of search and catch-up. Heads whose start
+    flags disagree are not taken, and the search then drops or holds them.
     """
 
     def __init__(self, config, search_window_slots=SEARCH_WINDOW_SLOTS):
@@ -225,7 +224,7 @@ class InputGate:
         self.streams = streams
         self.result = GateResult()
         self.searching = True
-        self.hold_slots = 0
+        self._restart_search()
         self.pulse_open = False
         self.bin = 0
         self.pulse = 0
@@ -260,25 +259,46 @@ class InputGate:
         self._beat(bool(tuser_a & TUSER_START), bool(tuser_a & TUSER_GATE), heads)
 
     # Search
+    def _restart_search(self):
+        self.window_slot = 0
+        self.held_slots = [0, 0, 0]
+        self.behind = [0, 0, 0]
+
     def _search_slot(self, heads):
+        if any(self.behind):
+            self._catch_up_slot()
+            return
+
         starts = [bool(tuser & TUSER_START) for _, tuser in heads]
         if all(starts):
             self.searching = False
-            self.hold_slots = 0
+            self._restart_search()
             self._take_all(heads)
             return
 
-        # One timer runs while some heads hold a start, and at its end every held start goes.
-        # A stream whose start expired is then exactly one window behind, so it pairs the
-        # next common start only in the window's last slot. One slot more and it never does.
-        expired = any(starts) and self.hold_slots >= self.search_window_slots
+        # The window opens in the first slot in which a head holds a start, and in
+        # its last slot every held start is dropped along with the other heads.
+        if any(starts):
+            self.window_slot += 1
+        expired = self.window_slot == self.search_window_slots
         for lane in range(3):
-            if expired or not starts[lane]:
+            if starts[lane] and not expired:
+                self.held_slots[lane] += 1
+            else:
                 self._drop(lane)
-        if expired or not any(starts):
-            self.hold_slots = 0
-        else:
-            self.hold_slots += 1
+
+        # A stream without a start in the last slot never held one, so it is level
+        # and every other stream is behind it by the slots that it held.
+        if expired:
+            self.behind = self.held_slots
+            self.held_slots = [0, 0, 0]
+            self.window_slot = 0
+
+    def _catch_up_slot(self):
+        for lane in range(3):
+            if self.behind[lane]:
+                self._drop(lane)
+                self.behind[lane] -= 1
 
     # Join
     def _join_slot(self, heads):
@@ -288,7 +308,7 @@ class InputGate:
             self._end_pulse_if_binned()
             self.pulse_open = False
             self.searching = True
-            self.hold_slots = 0
+            self._restart_search()
             return
         self._take_all(heads)
 

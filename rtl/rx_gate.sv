@@ -1,7 +1,8 @@
 // Input gate: queues the reference and both test streams and turns them into bins.
 // In each phase-0 cycle it takes one beat from all three FIFO heads, numbers the
 // gated beats of each pulse and gives each bin its accumulator index point*PL + bin.
-// Disagreeing pulse-start flags send it into a search for a common pulse start.
+// Disagreeing pulse-start flags send it into a search for a common pulse start,
+// with a catch-up after a window that runs out, so that the streams stay level.
 // Each bin then gets |a|^2 and the floor test on clk_ratio before it leaves.
 module rx_gate (
   input  logic        clk_front,
@@ -51,8 +52,8 @@ module rx_gate (
   localparam int START_BIT = 32;
   localparam int GATE_BIT = 33;
 
-  // 16 clk cycles are 8 join slots
-  localparam logic [3:0] WINDOW_SLOTS = 4'd8;
+  // 16 clk cycles are 8 join slots, counted 0 to 7
+  localparam logic [2:0] LAST_WINDOW_SLOT = 3'd7;
 
   logic finished;
 
@@ -114,10 +115,14 @@ module rx_gate (
 
   // Join and search
   logic       searching;
-  logic [3:0] search_window;
+  logic [2:0] search_window;
   logic       slot;
   logic       all_present;
   logic [STREAMS-1:0] held;
+  logic [STREAMS-1:0] owing;
+  logic       catching_up;
+  logic       search_slot;
+  logic       catch_up_slot;
   logic       starts_agree;
   logic       joined_start;
   logic       joined_gate;
@@ -135,21 +140,50 @@ module rx_gate (
   // The gate flag of a triple is the reference stream's.
   assign joined_gate = head[0][GATE_BIT];
 
-  assign search_take = slot & searching & (&held);
+  // A debt counts the slots that its stream has held a start in the open window,
+  // and once the window has closed the debts are paid, one beat a slot.
+  assign catching_up = (|owing) & (search_window == 3'd0);
+  assign search_slot = slot & searching & ~catching_up;
+  assign catch_up_slot = slot & searching & catching_up;
+
+  assign search_take = search_slot & (&held);
   assign join_take = slot & ~searching & all_present & starts_agree;
   assign mismatch = slot & ~searching & all_present & ~starts_agree;
-  assign window_expired = search_window == WINDOW_SLOTS;
+  assign window_expired = search_window == LAST_WINDOW_SLOT;
 
   always_comb begin
     if (search_take | join_take) begin
       pop = '1;
-    end else if (slot & searching) begin
+    end else if (catch_up_slot) begin
+      pop = head_present & owing;
+    end else if (search_slot) begin
       pop = head_present & ~head_start;
       if (window_expired) begin
         pop = pop | held;
       end
     end else begin
       pop = '0;
+    end
+  end
+
+  // Catch-up debts
+  // A stream holds a start for at most seven slots without being dropped, so the
+  // count fits three bits.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_debt
+    logic [2:0] debt;
+
+    assign owing[stream] = debt != 3'd0;
+
+    always_ff @(posedge clk_front or negedge engine_rst_n) begin
+      if (!engine_rst_n) begin
+        debt <= '0;
+      end else if (sweep_start | search_take) begin
+        debt <= '0;
+      end else if (catch_up_slot & pop[stream]) begin
+        debt <= debt - 3'd1;
+      end else if (search_slot & held[stream] & ~window_expired) begin
+        debt <= debt + 3'd1;
+      end
     end
   end
 
@@ -239,11 +273,11 @@ module rx_gate (
 
       if (search_take | mismatch) begin
         search_window <= '0;
-      end else if (slot & searching) begin
+      end else if (search_slot) begin
         if (~|held | window_expired) begin
           search_window <= '0;
         end else begin
-          search_window <= search_window + 4'd1;
+          search_window <= search_window + 3'd1;
         end
       end
 
@@ -427,6 +461,9 @@ module rx_gate (
     end
     if (old_end) begin
       assert (!issue_completes) else $error("two pulse ends in one cycle");
+    end
+    if (search_slot & ~|held) begin
+      assert (!(|owing)) else $error("catch-up debt without a held start");
     end
   end
 

@@ -349,8 +349,8 @@ def test_search_at_start_pairs_offset_streams():
 
 
 def test_search_window_drops_lone_start():
-    # A start on a alone is held for 8 slots and then dropped, so a's later beats
-    # pair with the common start 12 beats on.
+    # A start on a alone is held for 7 slots and dropped in the 8th, and a then
+    # catches up 7 beats, so all three pair the common start 12 beats on.
     config = model.Config(pl=1, pulse_count=1)
     streams = ([beat(START_GATE)] + [beat(IDLE)] * 11 + [beat(START_GATE)],
                [beat(IDLE, (5, 0))] * 12 + [beat(START_GATE, (77, 0))],
@@ -360,6 +360,151 @@ def test_search_window_drops_lone_start():
     assert result.consumed == [13, 13, 13]
     assert sums(result.words_b1) == [(77, 0, 1)]
     assert sums(result.words_b2) == [(0, 88, 1)]
+
+
+# Search and catch-up
+
+def pulse_train(stream, first_place, end_place, length=100):
+    """Gated pulses of one stream, each beat carrying its place in the train as I."""
+    return [beat(START_GATE if place % length == 0 else GATE_ONLY, (place, stream + 1))
+            for place in range(first_place, end_place)]
+
+
+def paired_bins(places, length, lags=(0, 0, 0)):
+    """Bins of the given places, with each stream the given number of places behind."""
+    return [(place % length,) + tuple(model.pack_iq(place - lag, stream + 1)
+                                      for stream, lag in enumerate(lags))
+            for place in places]
+
+
+def false_start_streams(tuser):
+    """40 pulses of 20 beats, with one extra start beat on a after bin 9 of pulse 5."""
+    streams = [pulse_train(stream, 0, 800, 20) for stream in range(3)]
+    streams[0].insert(110, beat(tuser, (-1, 1)))
+    return streams
+
+
+def offset_streams(lagging, offset, length):
+    """Six pulses in step, with one stream holding `offset` beats more ahead of its first start."""
+    streams = [pulse_train(stream, 0, 6 * length, length) for stream in range(3)]
+    streams[lagging] = pulse_train(lagging, -offset, 6 * length, length)
+    return streams
+
+
+def ahead_streams(ahead, ahead_by):
+    """Pulses 7 to 11 of 100 beats, with one stream's head ahead_by beats into pulse 7."""
+    streams = [pulse_train(stream, 700, 1200) for stream in range(3)]
+    streams[ahead] = pulse_train(ahead, 700 + ahead_by, 1200)
+    return streams
+
+
+def uneven_hold_streams(behind):
+    """b1 is some beats behind a and b2 three beats ahead of it."""
+    return [pulse_train(0, 0, 600), pulse_train(1, -behind, 600), pulse_train(2, 3, 600)]
+
+
+@pytest.mark.parametrize("tuser", [START_GATE, START_ONLY])
+def test_lone_false_start_catches_up(tuser):
+    # The false start cuts pulse 5 after ten bins and is held for seven slots. After
+    # the eighth slot a drops seven beats while b1 and b2 wait, so pulse 6 pairs, and
+    # as the cut pulse counts, pulse 39 ends the sweep.
+    config = model.Config(pl=20, pulse_count=40)
+    streams = false_start_streams(tuser)
+    gated = model.InputGate(config).run(streams)
+    places = [place for place in range(800) if not 110 <= place < 120]
+    assert gated.done and gated.align_errors == 1
+    assert gated.bins == paired_bins(places, 20)
+    assert gated.consumed == [801, 800, 800]
+
+    result = model.run_sweep(*streams, config)
+    assert result.complete and result.packet is not None
+
+
+@pytest.mark.parametrize("offset", range(1, 8))
+@pytest.mark.parametrize("lagging", range(3))
+def test_hold_absorbs_offset_up_to_seven(lagging, offset):
+    config = model.Config(pl=100, pulse_count=3)
+    gated = model.InputGate(config).run(offset_streams(lagging, offset, 100))
+    assert gated.done and gated.align_errors == 0
+    assert gated.bins == paired_bins(range(300), 100)
+    expected = [300, 300, 300]
+    expected[lagging] += offset
+    assert gated.consumed == expected
+
+
+@pytest.mark.parametrize("offset, length", [(8, 100), (12, 100), (50, 20), (92, 100)])
+@pytest.mark.parametrize("lagging", range(3))
+def test_offset_of_eight_or_more_is_kept(lagging, offset, length):
+    # The catch-up leaves the offset as it was, and no two starts of the streams lie
+    # within seven beats of each other, so no pulse ever pairs.
+    config = model.Config(pl=length, pulse_count=3)
+    gated = model.InputGate(config).run(offset_streams(lagging, offset, length))
+    assert not gated.done
+    assert gated.bins == [] and gated.align_errors == 0
+
+
+@pytest.mark.parametrize("offset, length", [(93, 100), (13, 20)])
+@pytest.mark.parametrize("lagging", range(3))
+def test_offset_pairs_start_within_seven_beats(lagging, offset, length):
+    # The lagging stream's first start is seven beats before the others' second one,
+    # so those two pair and the lagging stream stays one pulse behind.
+    config = model.Config(pl=length, pulse_count=3)
+    gated = model.InputGate(config).run(offset_streams(lagging, offset, length))
+    lags = [0, 0, 0]
+    lags[lagging] = length
+    assert gated.done and gated.align_errors == 0
+    assert gated.bins == paired_bins(range(length, 4 * length), length, lags)
+
+
+@pytest.mark.parametrize("ahead_by", [1, 2, 4, 7])
+@pytest.mark.parametrize("ahead", range(3))
+def test_stream_ahead_after_reset_pairs_next_pulse(ahead, ahead_by):
+    # After rst_n emptied the FIFOs unevenly, one head is beat ahead_by of pulse 7
+    # while the others show its start. Their held start expires, they catch up, and
+    # pulse 8 pairs on all three streams.
+    config = model.Config(pl=100, pulse_count=3)
+    gated = model.InputGate(config).run(ahead_streams(ahead, ahead_by))
+    assert gated.done and gated.align_errors == 0
+    assert gated.bins == paired_bins(range(800, 1100), 100)
+    expected = [400, 400, 400]
+    expected[ahead] -= ahead_by
+    assert gated.consumed == expected
+
+
+def test_catch_up_pays_each_stream_its_own_debt():
+    # a holds its start for seven slots and b1, four beats behind, for three, while b2
+    # finds none. a then drops seven beats and b1 three, so the offsets are unchanged,
+    # and pulse 1 pairs in the last slot of b2's window.
+    config = model.Config(pl=100, pulse_count=3)
+    gated = model.InputGate(config).run(uneven_hold_streams(4))
+    assert gated.done and gated.align_errors == 0
+    assert gated.bins == paired_bins(range(100, 400), 100)
+    assert gated.consumed == [400, 404, 397]
+
+    # With b1 five beats behind, b2 and b1 stay eight beats apart and never pair.
+    gated = model.InputGate(config).run(uneven_hold_streams(5))
+    assert not gated.done
+    assert gated.bins == [] and gated.align_errors == 0
+
+
+def start_in_catch_up_streams():
+    """a has a second start right after the one that it holds, and b1 and b2 a start eight beats on."""
+    streams = [[beat(START_GATE, (0, 1)), beat(START_GATE, (1, 1))]
+               + [beat(IDLE, (place, 1)) for place in range(2, 8)]]
+    streams += [[beat(IDLE, (place, stream + 1)) for place in range(8)] for stream in (1, 2)]
+    for stream in range(3):
+        streams[stream].append(beat(START_GATE, (8, stream + 1)))
+    return streams
+
+
+def test_catch_up_drops_starts():
+    # b1 and b2 wait at their start while a catches up, and a drops its second start
+    # like any other beat, so the starts eight beats on pair.
+    config = model.Config(pl=1, pulse_count=1)
+    gated = model.InputGate(config).run(start_in_catch_up_streams())
+    assert gated.done and gated.align_errors == 0
+    assert gated.bins == paired_bins([8], 1)
+    assert gated.consumed == [9, 9, 9]
 
 
 def test_counters_saturate():
