@@ -462,7 +462,7 @@ ABORT
      - tready falls and no further bin is taken, the lanes drain, no packet is
        sent, clear pass, then idle
    * - draining
-     - the drain ends, no packet is sent, clear pass, then idle
+     - the drain runs to its end, no packet is sent, clear pass, then idle
    * - readout
      - the packet is completed with res_tlast, then a clear pass, then idle
 
