@@ -1,0 +1,82 @@
+# Rainy-AVG implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+# Threads, pinned
+NUM_CORES ?= 8
+FIRST_CORE ?= 0
+CPU_LIST := $(FIRST_CORE)-$(shell echo $$(($(FIRST_CORE) + $(NUM_CORES) - 1)))
+PIN := taskset -c $(CPU_LIST)
+
+# Tools and paths
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+BUILD := build
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+OUT := $(BUILD)/$(DESIGN)
+LOGS := $(OUT)/logs
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config.mk
+SDC_DEPS := $(SDC_FILE) $(wildcard constraints/*.sdc)
+
+export DESIGN DIV_BITS CLOCK_PERIOD_PS CLOCK_GATE_MIN_FLOPS NUM_CORES FLOW_HOME PLATFORM_DIR SDC_FILE
+export OUT_DIR := $(OUT)
+export RTL
+
+PLATFORM_TECH := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STAGES := floorplan macros pins scan pdn place chains repair route_estimate
+
+.PHONY: all platform synth $(STAGES) ci-flow check-floorplan place-image clean
+
+all: repair
+
+# Long-life platform copy
+platform: $(PLATFORM_TECH)
+$(PLATFORM_TECH): scripts/make_platform.py
+	$(PYTHON) scripts/make_platform.py $(PLATFORM_DIR)
+
+# Synthesis
+synth: $(OUT)/synth.v
+$(OUT)/synth.v: $(RTL) flow/synth.tcl $(PLATFORM_TECH)
+	@mkdir -p $(LOGS)
+	$(PIN) $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
+	@grep '^synth:' $(LOGS)/synth.log
+
+# OpenROAD stages, each from the database before it
+define stage
+$(1): $(OUT)/$(1).odb
+$(OUT)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_DEPS)
+	@mkdir -p $(LOGS)
+	$(PIN) $(OPENROAD) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; false)
+endef
+
+$(eval $(call stage,floorplan,$(OUT)/synth.v))
+$(eval $(call stage,macros,$(OUT)/floorplan.odb))
+$(eval $(call stage,pins,$(OUT)/macros.odb))
+$(eval $(call stage,scan,$(OUT)/pins.odb))
+$(eval $(call stage,pdn,$(OUT)/scan.odb))
+$(eval $(call stage,place,$(OUT)/pdn.odb))
+$(eval $(call stage,chains,$(OUT)/place.odb))
+$(eval $(call stage,repair,$(OUT)/chains.odb))
+$(eval $(call stage,route_estimate,$(OUT)/repair.odb))
+
+# Floorplan targets on the legal placement
+check-floorplan: $(OUT)/repair.odb
+	FLOORPLAN_DB=$(OUT)/repair.odb $(PIN) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Picture of the placement, supply nets hidden
+place-image: $(OUT)/repair.odb
+	IMAGE_DB=$(OUT)/repair.odb IMAGE_FILE=$(OUT)/reports/place.png IMAGE_HIDE="Nets/Power Nets/Ground" \
+	  QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
+
+# Continuous integration: through placement, its repair and the floorplan check
+ci-flow: check-floorplan
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,118 @@
+# Shared by the OpenROAD stages
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::design $::env(DESIGN)
+set ::out_dir $::env(OUT_DIR)
+set ::sdc_file $::env(SDC_FILE)
+set_thread_count $::env(NUM_CORES)
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::out_dir/$name.odb
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# The functional SDC holds scan_en and test_mode at 0, and the tools then skip the
+# nets behind them (port buffers, the test enable tree, the scan_out gates). They are
+# released for buffering and electrical repair, and held again for timing.
+proc release_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc hold_test_ports {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc save_stage {name} {
+  write_db $::out_dir/$name.odb
+}
+
+proc micron {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc to_micron {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc find_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::site]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $::site"
+}
+
+# Port names matching glob patterns
+proc port_names {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $args {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# The eight SRAMs as a dict of "lane bank" to instance
+proc find_srams {} {
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set name [$inst getName]
+    if {![regexp {^u_lane([12])[./]u_bank([0-3])[./]u_sram$} $name -> lane bank]} {
+      error "SRAM $name is not u_lane{1,2}/u_bank{0..3}/u_sram"
+    }
+    dict set srams "$lane $bank" $inst
+  }
+  if {[dict size $srams] != 8} {
+    error "expected 8 SRAMs, found [dict size $srams]"
+  }
+  return $srams
+}
+
+# Pin sides, set again wherever pins are placed
+# Scan and test ports sit on the south edge outside the quads, because a macro is
+# flush with that edge. Inputs go under the west region and outputs under the east.
+proc pin_constraints {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set west_end [dict get $::floorplan_regions west_end]
+  set east_start [dict get $::floorplan_regions east_start]
+  set die_right [to_micron [$die xMax]]
+
+  set_io_pin_constraint -pin_names [port_names rx_* rst_n] -region left:*
+  set_io_pin_constraint -pin_names [port_names res_* apb_*] -region right:*
+  set_io_pin_constraint -pin_names [port_names scan_in* scan_en test_mode] \
+    -region bottom:0-$west_end
+  set_io_pin_constraint -pin_names [port_names scan_out*] \
+    -region bottom:$east_start-$die_right
+}
+
+# Edges of the west and east regions, from the placed SRAMs
+proc floorplan_regions {} {
+  set west_end 1e9
+  set east_start 0
+  dict for {key inst} [find_srams] {
+    set box [$inst getBBox]
+    set west_end [expr {min($west_end, [to_micron [$box xMin]])}]
+    set east_start [expr {max($east_start, [to_micron [$box xMax]])}]
+  }
+  set ::floorplan_regions [dict create west_end $west_end east_start $east_start]
+}

@@ -1,0 +1,310 @@
+# Floorplan targets on a placed database and the flow settings
+# Run: FLOORPLAN_DB=build/rainy_avg/place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# CELL_GROWTH is the cell area still to come. It defaults to the flow's figure for a
+# repaired placement; give 0 for a final database.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) $root/build/platform/ihp-sg13g2
+}
+source $root/flow/settings.tcl
+
+# Targets of the specification
+set target_utilization 0.52
+set target_aspect 1.5
+set aspect_tolerance 0.05
+set target_street 40.0
+set top_signal_layer Metal5
+set forbidden_layer TopMetal2
+set pin_sides {
+  rx_* west rst_n west clk west
+  res_* east apb_* east
+  scan_* south test_mode south
+}
+
+set failures 0
+proc result {name ok detail} {
+  puts [format "%-4s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+if {![info exists ::env(FLOORPLAN_DB)] || ![file exists $::env(FLOORPLAN_DB)]} {
+  result database 0 "no database (set FLOORPLAN_DB)"
+  exit 1
+}
+read_db $::env(FLOORPLAN_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+set growth [expr {[info exists ::env(CELL_GROWTH)] ? $::env(CELL_GROWTH) : $::placed_cell_growth}]
+
+# Instances by kind
+set macros {}
+set cells {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[lsearch -exact $::fill_cells [$master getName]] < 0} {
+    lappend cells $inst
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+}
+result placed [expr {$unplaced == 0 && [llength $cells] > 0}] \
+  "[llength $cells] standard cells, $unplaced unplaced"
+
+# Utilization
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set projected [expr {($cell_area * (1 + $growth) + $macro_area) / $core_area}]
+result utilization \
+  [expr {abs($projected - $target_utilization) <= $::utilization_tolerance \
+    && $::target_utilization == $target_utilization}] \
+  [format "%.1f%% now, %.1f%% with %.0f%% cell growth, target %.0f%% +/- %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $projected}] [expr {100 * $growth}] \
+    [expr {100 * $target_utilization}] [expr {100 * $::utilization_tolerance}]]
+
+# Aspect ratio
+set aspect [expr {double([$core dx]) / [$core dy]}]
+result aspect_ratio [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+  [format "core %.2f x %.2f um, %.3f (target %.2f +/- %.2f)" \
+    [um [$core dx]] [um [$core dy]] $aspect $target_aspect $aspect_tolerance]
+
+# SRAMs by name
+set srams {}
+foreach inst $macros {
+  if {[regexp {^u_lane([12])[./]u_bank([0-3])[./]u_sram$} [$inst getName] -> lane bank] \
+      && [[$inst getMaster] getName] eq $::sram_master} {
+    dict set srams "$lane $bank" $inst
+  }
+}
+result macro_count [expr {[dict size $srams] == 8 && [llength $macros] == 8}] \
+  "[dict size $srams] SRAMs named u_lane*/u_bank*/u_sram, [llength $macros] macros"
+if {[dict size $srams] != 8} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+
+# Macro grid and status
+set site [[lindex [$block getRows] 0] getSite]
+set grid [expr {round([$tech getManufacturingGrid])}]
+set off_grid {}
+dict for {key inst} $srams {
+  set box [$inst getBBox]
+  set dx [expr {[$box xMin] - [$core xMin]}]
+  set dy [expr {[$box yMin] - [$core yMin]}]
+  if {[$box xMin] % $grid || [$box yMin] % $grid || $dx % [$site getWidth] \
+      || $dy % [$site getHeight] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend off_grid [$inst getName]
+  }
+}
+result macro_grid [expr {[llength $off_grid] == 0}] \
+  [expr {[llength $off_grid] ? "off the site grid or not fixed: $off_grid" \
+    : "on the manufacturing and site grids, fixed"}]
+
+# Quads and orientation
+# Lane 1 is the north quad, lane 2 the south. Banks 0 and 1 form a quad's upper row in
+# R0, banks 2 and 3 its lower row in MX, banks 0 and 2 on the west.
+set row_height [$site getHeight]
+set problems {}
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+dict for {key inst} $srams {
+  lassign $key lane bank
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set want [expr {$bank < 2 ? "R0" : "MX"}]
+  if {$orient ne $want} {
+    lappend problems "[$inst getName] is $orient, not $want"
+  }
+  set north [expr {[$box yMin] > $centre_y}]
+  if {$north != ($lane == 1)} {
+    lappend problems "[$inst getName] in the wrong quad"
+  }
+  set partner [dict get $srams "$lane [expr {$bank ^ 2}]"]
+  set above [expr {[$box yMin] > [[$partner getBBox] yMin]}]
+  if {$above != ($bank < 2)} {
+    lappend problems "[$inst getName] in the wrong row"
+  }
+  set neighbour [dict get $srams "$lane [expr {$bank ^ 1}]"]
+  set west [expr {[$box xMin] < [[$neighbour getBBox] xMin]}]
+  if {$west != ($bank % 2 == 0)} {
+    lappend problems "[$inst getName] on the wrong side"
+  }
+}
+foreach bank {0 1} {
+  set top [[[dict get $srams "1 $bank"] getBBox] yMax]
+  if {[$core yMax] - $top >= $row_height || $top > [$core yMax]} {
+    lappend problems "lane 1 bank $bank not flush with the north edge"
+  }
+}
+foreach bank {2 3} {
+  if {[[[dict get $srams "2 $bank"] getBBox] yMin] != [$core yMin]} {
+    lappend problems "lane 2 bank $bank not flush with the south edge"
+  }
+}
+result macro_orientation [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "quads, rows and R0/MX as planned"}]
+
+# Street on the centre line
+set streets {}
+set street_ok [expr {$::macro_street >= $target_street}]
+foreach pair {{1 0 1 1} {1 2 1 3} {2 0 2 1} {2 2 2 3}} {
+  lassign $pair lane_w bank_w lane_e bank_e
+  set west [[dict get $srams "$lane_w $bank_w"] getBBox]
+  set east [[dict get $srams "$lane_e $bank_e"] getBBox]
+  set gap [um [expr {[$east xMin] - [$west xMax]}]]
+  set middle [um [expr {([$east xMin] + [$west xMax]) / 2 - ([$core xMin] + [$core xMax]) / 2}]]
+  lappend streets [format "%.2f" $gap]
+  if {$gap < $target_street || $gap > $target_street + 2 * [um [$site getWidth]] \
+      || abs($middle) > [um [$site getWidth]]} {
+    set street_ok 0
+  }
+}
+result street $street_ok "gaps $streets um, target $target_street um on the core's centre line"
+
+# Keep-outs
+set halo [expr {round($::macro_halo * $dbu)}]
+set intruders {}
+set missing_halo {}
+foreach inst $macros {
+  set halo_box [$inst getHalo]
+  if {$halo_box eq "NULL" || [$halo_box xMin] < $halo || [$halo_box yMin] < $halo \
+      || [$halo_box xMax] < $halo || [$halo_box yMax] < $halo} {
+    lappend missing_halo [$inst getName]
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x1 && [$cell_box xMin] < $x2 \
+        && [$cell_box yMax] > $y1 && [$cell_box yMin] < $y2} {
+      lappend intruders [$cell getName]
+    }
+  }
+}
+result keep_out [expr {[llength $intruders] == 0 && [llength $missing_halo] == 0}] \
+  [format "%d cells over a macro or its %.1f um halo%s" [llength $intruders] $::macro_halo \
+    [expr {[llength $missing_halo] ? ", no halo on $missing_halo" : ""}]]
+
+# Pin sides
+# The clock pin must also lie level with the spine between the quads.
+set misplaced {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side ""
+  foreach {pattern want} $pin_sides {
+    if {[string match $pattern $name]} {
+      set side $want
+      break
+    }
+  }
+  incr checked
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {$side eq "" || [llength $boxes] == 0} {
+    lappend misplaced "$name (no side or no pin)"
+    continue
+  }
+  foreach box $boxes {
+    switch $side {
+      west {set ok [expr {[$box xMin] == [$die xMin]}]}
+      east {set ok [expr {[$box xMax] == [$die xMax]}]}
+      south {set ok [expr {[$box yMin] == [$die yMin]}]}
+    }
+    if {!$ok} {
+      lappend misplaced "$name not $side"
+    }
+  }
+}
+set spine_low [[[dict get $srams "2 0"] getBBox] yMax]
+set spine_high [[[dict get $srams "1 2"] getBBox] yMin]
+set clock [$block findBTerm clk]
+if {$clock ne "NULL"} {
+  foreach pin [$clock getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+        lappend misplaced "clk not at the spine"
+      }
+    }
+  }
+}
+result pin_sides [expr {[llength $misplaced] == 0}] \
+  "$checked signal pins[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 9] {, }]" : " on their sides"}]"
+
+# Routing layers
+# Signals end at Metal5. Supply shapes may reach TopMetal1, and TopMetal2 stays empty.
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high_signal {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high_signal "pin [$bterm getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend high_signal "net [$net getName]"
+      break
+    }
+  }
+}
+set on_forbidden 0
+set forbidden [$tech findLayer $forbidden_layer]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] eq $forbidden} {
+        incr on_forbidden
+      }
+    }
+  }
+}
+set settings_ok [expr {$::max_signal_layer eq $top_signal_layer}]
+result routing_layers \
+  [expr {$settings_ok && [llength $high_signal] == 0 && $on_forbidden == 0}] \
+  "max signal layer $::max_signal_layer (target $top_signal_layer),\
+ [llength $high_signal] signal shapes above it, $on_forbidden supply shapes on $forbidden_layer"
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures ? 1 : 0}]
