@@ -80,3 +80,27 @@ ci-flow: check-floorplan
 
 clean:
 	rm -rf $(OUT)
+
+# Checks
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/rainy_avg.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: model-test bench early ci
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+early: $(OUT)/repair.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/repair.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+
+# Continuous integration, the README's test command
+ci:
+	$(SIGNOFF) lock
+	$(MAKE) model-test
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/repair.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_early

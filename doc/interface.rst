@@ -328,7 +328,7 @@ Ratio arithmetic
 ----------------
 
 All of the following is exact integer arithmetic, and the model follows it bit
-for bit. DIV_BITS (D) is a parameter of rainy_avg, 18 by default, 16 to 20
+for bit. DIV_BITS (D) is a parameter of rainy_avg, 16 by default, 16 to 20
 allowed.
 
 For each bin, with a = aI + j·aQ:

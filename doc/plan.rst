@@ -192,6 +192,84 @@ to both channels, because no signal can cross a macro row north to south on
 Metal1 to Metal4. The quads need 2 x 784.48 + 40 = 1609 um of width and
 4 x 191.34 = 765 um of height plus the two channels and the spine.
 
+Core size
+~~~~~~~~~
+
+The core is sized from synthesis. The floorplan stage takes the synthesized cells
+with the synthesis buffers removed, costs every flop as its scan twin, adds 18% for
+the clock tree and timing repair, and adds the macros. The core holds all of that at
+52% utilization in a 3:2 outline, with the width rounded up to the 0.48 um site and
+the height to the 3.78 um row. The trial netlist run (runs/trial_netlist.rst) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - synthesized standard cells, 5,764 flops
+     - 678,700 um2
+   * - scan twins (49.0 to 63.5 um2 a flop)
+     - +83,700 um2
+   * - clock tree and repair, 18%
+     - +137,200 um2, so 899,600 um2 projected
+   * - eight SRAMs
+     - 1,200,800 um2
+   * - core at 52%
+     - 4.04 mm2, 2461.92 x 1644.30 um
+
+The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 426.5 um for each of
+the west and east regions. The street is centred on the core and, on the site grid,
+is 40.64 um wide. The four macro rows take 765.4 um of height. The spine is planned at
+30 um and comes to 35.46 um on the row grid, and each channel is 421.02 um. The north
+quad ends 1.44 um below the core's north edge, which is the part of a row that its
+height leaves over, and the south quad sits on the south edge. Every macro has a 4 um
+halo with a hard blockage and cut rows, so capture registers can sit beside the pin
+edges. The spine has a soft blockage, because logic placed there straddles a macro row
+and routes around it.
+
+The south quad is flush with the south edge, so the scan ports sit below the west
+region (scan_in, scan_en, test_mode) and below the east region (scan_out).
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, horizontal Metal5 straps (1.2 um at a 30.24 um pitch, along the middle
+of a row) and vertical TopMetal1 straps (2.2 um, in VDD and VSS pairs 2.0 um apart at
+a 100.8 um pitch, with one pair on the centre line) form the grid. The TopMetal1
+straps are the block's supply pins, and nothing is drawn on TopMetal2. The Metal5
+straps run parallel to the rails, so the rails are fed from TopMetal1 through stacked
+vias, and the straps sit mid-row so that they do not block those stacks. The Metal5
+pitch makes a VDD strap cross the 38.8 um VDD! band of every macro. The pair on the
+centre line feeds the rails in the streets, which macros cut off on both sides. The
+grid is sized for 80 mW with one SRAM at its full 8.7 mA, against 24 mV and half the
+technology LEF's current limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst current
+     - Limit
+     - Drop
+   * - Metal1 rail over a 100.8 um span
+     - 18 uA
+     - 220 uA
+     - 0.12 mV
+   * - rail-to-TopMetal1 via stack
+     - 36 uA
+     - 1 mA
+     - 0.6 mV
+   * - Metal5 strap feeding one SRAM
+     - 0.56 mA
+     - 1.2 mA
+     - 1.2 mV
+   * - TopMetal1 strap fed at its ends only
+     - 2.8 mA
+     - 16.5 mA
+     - 10 mV
+
+These are estimates from an assumed power. The static drop is measured at sign-off.
+
 Budgets
 -------
 

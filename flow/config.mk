@@ -1,7 +1,7 @@
 # Design settings for the flow
 
 DESIGN := rainy_avg
-DIV_BITS ?= 18
+DIV_BITS ?= 16
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 # Synthesis

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from seed_table import seed as recip_seed
 
-DIV_BITS = 18
+DIV_BITS = 16
 DIV_BITS_ALLOWED = range(16, 21)
 
 RATIO_MIN = -(1 << 15)

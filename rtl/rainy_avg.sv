@@ -5,7 +5,7 @@
 // register outputs of the units. The register file runs on apb_pclk and talks to
 // the engine only through cfg_sync and status_sync.
 module rainy_avg #(
-  parameter int DIV_BITS = 18
+  parameter int DIV_BITS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
