@@ -1,5 +1,5 @@
 # Layout picture of a database
-# Run: IMAGE_DB=... IMAGE_FILE=....png [IMAGE_AREA="x1 y1 x2 y2"] [IMAGE_HIDE="Nets/Power ..."]
+# Run: IMAGE_DB=... IMAGE_FILE=....png [IMAGE_WIDTH=pixels] [IMAGE_AREA="x1 y1 x2 y2"] [IMAGE_HIDE="Nets/Power ..."]
 #   QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/layout_image.tcl
 read_db $::env(IMAGE_DB)
 gui::clear_highlights -1
@@ -25,4 +25,8 @@ set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
   set area $::env(IMAGE_AREA)
 }
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width $::env(IMAGE_FILE)

@@ -1,0 +1,52 @@
+# Own checks beside sign-off, run from the repository root
+
+CHECKS_DB ?= build/rainy_avg/final.odb
+CHECKS_CLOCK_DB ?= $(CHECKS_DB)
+CHECKS_GDS ?= build/rainy_avg/final.gds
+CHECKS_SYNTH ?= build/rainy_avg/synth.v
+# Stitched netlist for the scan and four-state runs: a .v file, or a database whose netlist is written first
+CHECKS_NETLIST ?= build/rainy_avg/repair.odb
+# Out folders of the main sign-off run and of the idle power run
+CHECKS_SIGNOFF_RUN ?= build/signoff/rainy_avg
+CHECKS_IDLE_RUN ?= build/signoff/rainy_avg-idle
+CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECKS_THREADS ?= $(or $(NUM_CORES),3)
+
+OWN_CHECKS := check-clock-tree check-power-ratio check-current-density check-gds-layers \
+  check-sdc-derates scan-shift xprop
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+check-clock-tree:
+	CLOCK_DB=$(CHECKS_CLOCK_DB) CLOCK_SPEF_DIR=$(CHECKS_SIGNOFF_RUN)/parasitics \
+	  openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
+
+# The idle run's power check fails on its own report when it can't run, so its verdict
+# is left to the script.
+check-power-ratio:
+	-signoff run signoff/rainy_avg_idle.toml --only power -j $(CHECKS_THREADS) --out $(CHECKS_IDLE_RUN)
+	python3 scripts/check_power_ratio.py --workload $(CHECKS_SIGNOFF_RUN) --idle $(CHECKS_IDLE_RUN)
+
+check-current-density:
+	python3 scripts/check_current_density.py --ir $(CHECKS_SIGNOFF_RUN)/ir --db $(CHECKS_DB)
+
+check-gds-layers:
+	$(CHECKS_PYTHON) scripts/check_gds_layers.py $(CHECKS_GDS)
+
+check-sdc-derates:
+	DERATE_NETLIST=$(CHECKS_SYNTH) sta -no_init -no_splash -exit scripts/check_sdc_derates.tcl
+
+scan-shift:
+	NUM_CORES=$(CHECKS_THREADS) scripts/run_scan_shift.sh $(CHECKS_NETLIST)
+
+xprop:
+	scripts/run_xprop.sh $(CHECKS_NETLIST)
+
+# Every check runs, and the target fails if any did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
