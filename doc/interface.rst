@@ -65,7 +65,8 @@ low while the logic behind them is in reset: rx_*_tready and res_tvalid are 0
 while rst_n is low and until the engine has left reset, and apb_pready is 0 while
 apb_presetn is low and until the register file has left reset. A transfer that is
 pending on APB when the reset ends completes in the first cycle that apb_pready is
-1.
+1, which is on the third or fourth rising edge of apb_pclk after apb_presetn rises.
+After rst_n the three counters read 0.
 
 Ports
 -----
@@ -297,7 +298,8 @@ Sweep operation
 A START clears the three counters, discards whatever the stream FIFOs hold, and
 puts the input gate in search: it looks for a pulse start on all three streams
 (see Alignment). From then on each stream's tready is 1 while its 4-beat FIFO has
-room. The gate takes one beat from each of the three FIFOs together once every two
+room, and it is 0 in every other state, so no beat is taken between the START
+write and the engine taking the command. The gate takes one beat from each of the three FIFOs together once every two
 clk cycles, when all three hold a beat, so the sustained rate is 57.5 Msample/s on
 each stream.
 
