@@ -1,0 +1,65 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner with the
+long-life derates, in ns. Hold is the worst hold slack at the fast corner where the
+run repaired hold, else at the slow corner before repair. Area is the standard-cell
+area from the run's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first placement, DIV_BITS 18
+     - placement
+     - -1.605
+     - -221
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - trial_netlist.rst
+   * - ratio unit re-pipelined
+     - placement
+     - -0.855
+     - -3.93
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - trial_netlist.rst
+   * - rebuffer chains removed
+     - global route estimate
+     - -0.107 placed, -4.119 routed
+     - -1.78
+     - not run
+     - 66 in 58 GCells
+     - not run
+     - not recorded
+     - trial_netlist.rst
+   * - soft blockage on the spine
+     - global route estimate
+     - -0.142 placed, -1.354 routed
+     - -1.72
+     - -0.241 slow, before repair
+     - 0
+     - not run
+     - 678,613 um2 synthesized
+     - trial_netlist.rst
+   * - DIV_BITS 16
+     - repair after placement
+     - -0.152
+     - -1.12
+     - -0.240 slow, before repair
+     - not run
+     - not run
+     - 665,981 um2 synthesized
+     - trial_netlist.rst, div_bits.rst
