@@ -138,7 +138,7 @@ early: $(OUT)/repair.odb
 ci:
 	$(SIGNOFF) lock
 	$(MAKE) model-test
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/repair.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_early
 

@@ -16,7 +16,39 @@ and the open items stand in `signoff/pending`.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the runs named, which runs/ records. "Not measured" means no run
+has produced the figure yet.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | `signoff --only bench`, workload run |
+| synthesized logic cells | setting 64,000 (plan about 32,000) | 45,024 at DIV_BITS 16 | trial synthesis (runs/div_bits.rst) |
+| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.152 ns placed, ideal clocks | trial netlist (runs/trial_netlist.rst) |
+| placed timing before routing work | WNS >= -0.43 ns | -0.152 ns | trial netlist |
+| SRAM read to capture register | slack >= 0 | +0.188 ns placed | scripts/report_sram_paths.tcl on the trial netlist |
+| hold, slow and fast | slack >= 0 | not measured after repair | |
+| max transition, data and clock | 0.75 ns, 0.35 ns | not measured on a routed layout | |
+| clock skew and insertion delay | 0.6 ns, 2.7 ns | not measured on a routed layout | |
+| clock trunks on Metal4 and Metal5, double width | all trunk nets | not measured on a routed layout | |
+| idle power over full load, standard cells | at most 15% | not measured | |
+| utilization | 52% | 51% placed | trial netlist |
+| core aspect ratio | about 3:2 | 2452.80 x 1636.74 um (1.499) | trial netlist |
+| pin sides | rx west, res and APB east | held by the floorplan check | `make check-floorplan` |
+| signal layers | Metal1 to Metal5 | not measured on a routed layout | |
+| static IR drop | at most 2% per rail | not measured | |
+| RTL coverage | 90% lines and branches | 99.75% lines, 99.19% branches | `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 83.3% of 30 (open), control passes | `signoff --only mutants` |
+
+## Status
+
+Closed: the specification and review record, the reference model, the RTL of
+every unit at full size, the testbench (eleven runs, all passing), constraints
+for func and shift, and the flow through placement and repair on the designed
+floorplan, which `signoff run --early` accepts (lock, sdc, constrained,
+exceptions). Open: the mutant rate over all modules, and everything from the
+clock tree on (tree, routing, GDS and a whole sign-off run), which stands in
+`signoff/pending` as it is measured. The block is flat, so flat timing across a
+hierarchy does not apply.
 
 ## Documents
 
