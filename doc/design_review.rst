@@ -179,3 +179,44 @@ Second review
        START and ABORT are refused with pslverr and a pending command is
        cancelled. BUSY clears on a fresh idle status after the clear pass.
      - bench runs ``test=resets``
+
+Later changes
+-------------
+
+Three changes came from work after the review. Each was checked against the
+same cases before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the S1 window alone, a lone false start on one stream is held for
+       the window while the others drop beats, so that stream ends one window
+       behind and the streams never pair again (model: one extra beat on
+       stream a, 40 pulses, the sweep never ends).
+     - serious
+     - After the window runs out, each stream that held a start drops as many
+       beats as it held slots, while the level streams wait.
+     - model tests of the catch-up (25 of them fail on the model without it);
+       unit testbench of rx_gate against the model, 60 cases
+   * - L2
+     - scan_in drives a scan flop's SI pin directly, and the Liberty's setup
+       check on it has no condition, so a 10 ns input budget in func fails
+       against the 8.695 ns clock (about -1.7 ns).
+     - serious
+     - Each scan_in passes a kept AND with test_mode, like scan_out, so no
+       functional path starts at a test port.
+     - sign-off timing in func; scan shift simulation through every chain
+   * - L3
+     - No DIV_BITS setting comes near the planned 32,000 cells (45,024 to
+       47,753).
+     - minor
+     - DIV_BITS = 16, the nearest, with ratios within about one LSB of the
+       exact value. The size check allows 96,000.
+     - trial synthesis record; the model's precision tests
