@@ -471,6 +471,41 @@ ABORT
 After an ABORT every accumulator word is zero, so the next sweep starts from zero.
 The counters keep their values until the next START.
 
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two bins on one word in one lane, 2, 4, 6, 8 or more cycles apart
+     - the later update sees the earlier one's whole word (sums, count, flags),
+       as if the updates were far apart
+   * - readout or clear pass against an update
+     - cannot meet: the readout starts after the last update is written, and
+       the clear pass after the drain
+   * - readout read against its own clear of the same word
+     - the read returns the word, the clear follows it, and every word is zero
+       after the packet
+   * - START, ABORT or a configuration write while BUSY
+     - START and configuration writes are refused with apb_pslverr; ABORT is
+       taken unless a command is still crossing (see BUSY and commands)
+   * - ABORT in each engine state
+     - see ABORT
+   * - rst_n alone, apb_presetn alone, both together
+     - see Clocks and resets
+   * - a command crossing when either reset falls
+     - the command is taken once or dropped, never repeated or invented, and
+       BUSY clears only on a fresh idle report
+   * - pulse-start flags that differ between the three heads
+     - an alignment error and a search (see Alignment)
+   * - a pulse shorter than PL
+     - it ends on the first beat after it with the gate flag 0, or on the next
+       pulse start, and counts as a pulse
+   * - res_tready low at any point of the packet
+     - the stream waits with the word held; no word is lost or repeated
+
 Scan and test
 -------------
 
