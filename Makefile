@@ -77,26 +77,27 @@ $(eval $(call stage,final,$(OUT)/drt.odb $(BACKEND)))
 # GDS from the final DEF
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so that file
 # is written there, and other paths are absolute. A DEF streamed without its LEFs loses
-# its vias with only a warning, so every warning but the unmapped placement blockages
-# stops the build. The SRAM's bit-cell views are empty in the kit.
+# its vias with only a warning, so every warning stops the build but the unmapped
+# placement blockages and the SRAM's bit-cell views, which are empty in the kit.
 KLAYOUT ?= klayout
 GDS_LEFS := $(PLATFORM_TECH) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 GDS_CELLS := $(abspath $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
-GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
 gds: $(OUT)/final.gds
 $(OUT)/final.gds: $(OUT)/final.odb
 	@mkdir -p $(LOGS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(OUT)/final.lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT) \
 	  --map-files $(abspath $(PLATFORM_DIR)/sg13g2.map)
-	$(PIN) $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(OUT)/final.def) \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(OUT)/final.lyt) -rd layer_map=$(abspath $(PLATFORM_DIR)/sg13g2.map) \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; rm -f $@; false)
-	@if grep -i "warning" $(LOGS)/gds.log | grep -v "No mapping for purpose 'BLOCKAGE'" | grep .; then rm -f $@; false; fi
-	@if grep "ERROR" $(LOGS)/gds.log | grep -Ev "LEF Cell '$(GDS_EMPTY)' has no matching" | grep .; then rm -f $@; false; fi
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(PIN) $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(abspath $(OUT)/final.def) -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(OUT)/final.lyt) \
+	  -rd layer_map=$(abspath $(PLATFORM_DIR)/sg13g2.map) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; false)
+	@if grep -i "warning\|error" $(LOGS)/gds.log | grep -v "No mapping for purpose 'BLOCKAGE'" \
+	  | grep -v "Matches GDS_ALLOW_EMPTY" | grep .; then rm -f $@; false; fi
 
 # Picture of the routed layout
 final-image: $(OUT)/final.odb
@@ -123,7 +124,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/rainy_avg.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: model-test bench early ci
+.PHONY: model-test bench early ci signoff
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -140,6 +141,14 @@ ci:
 	$(MAKE) model-test
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) ci-flow
+	$(MAKE) scan-shift CHECKS_NETLIST=$(OUT)/repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/repair.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_early
 
 include mk/checks.mk
+
+# Whole sign-off on the final layout, then the project's own checks; fails if either fails
+signoff: $(OUT)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/final.v || status=1; \
+	exit $$status

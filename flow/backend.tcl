@@ -1,0 +1,152 @@
+# Settings and sessions of the stages from the clock tree on
+
+# Corners
+set ::fast_libs [list \
+  $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $::platform_dir/lib/${::sram_master}_fast_1p32V_m55C.lib]
+
+# Clock tree
+set ::clock_buffer sg13g2_buf_16
+set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_cluster_size 8
+set ::clock_cluster_diameter 60
+set ::clock_buffer_distance 300
+set ::clock_slew_target 0.23
+set ::clock_stage_delay 0.11
+set ::root_gates {
+  u_cg_ratio.u_cell west
+  u_cg_lane_n.u_cell channel_n
+  u_cg_lane_s.u_cell channel_s
+  u_cg_out.u_cell east
+}
+
+# Timing repair
+set ::hold_margin 0.05
+set ::repair_utilization 75
+
+# Routing
+set ::clock_min_layer Metal4
+# Metal4 and Metal5 keep more of their tracks than the usual 0.15, because the upper
+# clock tree on them crowded the west end of the spine by one track (11 gcells).
+set ::layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05}
+set ::antenna_diode sg13g2_antennanp
+set ::antenna_margin 30
+set ::route_seed 42
+
+# Fill
+set ::plain_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Stage with both corners loaded
+proc load_corners {name} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $::out_dir/$name.odb
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Stage summary at both corners, written and printed
+proc report_stage {name args} {
+  set reports $::out_dir/reports
+  file mkdir $reports
+  set out [open $reports/${name}_summary.rpt w]
+  foreach corner {slow fast} {
+    puts $out [format "%-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  foreach line $args {
+    puts $out $line
+  }
+  close $out
+  report_design_area >> $reports/${name}_summary.rpt
+  puts [exec cat $reports/${name}_summary.rpt]
+}
+
+# Rebuffer chains
+# repair_timing can string dozens of rebuffer cells in series on one path and then give
+# up on it. Every rebuffer that drives only another rebuffer is removed. remove_buffers
+# with no names would strip every buffer, the clock tree too.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "[llength $chained] chained rebuffers removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
+
+# Setup and hold repair at both corners
+# Hold is repaired with scan_en free, so that the shift paths get their buffers too.
+proc repair_both_corners {} {
+  repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
+  if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization -skip_buffering
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Clock slew against the tree's target, the worse of both corners
+# Every pin of every net in the clock network is read.
+proc report_clock_slew {file} {
+  set out [open $file w]
+  set pins 0
+  set over 0
+  set worst 0.0
+  foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      incr pins
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $::clock_slew_target} {
+        puts $out [format "%-60s %.3f" [get_full_name $pin] $slew]
+        incr over
+      }
+    }
+  }
+  puts $out [format "clock pins %d, worst slew %.3f ns, %d over %.2f ns" \
+    $pins $worst $over $::clock_slew_target]
+  close $out
+}
+
+# Parasitics from the routed wires, one extraction for both corners
+proc extract_corners {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
+# Violations in the detailed router's report
+proc route_violations {file} {
+  set count 0
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}

@@ -1,0 +1,38 @@
+# Detailed route
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 1
+load_corners grt
+set reports $::out_dir/reports
+file mkdir $reports
+
+if {[file exists $reports/grt_congestion.rpt]} {
+  set overflow [route_violations $reports/grt_congestion.rpt]
+} else {
+  set overflow 0
+}
+if {$overflow > 0} {
+  error "drt: global route has $overflow congested gcells"
+}
+
+# Signals stay on Metal2 to Metal5, with Metal1 for pin access, below the TopMetal1
+# supply straps.
+if {![grt::have_routes]} {
+  error "drt: no global route in grt.odb"
+}
+set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+detailed_route -or_seed $::route_seed -output_drc $reports/drt_violations.rpt -verbose 1
+check_antennas -report_file $reports/drt_antenna.rpt
+
+# The database is written ahead of extraction, which drops the router's patches.
+save_stage drt
+
+# Extracted timing
+extract_corners
+read_sdc $::sdc_file
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
+  -fields {slew capacitance fanout} > $reports/drt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
+  > $reports/drt_hold.rpt
+report_stage drt "router violations [route_violations $reports/drt_violations.rpt]"
