@@ -152,3 +152,10 @@ signoff: $(OUT)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/final.v || status=1; \
 	exit $$status
+
+# README picture of the final layout, supplies hidden, 720 pixels wide and quantized
+.PHONY: layout-picture
+layout-picture: $(OUT)/final.odb
+	IMAGE_DB=$(OUT)/final.odb IMAGE_FILE=$(OUT)/reports/final_small.png IMAGE_WIDTH=720 \
+	  IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
+	convert $(OUT)/reports/final_small.png -colors 48 -strip runs/layout.png

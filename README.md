@@ -9,7 +9,7 @@ sequencer streams and clears the words over a 64-bit AXI4-Stream, and APB regist
 set the sweep. The block is one flat level, `rainy_avg`, on IHP SG13G2 at 115 MHz,
 closed under long-life rules.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 **The design is not signed off.** `signoff` has not yet given SIGNOFF PASS on it,
 and the open items stand in `signoff/pending`.
