@@ -159,3 +159,15 @@ layout-picture: $(OUT)/final.odb
 	IMAGE_DB=$(OUT)/final.odb IMAGE_FILE=$(OUT)/reports/final_small.png IMAGE_WIDTH=720 \
 	  IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
 	convert $(OUT)/reports/final_small.png -colors 48 -strip runs/layout.png
+
+# Hand-off views: LEF, netlist, SDC, and Liberty and SPEF for each corner, one
+# corner a session so that no view takes another corner's delays
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: handoff
+handoff: $(OUT)/final.gds
+	@mkdir -p $(LOGS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(PIN) $(OPENROAD) -no_init -exit flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(OUT)/final.gds $(OUT)/handoff/$(DESIGN).gds
