@@ -63,3 +63,12 @@ area from the run's own report.
      - not run
      - 665,981 um2 synthesized
      - trial_netlist.rst, div_bits.rst
+   * - first full pass
+     - GDS, sign-off by group
+     - -0.655 sign-off (+0.412 in the flow)
+     - -4.72 sign-off
+     - -0.275 slow, -0.190 fast, -0.567 shift
+     - 0
+     - 0 router violations; drc in first_signoff.rst
+     - 946,698 um2 standard cells, 53.5% with macros
+     - first_full_pass.rst, first_signoff.rst

@@ -23,19 +23,27 @@ has produced the figure yet.
 |---|---|---|---|
 | throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | `signoff --only bench`, workload run |
 | synthesized logic cells | setting 64,000 (plan about 32,000) | 45,024 at DIV_BITS 16 | trial synthesis (runs/div_bits.rst) |
-| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.152 ns placed, ideal clocks | trial netlist (runs/trial_netlist.rst) |
-| placed timing before routing work | WNS >= -0.43 ns | -0.152 ns | trial netlist |
-| SRAM read to capture register | slack >= 0 | +0.188 ns placed | scripts/report_sram_paths.tcl on the trial netlist |
-| hold, slow and fast | slack >= 0 | not measured after repair | |
-| max transition, data and clock | 0.75 ns, 0.35 ns | not measured on a routed layout | |
-| clock skew and insertion delay | 0.6 ns, 2.7 ns | not measured on a routed layout | |
-| clock trunks on Metal4 and Metal5, double width | all trunk nets | not measured on a routed layout | |
-| idle power over full load, standard cells | at most 15% | not measured | |
-| utilization | 52% | 51% placed | trial netlist |
-| core aspect ratio | about 3:2 | 2452.80 x 1636.74 um (1.499) | trial netlist |
-| pin sides | rx west, res and APB east | held by the floorplan check | `make check-floorplan` |
-| signal layers | Metal1 to Metal5 | not measured on a routed layout | |
-| static IR drop | at most 2% per rail | not measured | |
+| placed timing before routing work | WNS >= -0.43 ns | -0.152 ns, ideal clocks | trial netlist (runs/trial_netlist.rst) |
+| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.655 ns, 20 endpoints (open) | sign-off timing, first full pass |
+| hold, slow and fast | slack >= 0 | -0.275 ns slow, -0.190 ns fast in func; -0.567 ns in shift (open) | sign-off timing, first full pass |
+| max transition, data | 0.75 ns | 1.382 ns worst, 140 pins over (open) | sign-off electrical, first full pass |
+| max transition, clock | 0.35 ns (150 ps at typical) | 0.822 ns slow; 684 ps typical (open) | scripts/check_clock_tree.tcl; sign-off clocks |
+| clock skew and insertion delay | 0.6 ns, 2.7 ns | 0.954 ns, 2.840 ns at slow (open) | scripts/check_clock_tree.tcl, first full pass |
+| clock trunks on Metal4 and Metal5, double width | all trunk nets | rule on all 7 trunk nets; 0.2 um Metal3 stubs at the root buffer (open) | scripts/check_clock_tree.tcl |
+| idle power over full load, standard cells | at most 15% | 8.9% (4.10 mW over 45.85 mW) | scripts/check_power_ratio.py on sign-off power, first full pass |
+| utilization | 52% | 53.5% final (open) | sign-off placement, first full pass |
+| core aspect ratio | about 3:2 | 2452.80 x 1636.74 um (1.499) | floorplan check |
+| pin sides | rx west, res and APB east | all 280 signal pins on their sides | floorplan check |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5; no shape on TopMetal2 | sign-off routing; scripts/check_gds_layers.py |
+| static IR drop | at most 2% per rail | 0.20% (2.45 mV) | sign-off ir, first full pass |
+| DC current density, half the LEF limits | every segment | worst 55% of the limit (Metal1 rail) | scripts/check_current_density.py |
+| routing, antennas | no violation | 0 router violations; 7 antenna nets over 200 (open) | sign-off routing and antenna |
+| LVS | clean | clean | sign-off lvs, first full pass |
+| DRC | clean | see runs/first_signoff.rst | sign-off drc, first full pass |
+| equivalence, RTL against netlist | proved | proved (9 of 19,631 points on random cycles) | sign-off equiv and rtl |
+| gate-level simulation | every run on both netlists | 22 of 22 | sign-off gatesim |
+| scan shift, every chain | all nine chains | 5,740 flops on 9 chains, each shifts its full length | scripts/run_scan_shift.sh on final.v |
+| four-state run, no unknown control output | RTL and netlist | pass on both | scripts/run_xprop.sh on final.v |
 | RTL coverage | 90% lines and branches | 99.75% lines, 99.19% branches | `signoff --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 83.3% of 30 (open), control passes | `signoff --only mutants` |
 
@@ -43,12 +51,15 @@ has produced the figure yet.
 
 Closed: the specification and review record, the reference model, the RTL of
 every unit at full size, the testbench (eleven runs, all passing), constraints
-for func and shift, and the flow through placement and repair on the designed
-floorplan, which `signoff run --early` accepts (lock, sdc, constrained,
-exceptions). Open: the mutant rate over all modules, and everything from the
-clock tree on (tree, routing, GDS and a whole sign-off run), which stands in
-`signoff/pending` as it is measured. The block is flat, so flat timing across a
-hierarchy does not apply.
+for func and shift, the flow through placement on the designed floorplan, which
+`signoff run --early` accepts, and a first full pass to GDS with zero router
+violations, clean LVS, proved equivalence and passing gate-level runs. Open, and
+listed in `signoff/pending` with their figures: setup and hold after routing,
+data and clock slew, the clock tree's skew and insertion delay, seven antenna
+nets, utilization, and the mutant rate. The sign-off checks of the first full
+pass were run group by group (runs/first_signoff.rst), not as one whole run, so
+no run has recorded runs/signoff.csv yet. The block is flat, so flat timing
+across a hierarchy does not apply.
 
 ## Documents
 
@@ -71,6 +82,9 @@ holds every result and can be a link to a cache folder.
 | `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench`, the flow through placement and repair with the floorplan check, and `signoff run --early` on the placed database |
 | `make platform` | the long-life copy of the platform (technology LEF with halved DC current limits) |
 | `make synth`, `make floorplan` ... `make repair` | one flow stage each, from the database of the stage before |
+| `make cts`, `make grt`, `make drt`, `make final`, `make gds` | the back end, each from the stage before |
+| `make signoff` | builds to GDS, runs the whole sign-off and the project's own checks (`make own-checks`); it takes hours |
+| `make handoff` | LEF, netlist, SDC, GDS, and Liberty and SPEF for each corner, in build/rainy_avg/handoff |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through `signoff` |
 
