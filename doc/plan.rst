@@ -166,6 +166,28 @@ straight into a capture register beside each pin, with at most 0.2 ns of wire,
 and the bank mux comes a cycle later. A_CLK and its 64 capture registers hang on
 one leaf driver, and A_CLK never arrives after them.
 
+Clock structure
+---------------
+
+clk enters at the west edge at the spine. A root buffer there drives the ratio
+unit's root gate (clk_ratio), the first always-on buffer, and a trunk along the
+spine to a repeater where the street meets it. The repeater drives the two lane
+gates (clk_lane_n and clk_lane_s, one enable) at the centres of channels N and S,
+the readout's gate (clk_out) and a second always-on buffer for the east region,
+so the always-on branch, clk_front, comes in two parts. Each root gate is an
+sg13g2_slgcp_1 and drives only an sg13g2_buf_16 beside it, because a drive-1 gate
+cannot drive a trunk. The nets from the root to the first buffer level carry a
+double-width, double-spacing rule on Metal4 and Metal5. Below them the tree
+builder makes the leaves within the Liberty fanout of 8, and the branches are
+balanced by buf_16 stages measured against the latest branch.
+
+The budgets are 0.6 ns of skew, 2.7 ns of insertion delay and 0.35 ns of slew at
+every tree pin at the slow corner. Sign-off holds register clock pins to 150 ps at
+the typical corner, which is about 0.23 ns at slow, so the leaves are built to
+0.23 ns. A macro's A_CLK cannot share one leaf driver with all 64 of its capture
+registers under the fanout limit (65 pins), so each A_CLK sits on one of its
+capture registers' leaves, and must not arrive after them.
+
 Floorplan
 ---------
 
