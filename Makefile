@@ -68,11 +68,14 @@ $(eval $(call stage,route_estimate,$(OUT)/repair.odb))
 
 # Clock tree, routing and fill, each from the database before it
 BACKEND := flow/backend.tcl
-.PHONY: cts grt drt final gds final-image
+.PHONY: cts grt drt final eco gds final-image
 $(eval $(call stage,cts,$(OUT)/repair.odb $(BACKEND)))
 $(eval $(call stage,grt,$(OUT)/cts.odb $(BACKEND)))
 $(eval $(call stage,drt,$(OUT)/grt.odb $(BACKEND)))
 $(eval $(call stage,final,$(OUT)/drt.odb $(BACKEND)))
+
+# Hold repair on the routed database, the last stage before sign-off
+$(eval $(call stage,eco,$(OUT)/final.odb $(BACKEND)))
 
 # GDS from the final DEF
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so that file
@@ -85,19 +88,24 @@ GDS_LEFS := $(PLATFORM_TECH) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 GDS_CELLS := $(abspath $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
 GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
-gds: $(OUT)/final.gds
-$(OUT)/final.gds: $(OUT)/final.odb
+define gds_rule
+$(OUT)/$(1).gds: $(OUT)/$(1).odb
 	@mkdir -p $(LOGS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(OUT)/final.lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT) \
+	  --output $(OUT)/$(1).lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT) \
 	  --map-files $(abspath $(PLATFORM_DIR)/sg13g2.map)
-	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(PIN) $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(abspath $(OUT)/final.def) -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
-	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(OUT)/final.lyt) \
+	GDS_ALLOW_EMPTY='$$(GDS_EMPTY)' $(PIN) $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(abspath $(OUT)/$(1).def) -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $(OUT)/$(1).gds) -rd tech_file=$(abspath $(OUT)/$(1).lyt) \
 	  -rd layer_map=$(abspath $(PLATFORM_DIR)/sg13g2.map) \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; false)
-	@if grep -i "warning\|error" $(LOGS)/gds.log | grep -v "No mapping for purpose 'BLOCKAGE'" \
-	  | grep -v "Matches GDS_ALLOW_EMPTY" | grep .; then rm -f $@; false; fi
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds_$(1).log 2>&1 || (tail -30 $(LOGS)/gds_$(1).log; false)
+	@if grep -i "warning\|error" $(LOGS)/gds_$(1).log | grep -v "No mapping for purpose 'BLOCKAGE'" \
+	  | grep -v "Matches GDS_ALLOW_EMPTY" | grep .; then rm -f $(OUT)/$(1).gds; false; fi
+endef
+
+gds: $(OUT)/eco.gds
+$(eval $(call gds_rule,final))
+$(eval $(call gds_rule,eco))
 
 # Picture of the routed layout
 final-image: $(OUT)/final.odb
@@ -147,10 +155,10 @@ ci:
 include mk/checks.mk
 
 # Whole sign-off on the final layout, then the project's own checks; fails if either fails
-signoff: $(OUT)/final.gds
+signoff: $(OUT)/eco.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/eco.v CHECKS_DB=$(OUT)/eco.odb CHECKS_GDS=$(OUT)/eco.gds || status=1; \
 	exit $$status
 
 # README picture of the final layout, supplies hidden, 720 pixels wide and quantized
@@ -164,10 +172,10 @@ layout-picture: $(OUT)/final.odb
 # corner a session so that no view takes another corner's delays
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .PHONY: handoff
-handoff: $(OUT)/final.gds
+handoff: $(OUT)/eco.gds
 	@mkdir -p $(LOGS)
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(PIN) $(OPENROAD) -no_init -exit flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(OUT)/final.gds $(OUT)/handoff/$(DESIGN).gds
+	cp $(OUT)/eco.gds $(OUT)/handoff/$(DESIGN).gds

@@ -12,7 +12,7 @@ foreach lib [list \
   $::platform_dir/lib/${::sram_master}_${sram_corner}.lib] {
   read_liberty $lib
 }
-read_db $::out_dir/final.odb
+read_db $::out_dir/eco.odb
 source $::platform_dir/setRC.tcl
 
 # Parasitics of this corner

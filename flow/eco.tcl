@@ -1,0 +1,170 @@
+# Hold repair on the routed database
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set start [clock seconds]
+set ::clock_tree_built 1
+set reports $::out_dir/reports
+file mkdir $reports
+
+# Pins of every signal net, with the place and master of each cell on it
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::plain_fill_cells [[$inst getMaster] getName]] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Both corners with the final stage's parasitics
+# The SPEF is read rather than extracted here, because extraction in this session
+# leaves non-orthogonal wires in the database and the detailed router then stops with
+# DRT-1010.
+define_corners slow fast
+foreach lib $::slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $::fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::out_dir/final.odb
+source $::platform_dir/setRC.tcl
+set_dont_use $::dont_use_cells
+read_spef $::out_dir/final.spef
+read_sdc $::sdc_file
+report_stage eco_start
+set block [ord::get_db_block]
+
+# Fill out
+remove_fillers
+set cells_before [cell_count]
+set pins_before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Hold repair
+set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
+  -clock $::clock_min_layer-$::max_signal_layer
+foreach {layer adjustment} $::layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
+repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+
+# Endpoints left by the repair
+# repair_timing -hold gives up on a few endpoints (RSZ-0064) even where setup has
+# nanoseconds to spare. Each such pin gets a delay cell of its own if its setup slack
+# exceeds 1 ns.
+set leftover {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+      -group_path_count 1000] {
+    lappend leftover [get_full_name [$path_end pin]]
+  }
+}
+set delay_cells 0
+foreach name [lsort -unique $leftover] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin slack_max] < 1.0} {
+    puts "eco: hold endpoint $name left as it is"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+  incr delay_cells
+}
+puts "eco: $delay_cells delay cells at the leftover hold endpoints"
+
+# Legalize new cells only
+# Every cell that the repair left as it was is locked, so the legalizer moves only
+# new and resized cells and the other routes stay valid.
+set locked {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+save_stage eco_placed
+
+# Old wires of changed nets
+# The resizer already drops the wires of the nets that it edits, so this usually finds
+# none. It covers any changed net that is still routed.
+set pins_after [net_pins]
+set changed 0
+set destroyed 0
+dict for {name terms} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed nets changed, $destroyed old wires destroyed"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Detailed route
+detailed_route -or_seed $::route_seed -output_drc $reports/eco_violations.rpt -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# Fill and supplies
+filler_placement $::plain_fill_cells
+global_connect
+check_placement -verbose
+
+# Views
+# The database and the DEF are written ahead of extraction, which drops the router's
+# patches.
+save_stage eco
+write_def $::out_dir/eco.def
+write_verilog -remove_cells $::plain_fill_cells $::out_dir/eco.v
+
+# Extracted timing
+extract_corners
+read_sdc $::sdc_file
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
+  -fields {slew capacitance fanout} > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner slow \
+  > $reports/eco_hold_slow.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
+  > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+report_stage eco "router violations [route_violations $reports/eco_violations.rpt]" \
+  "cells added [expr {[cell_count] - $cells_before}]" \
+  "nets changed $changed" \
+  "run time [expr {[clock seconds] - $start}] s"
