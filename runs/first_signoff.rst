@@ -2,7 +2,8 @@ First sign-off of the routed layout
 ===================================
 
 The routed layout of the first full pass (final.odb, final.gds and synth.v of
-that pass) was judged by `signoff run` group by group, each with --only and its
+that pass), and then the same layout after the hold ECO (eco.odb, eco.gds), were
+judged by `signoff run` group by group, each with --only and its
 own out folder, rather than as one whole run: timing, layout, drc, lvs, the
 logic checks (size, structure, crossings, equiv, rtl) and gatesim. The function
 checks (lock, design, bench, coverage, mutants) ran on the same RTL in CI.
@@ -47,8 +48,10 @@ Verdicts
      - fail
      - 684 ps at typical against 150 ps, 92 of 5740 clock pins
    * - drc
-     - DRC_VERDICT
-     - DRC_FIGURE
+     - not finished
+     - front-end, back-end and well decks: 0 markers; the extra rules were still
+       running after 45 minutes when this record was written, so the check has
+       no verdict
 
 The tool's own lines for the failures:
 
@@ -63,6 +66,45 @@ The tool's own lines for the failures:
     fail capacitance/func/slow_1p08V_125C: 13 pins over; worst u_lane1.u_bank0.u_sram/A_DOUT[26] 72.38 fF (at most 64)
     fail slew/func/typ_1p20V_25C: 684.03 ps (at most 150), u_lane1.e5_index[0]$_DFFE_PN0P_/CLK; 92 of 5740 pins over
     fail nets: 7 nets break an antenna rule: net9779 on Metal4 at fanout9764/A (ratio 292.52, at most 200.00)
+
+After the hold ECO
+------------------
+
+flow/eco.tcl added 450 cells (448 hold buffers and 2 delay cells) and rerouted
+907 nets with zero router violations. Sign-off's timing group on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO
+     - After the ECO
+   * - setup, func, slow
+     - -0.655 ns, 20 endpoints
+     - -0.213 ns, 15 endpoints
+   * - hold, func, slow / typical / fast
+     - -0.275 / -0.141 / -0.190 ns
+     - met at all three
+   * - hold, shift, slow
+     - -0.567 ns, 161 endpoints
+     - -0.565 ns, 23 endpoints
+   * - data slew over 0.75 ns, slow
+     - 140 pins
+     - 140 pins
+   * - clock-pin slew at typical
+     - 684 ps
+     - 684 ps
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.21338 ns (at least 0), u_ratio_unit.stage_valid[11]$_DFF_PN0_/Q
+         to u_lane1.u_bank0.u_sram/A_ADDR[2]; 15 of 12137 endpoints miss, by 1.236 ns in all
+    fail hold/shift/slow_1p08V_125C: -0.56516 ns (at least 0), scan_en to u_ratio_unit.stage1_a[0]$_DFFE_PN0P_/SCE;
+         23 of 17741 endpoints miss
+
+The ECO runs under the functional SDC, so scan_en hold in shift is left for a
+second pass with the shift SDC. The layout, decks, logic and gatesim groups
+were not repeated on the ECO layout, except antenna, routing and lvs (below).
 
 Diagnosis
 ---------

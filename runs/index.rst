@@ -72,3 +72,12 @@ area from the run's own report.
      - 0 router violations; drc in first_signoff.rst
      - 946,698 um2 standard cells, 53.5% with macros
      - first_full_pass.rst, first_signoff.rst
+   * - hold ECO on the first full pass
+     - ECO database and GDS, sign-off timing
+     - -0.213
+     - -1.24
+     - met in func; -0.565 shift (scan_en)
+     - 0
+     - 0 router violations
+     - 450 cells added
+     - first_signoff.rst

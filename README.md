@@ -24,8 +24,8 @@ has produced the figure yet.
 | throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | `signoff --only bench`, workload run |
 | synthesized logic cells | setting 64,000 (plan about 32,000) | 45,024 at DIV_BITS 16 | trial synthesis (runs/div_bits.rst) |
 | placed timing before routing work | WNS >= -0.43 ns | -0.152 ns, ideal clocks | trial netlist (runs/trial_netlist.rst) |
-| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.655 ns, 20 endpoints (open) | sign-off timing, first full pass |
-| hold, slow and fast | slack >= 0 | -0.275 ns slow, -0.190 ns fast in func; -0.567 ns in shift (open) | sign-off timing, first full pass |
+| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.213 ns, 15 endpoints (open) | sign-off timing, first full pass after the hold ECO |
+| hold, slow and fast | slack >= 0 | met in func at every corner; -0.565 ns in shift, scan_en (open) | sign-off timing, first full pass after the hold ECO |
 | max transition, data | 0.75 ns | 1.382 ns worst, 140 pins over (open) | sign-off electrical, first full pass |
 | max transition, clock | 0.35 ns (150 ps at typical) | 0.822 ns slow; 684 ps typical (open) | scripts/check_clock_tree.tcl; sign-off clocks |
 | clock skew and insertion delay | 0.6 ns, 2.7 ns | 0.954 ns, 2.840 ns at slow (open) | scripts/check_clock_tree.tcl, first full pass |
@@ -37,9 +37,9 @@ has produced the figure yet.
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5; no shape on TopMetal2 | sign-off routing; scripts/check_gds_layers.py |
 | static IR drop | at most 2% per rail | 0.20% (2.45 mV) | sign-off ir, first full pass |
 | DC current density, half the LEF limits | every segment | worst 55% of the limit (Metal1 rail) | scripts/check_current_density.py |
-| routing, antennas | no violation | 0 router violations; 7 antenna nets over 200 (open) | sign-off routing and antenna |
+| routing, antennas | no violation | 0 router violations; 8 antenna nets over 200 after the ECO (open) | sign-off routing and antenna |
 | LVS | clean | clean | sign-off lvs, first full pass |
-| DRC | clean | see runs/first_signoff.rst | sign-off drc, first full pass |
+| DRC | clean | main and well decks 0 markers before the ECO; extra rules not finished, no verdict (open) | sign-off drc, first full pass |
 | equivalence, RTL against netlist | proved | proved (9 of 19,631 points on random cycles) | sign-off equiv and rtl |
 | gate-level simulation | every run on both netlists | 22 of 22 | sign-off gatesim |
 | scan shift, every chain | all nine chains | 5,740 flops on 9 chains, each shifts its full length | scripts/run_scan_shift.sh on final.v |
@@ -53,9 +53,9 @@ Closed: the specification and review record, the reference model, the RTL of
 every unit at full size, the testbench (eleven runs, all passing), constraints
 for func and shift, the flow through placement on the designed floorplan, which
 `signoff run --early` accepts, and a first full pass to GDS with zero router
-violations, clean LVS, proved equivalence and passing gate-level runs. Open, and
-listed in `signoff/pending` with their figures: setup and hold after routing,
-data and clock slew, the clock tree's skew and insertion delay, seven antenna
+violations, clean LVS, proved equivalence, passing gate-level runs, and a scripted hold ECO that meets functional hold at every corner. Open, and
+listed in `signoff/pending` with their figures: setup after routing, hold in shift,
+data and clock slew, the clock tree's skew and insertion delay, eight antenna
 nets, utilization, and the mutant rate. The sign-off checks of the first full
 pass were run group by group (runs/first_signoff.rst), not as one whole run, so
 no run has recorded runs/signoff.csv yet. The block is flat, so flat timing
