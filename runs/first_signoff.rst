@@ -103,8 +103,10 @@ flow/eco.tcl added 450 cells (448 hold buffers and 2 delay cells) and rerouted
          23 of 17741 endpoints miss
 
 The ECO runs under the functional SDC, so scan_en hold in shift is left for a
-second pass with the shift SDC. The layout, decks, logic and gatesim groups
-were not repeated on the ECO layout, except antenna, routing and lvs (below).
+second pass with the shift SDC. On the ECO's database and GDS, routing passes
+(6 of 6 items, zero violations), lvs passes (10 of 10), and antenna finds 8 nets
+over the ratio of 200, one more than before. The other layout checks, drc, the
+logic checks and gatesim were not repeated on the ECO layout.
 
 Diagnosis
 ---------
