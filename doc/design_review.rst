@@ -183,7 +183,7 @@ Second review
 Later changes
 -------------
 
-Three changes came from work after the review. Each was checked against the
+Four changes came from work after the review. Each was checked against the
 same cases before it was made.
 
 .. list-table::
@@ -220,3 +220,19 @@ same cases before it was made.
      - DIV_BITS = 16, the nearest, with ratios within about one LSB of the
        exact value. The size check allows 96,000.
      - trial synthesis record; the model's precision tests
+   * - L4
+     - Each lane built its SRAM request combinationally from its inputs, so the
+       path from the ratio unit's last valid register (west region) to the lane 1
+       SRAM address pins (channel N) crossed the west region and the bank mux in
+       one cycle. Sign-off setup at the slow corner in the first full pass:
+       -0.655 ns on 20 endpoints, and -0.213 ns on 15 after the hold ECO.
+     - serious
+     - Each lane registers every input that feeds a bank request or its E0
+       registers, and the phase bit, in a request register in its channel. Every
+       access of the lane passes that register, so parities, the 7-cycle loop
+       and the 2, 4 and 6-cycle forwards are unchanged. A readout word returns
+       one cycle later and the readout's last-word mark moves with it. The lane's
+       busy includes the register.
+     - bench runs ``test=short_profiles``, ``test=workload``, ``test=abort`` and
+       the rest of the bench; the lanes' parity and hazard assertions; setup at
+       sign-off once the layout is rebuilt

@@ -121,34 +121,66 @@ Each lane updates one word per bin. The read-modify-write loop below is the
 block's hardest path, because a short profile revisits a word before its previous
 update has been written. Rather than stall, the lane forwards.
 
+The lane registers every request at its input first (edge R below). The ratio
+unit sits in the west region and the macros in the channels, so a request that
+went straight from the ratio unit to the macro pins would have the whole wire
+across the west region and the bank address, enable and data mux in one cycle.
+With the request register in the channel, the mux works from registers beside
+the macros. The update's valid, index, ratios and low-reference flag, the
+readout's read valid and index, the zero valid, zero-all and index, and the
+phase bit all pass the same register, so every access of the lane moves one
+cycle later together and the lane behaves as before, one cycle behind its inputs.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge after the read
+   * - Edge
+     - Cycles after the request
      - Stage
+   * - R
+     - 1
+     - request register samples the lane's inputs
    * - E0
+     - 2
      - SRAM samples the read address
    * - E1
+     - 3
      - DOUT captured in the bank's register beside the macro
    * - E2
-     - bank mux and forward select
+     - 4
+     - bank mux and forward select; a readout word leaves the lane here
    * - E3
+     - 5
      - n·rI, n·rQ and K·n for the incoming count
    * - E4
+     - 6
      - count chosen (n or n + 1 from the previous decision), differences with
        the forwarded word
    * - E5
-     - L1 sum, compare, decision and the new word
+     - 7
+     - L1 sum, compare, decision and the new word; the reject event is registered
+       here
    * - E6
+     - 8
      - write register
    * - E7
+     - 9
      - SRAM samples the write
 
-Read to write-back is 7 cycles, which is odd, so a lane's reads and writes fall
-in opposite parities and a single-port macro never sees both in one cycle. A
-revisit 2 cycles later takes the whole previous word from the E5 register into
-its E4 stage. Revisits 4 and 6 cycles later take it into E2 from the E5 register
-or the write register. At 8 cycles the SRAM already holds it.
+Read to write-back is 7 cycles (E0 to E7), which is odd, so a lane's reads and
+writes fall in opposite parities and a single-port macro never sees both in one
+cycle. A revisit 2 cycles later takes the whole previous word from the E5
+register into its E4 stage. Revisits 4 and 6 cycles later take it into E2 from
+the E5 register or the write register. At 8 cycles the SRAM already holds it.
+The request register adds a cycle ahead of the loop and none inside it, so these
+distances hold.
+
+The readout sees the extra cycle. A word that it requests in cycle t comes back
+from the lane in cycle t + 4, and the readout delays its last-word mark to
+match. Every consumer of the lanes' busy flags (the lane clock enable and the
+drain) sees the request register, because each lane's busy includes it. A zero
+write of the clear pass therefore keeps clk_lane running for the cycle that it
+waits in the register.
 
 Memories
 --------

@@ -1,7 +1,10 @@
 // Accumulator lane: the read-modify-write loop of one ratio over its four banks.
-// An update reads its word at E0, the bank register captures it at E1, and the
-// outlier test and the add run from E2 to E5; the write register drives the
-// macro in the cycle that ends at E7, which is in the other parity from the read.
+// Every request, phase bit included, is first registered at the lane's input, so
+// the bank address, enable and data mux sits beside the macros and the lane runs
+// one cycle behind its inputs. An update reads its word at E0, the bank register
+// captures it at E1, and the outlier test and the add run from E2 to E5; the
+// write register drives the macro in the cycle that ends at E7, which is in the
+// other parity from the read.
 // A revisit before the write has landed takes the newest copy of the word from
 // the pipeline: from the E5 register into E4 at 2 cycles, from the E5 register or
 // the write register into E2 at 4 or 6 cycles.
@@ -41,6 +44,19 @@ module acc_lane #(
     logic signed [25:0] sum_q;
     logic signed [25:0] sum_i;
   } acc_word_t;
+
+  // request registers
+  logic               request_phase;
+  logic               request_update_valid;
+  logic [10:0]        request_update_index;
+  logic signed [15:0] request_ratio_i;
+  logic signed [15:0] request_ratio_q;
+  logic               request_low_ref;
+  logic               request_readout_valid;
+  logic [10:0]        request_readout_index;
+  logic               request_zero_valid;
+  logic               request_zero_all;
+  logic [10:0]        request_zero_index;
 
   // E0 registers
   logic               e0_valid;
@@ -128,11 +144,63 @@ module acc_lane #(
   logic [3:0]         write_req;
   logic [63:0]        bank_rdata [4];
 
-  assign read_any = upd_valid | ro_read_valid;
-  assign read_bank = upd_valid ? upd_index[1:0] : ro_index[1:0];
-  assign read_address = upd_valid ? upd_index[10:2] : ro_index[10:2];
-  assign zero_any = zero_valid | zero_all;
-  assign write_address = zero_any ? zero_index[10:2] : e6_index[10:2];
+  // request stage
+  // The wire from the ratio unit in the west region to the channel takes a whole
+  // cycle, so every lane input is registered here before it reaches a macro pin.
+  // Readout reads and zero writes pass the same stage, which keeps the relative
+  // timing of all accesses and the parity of each one.
+  always_ff @(posedge clk_lane or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      request_phase <= 1'b0;
+      request_update_valid <= 1'b0;
+      request_readout_valid <= 1'b0;
+      request_zero_valid <= 1'b0;
+      request_zero_all <= 1'b0;
+    end else begin
+      request_phase <= phase;
+      request_update_valid <= upd_valid;
+      request_readout_valid <= ro_read_valid;
+      request_zero_valid <= zero_valid;
+      request_zero_all <= zero_all;
+    end
+  end
+
+  always_ff @(posedge clk_lane or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      request_update_index <= '0;
+      request_ratio_i <= '0;
+      request_ratio_q <= '0;
+      request_low_ref <= 1'b0;
+    end else if (upd_valid) begin
+      request_update_index <= upd_index;
+      request_ratio_i <= upd_ratio_i;
+      request_ratio_q <= upd_ratio_q;
+      request_low_ref <= upd_low_ref;
+    end
+  end
+
+  always_ff @(posedge clk_lane or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      request_readout_index <= '0;
+    end else if (ro_read_valid) begin
+      request_readout_index <= ro_index;
+    end
+  end
+
+  always_ff @(posedge clk_lane or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      request_zero_index <= '0;
+    end else if (zero_valid || zero_all) begin
+      request_zero_index <= zero_index;
+    end
+  end
+
+  // bank requests
+  assign read_any = request_update_valid | request_readout_valid;
+  assign read_bank = request_update_valid ? request_update_index[1:0] : request_readout_index[1:0];
+  assign read_address = request_update_valid ? request_update_index[10:2] : request_readout_index[10:2];
+  assign zero_any = request_zero_valid | request_zero_all;
+  assign write_address = zero_any ? request_zero_index[10:2] : e6_index[10:2];
   assign bank_address = read_any ? read_address : write_address;
   assign bank_wdata = zero_any ? 64'd0 : e6_word;
 
@@ -141,12 +209,12 @@ module acc_lane #(
   assign read_req[2] = read_any && read_bank == 2'd2;
   assign read_req[3] = read_any && read_bank == 2'd3;
 
-  assign write_bank = zero_valid ? zero_index[1:0] : e6_index[1:0];
-  assign write_one = zero_valid | e6_valid;
-  assign write_req[0] = zero_all || (write_one && write_bank == 2'd0);
-  assign write_req[1] = zero_all || (write_one && write_bank == 2'd1);
-  assign write_req[2] = zero_all || (write_one && write_bank == 2'd2);
-  assign write_req[3] = zero_all || (write_one && write_bank == 2'd3);
+  assign write_bank = request_zero_valid ? request_zero_index[1:0] : e6_index[1:0];
+  assign write_one = request_zero_valid | e6_valid;
+  assign write_req[0] = request_zero_all || (write_one && write_bank == 2'd0);
+  assign write_req[1] = request_zero_all || (write_one && write_bank == 2'd1);
+  assign write_req[2] = request_zero_all || (write_one && write_bank == 2'd2);
+  assign write_req[3] = request_zero_all || (write_one && write_bank == 2'd3);
 
   // banks
   acc_bank u_bank0 (
@@ -195,8 +263,8 @@ module acc_lane #(
       e0_valid <= 1'b0;
       e0_readout <= 1'b0;
     end else begin
-      e0_valid <= upd_valid;
-      e0_readout <= ro_read_valid;
+      e0_valid <= request_update_valid;
+      e0_readout <= request_readout_valid;
     end
   end
 
@@ -214,11 +282,11 @@ module acc_lane #(
       e0_ratio_i <= '0;
       e0_ratio_q <= '0;
       e0_low_ref <= 1'b0;
-    end else if (upd_valid) begin
-      e0_index <= upd_index;
-      e0_ratio_i <= upd_ratio_i;
-      e0_ratio_q <= upd_ratio_q;
-      e0_low_ref <= upd_low_ref;
+    end else if (request_update_valid) begin
+      e0_index <= request_update_index;
+      e0_ratio_i <= request_ratio_i;
+      e0_ratio_q <= request_ratio_q;
+      e0_low_ref <= request_low_ref;
     end
   end
 
@@ -507,7 +575,11 @@ module acc_lane #(
     end
   end
 
-  assign busy = e0_valid
+  assign busy = request_update_valid
+              | request_readout_valid
+              | request_zero_valid
+              | request_zero_all
+              | e0_valid
               | e1_valid
               | e2_valid
               | e3_valid
@@ -530,20 +602,23 @@ module acc_lane #(
     /* verilator lint_off SYNCASYNCNET */
     if (engine_rst_n) begin
     /* verilator lint_on SYNCASYNCNET */
-      assert (!(read_any && phase != READ_PHASE)) else $error("acc_lane %0d: read in the write parity", LANE);
-      assert (!((e6_valid || zero_valid) && phase == READ_PHASE)) else $error("acc_lane %0d: write in the read parity", LANE);
-      assert (!(upd_valid && ro_read_valid)) else $error("acc_lane %0d: update and readout read together", LANE);
+      assert (!(read_any && request_phase != READ_PHASE)) else $error("acc_lane %0d: read in the write parity", LANE);
+      assert (!((e6_valid || request_zero_valid) && request_phase == READ_PHASE)) else $error("acc_lane %0d: write in the read parity", LANE);
+      assert (!(request_update_valid && request_readout_valid)) else $error("acc_lane %0d: update and readout read together", LANE);
       assert (!(e6_valid && zero_any)) else $error("acc_lane %0d: update write and zero write together", LANE);
-      assert (!((ro_read_valid || zero_any) && update_in_flight)) else $error("acc_lane %0d: readout request while updates are in flight", LANE);
-      assert (!(upd_valid && readout_in_flight)) else $error("acc_lane %0d: update while a readout read is in flight", LANE);
+      assert (!((request_readout_valid || zero_any) && update_in_flight)) else $error("acc_lane %0d: readout request while updates are in flight", LANE);
+      assert (!(request_update_valid && readout_in_flight)) else $error("acc_lane %0d: update while a readout read is in flight", LANE);
+
+      // the request stage follows the engine's phase one cycle late
+      assert (!((request_update_valid || request_readout_valid || zero_any) && request_phase == phase)) else $error("acc_lane %0d: request phase not one cycle behind", LANE);
 
       // every stage keeps its own parity, so revisits come only at even distances
-      assert (!((e0_valid || e0_readout) && phase == READ_PHASE)) else $error("acc_lane %0d: E0 out of parity", LANE);
-      assert (!((e1_valid || e1_readout) && phase != READ_PHASE)) else $error("acc_lane %0d: E1 out of parity", LANE);
-      assert (!((e2_valid || e2_readout) && phase == READ_PHASE)) else $error("acc_lane %0d: E2 out of parity", LANE);
-      assert (!(e3_valid && phase != READ_PHASE)) else $error("acc_lane %0d: E3 out of parity", LANE);
-      assert (!(e4_valid && phase == READ_PHASE)) else $error("acc_lane %0d: E4 out of parity", LANE);
-      assert (!(e5_valid && phase != READ_PHASE)) else $error("acc_lane %0d: E5 out of parity", LANE);
+      assert (!((e0_valid || e0_readout) && request_phase == READ_PHASE)) else $error("acc_lane %0d: E0 out of parity", LANE);
+      assert (!((e1_valid || e1_readout) && request_phase != READ_PHASE)) else $error("acc_lane %0d: E1 out of parity", LANE);
+      assert (!((e2_valid || e2_readout) && request_phase == READ_PHASE)) else $error("acc_lane %0d: E2 out of parity", LANE);
+      assert (!(e3_valid && request_phase != READ_PHASE)) else $error("acc_lane %0d: E3 out of parity", LANE);
+      assert (!(e4_valid && request_phase == READ_PHASE)) else $error("acc_lane %0d: E4 out of parity", LANE);
+      assert (!(e5_valid && request_phase != READ_PHASE)) else $error("acc_lane %0d: E5 out of parity", LANE);
 
       // the registered forward selects match the word that they pick
       assert (e1_from_e5 == (e1_valid && e5_valid && e5_index == e1_index)) else $error("acc_lane %0d: stale E5 forward select", LANE);

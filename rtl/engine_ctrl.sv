@@ -179,8 +179,9 @@ module engine_ctrl (
   end
 
   // clock requests
-  // Every lane request of the readout and the clear pass already holds clk_lane
-  // through readout.lane_busy, so the engine itself never needs the lane clock.
+  // Every lane request of the readout and the clear pass holds clk_lane through
+  // readout.lane_busy while it is issued, and through the lane's own busy while it
+  // waits in the lane's request register, so the engine never needs the lane clock.
   assign lane_clk_request = 1'b0;
   assign out_clk_request = readout_start | clear_start;
 

@@ -3,6 +3,8 @@
 // reads word i in a phase-0 cycle, lane 2 reads it in the next cycle while lane 1
 // writes it to zero, and lane 2 zeroes it in the cycle after. A pair of reads is
 // issued only when the result FIFO has room for both words beside those in flight.
+// A lane returns a read word four cycles after its request, one cycle for the
+// lane's request register and three through the macro and the bank mux.
 module readout (
   input  logic        clk_out,
   input  logic        engine_rst_n,
@@ -40,7 +42,7 @@ module readout (
 );
 
   // A word holds its place from the read until it moves to the output register,
-  // about six cycles, so eight entries keep the stream at one word a cycle.
+  // about seven cycles, so eight entries keep the stream at one word a cycle.
   localparam int FIFO_DEPTH = 8;
 
   // read-and-clear pass
@@ -63,7 +65,7 @@ module readout (
   logic [10:0] lane2_index;
   logic        lane1_last;
   logic        lane2_last;
-  logic [2:0]  last_delay;
+  logic [3:0]  last_delay;
 
   // result FIFO
   logic [64:0] fifo_entry [FIFO_DEPTH];
@@ -144,7 +146,7 @@ module readout (
       lane2_last <= lane1_last;
       lane2_clear <= lane1_clear;
       lane2_index <= lane1_index;
-      last_delay <= {last_delay[1:0], lane2_last};
+      last_delay <= {last_delay[2:0], lane2_last};
       clear_done <= lane2_clear && !lane1_clear;
     end
   end
@@ -162,7 +164,7 @@ module readout (
 
   // result FIFO
   assign push = lane1_rdata_valid | lane2_rdata_valid;
-  assign push_entry = lane1_rdata_valid ? {1'b0, lane1_rdata} : {last_delay[2], lane2_rdata};
+  assign push_entry = lane1_rdata_valid ? {1'b0, lane1_rdata} : {last_delay[3], lane2_rdata};
   assign head_entry = fifo_entry[fifo_read_pointer];
   assign pop = fifo_count != 4'd0 && (!res_tvalid || res_tready);
 
@@ -243,7 +245,7 @@ module readout (
       assert (!(lane1_read && phase)) else $error("readout: lane 1 read outside phase 0");
       assert (!(lane2_read && !phase)) else $error("readout: lane 2 read outside phase 1");
       assert (!(lane1_rdata_valid && lane2_rdata_valid)) else $error("readout: both lanes returned data together");
-      assert (!(last_delay[2] && !lane2_rdata_valid)) else $error("readout: last word tag without lane 2 data");
+      assert (!(last_delay[3] && !lane2_rdata_valid)) else $error("readout: last word tag without lane 2 data");
       assert (!(push && fifo_count == 4'(FIFO_DEPTH))) else $error("readout: result FIFO overflow");
       assert (reserved <= 4'(FIFO_DEPTH)) else $error("readout: more words reserved than the FIFO holds");
       assert (fifo_count <= reserved) else $error("readout: FIFO holds a word that was not reserved");
