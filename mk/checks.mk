@@ -12,10 +12,14 @@ CHECKS_IDLE_RUN ?= build/signoff/rainy_avg-idle
 CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CHECKS_THREADS ?= $(or $(NUM_CORES),3)
 
-OWN_CHECKS := check-clock-tree check-power-ratio check-current-density check-gds-layers \
+OWN_CHECKS := check-floorplan-final check-clock-tree check-power-ratio check-current-density check-gds-layers \
   check-sdc-derates scan-shift xprop
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+# Floorplan targets on the final database, with no cell growth to come
+check-floorplan-final:
+	FLOORPLAN_DB=$(CHECKS_DB) CELL_GROWTH=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-clock-tree:
 	CLOCK_DB=$(CHECKS_CLOCK_DB) CLOCK_SPEF_DIR=$(CHECKS_SIGNOFF_RUN)/parasitics \

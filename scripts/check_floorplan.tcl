@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[lsearch -exact $::fill_cells [$master getName]] < 0} {
+  } elseif {[lsearch -exact $::fill_cells [$master getName]] < 0 && [$master getType] ne "CORE_SPACER"} {
     lappend cells $inst
     if {![$inst isPlaced]} {
       incr unplaced
@@ -276,19 +276,34 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routed wires are read with the wire decoder, each path and via by its top layer.
+set decoder [odb::new_dbWireDecoder]
+set wired_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+  incr wired_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
       lappend high_signal "net [$net getName]"
       break
     }
   }
 }
+odb::delete_dbWireDecoder $decoder
 set on_forbidden 0
 set forbidden [$tech findLayer $forbidden_layer]
 foreach net [$block getNets] {
@@ -303,7 +318,7 @@ foreach net [$block getNets] {
 set settings_ok [expr {$::max_signal_layer eq $top_signal_layer}]
 result routing_layers \
   [expr {$settings_ok && [llength $high_signal] == 0 && $on_forbidden == 0}] \
-  "max signal layer $::max_signal_layer (target $top_signal_layer),\
+  "max signal layer $::max_signal_layer (target $top_signal_layer), $wired_nets routed nets,\
  [llength $high_signal] signal shapes above it, $on_forbidden supply shapes on $forbidden_layer"
 
 puts "check_floorplan: $failures failed"
