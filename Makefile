@@ -168,14 +168,24 @@ layout-picture: $(OUT)/final.odb
 	  IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
 	convert $(OUT)/reports/final_small.png -colors 48 -strip runs/layout.png
 
-# Hand-off views: LEF, netlist, SDC, and Liberty and SPEF for each corner, one
-# corner a session so that no view takes another corner's delays
+# Hand-off views: GDS, LEF, netlists, SDC per mode, and Liberty and SPEF per corner.
+# Each Liberty model is written in a session of its own corner, so that no view
+# takes another corner's delays.
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+HANDOFF_RUN = $(PIN) $(OPENROAD) -no_init -exit flow/handoff.tcl > $(LOGS)/handoff_$(1).log 2>&1 \
+  || { tail -20 $(LOGS)/handoff_$(1).log; exit 1; }
 .PHONY: handoff
 handoff: $(OUT)/eco.gds
-	@mkdir -p $(LOGS)
+	rm -rf $(OUT)/handoff
+	@mkdir -p $(LOGS) $(OUT)/handoff
+	HANDOFF_STEP=layout $(call HANDOFF_RUN,layout)
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_STEP=constraints HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    $(call HANDOFF_RUN,$$mode); \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(PIN) $(OPENROAD) -no_init -exit flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	  HANDOFF_STEP=timing HANDOFF_CORNER=$$corner $(call HANDOFF_RUN,$$corner); \
 	done
 	cp $(OUT)/eco.gds $(OUT)/handoff/$(DESIGN).gds
+	@ls -l $(OUT)/handoff
