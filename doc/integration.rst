@@ -1,0 +1,431 @@
+Rainy-AVG chip integration
+==========================
+
+Rainy-AVG is placed on the receiver ASIC as one flat hard block, ``rainy_avg``,
+2472.96 um wide and 1659.42 um high. It holds the eight 512x64 SRAMs and all of its
+logic. Signals are routed on Metal1 to Metal5, the power grid uses Metal1, Metal5
+and TopMetal1, and the TopMetal1 straps are the block's supply pins. Nothing is
+drawn on TopMetal2, which is left to the chip. The block runs on two asynchronous
+clocks, clk at 115 MHz for the streams and apb_pclk at 50 MHz for the register
+file, and is closed under the long-life rules described below.
+
+The block is not signed off yet. Its open items are listed under Open items, and
+the figures in this document name the run that produced them.
+
+Ports
+-----
+
+Every signal pin is a 0.72 x 0.20 um rectangle at the edge of the outline (clk is
+1.0 x 0.4 um). Pins on the west and east edges are on Metal3, and those on the south
+edge are on Metal2. Positions are the pin centres, measured from the block's lower
+left corner in the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Side and layer
+     - Position (um)
+     - Clock
+     - Budget in func, in / out
+   * - receivers
+     - rx_a_*, rx_b1_*, rx_b2_* (105 in, 3 tready out)
+     - west, Metal3
+     - y 814 to 1656
+     - clk
+     - 3.5 ns / 3.5 ns
+   * - engine clock and reset
+     - clk, rst_n
+     - west, Metal3
+     - y 829.0, 365.0
+     - clk
+     - rst_n: 8.695 ns to its synchronizer
+   * - result stream
+     - res_tdata[63:0], res_tlast, res_tvalid out, res_tready in
+     - east, Metal3
+     - y 430 to 724
+     - clk
+     - 3.9 ns / 3.9 ns
+   * - APB
+     - apb_paddr[11:0], apb_psel, apb_penable, apb_pwrite, apb_pwdata[31:0] in,
+       apb_prdata[31:0], apb_pready, apb_pslverr out
+     - east, Metal3
+     - y 1.7 to 726
+     - apb_pclk
+     - 10 ns / 10 ns
+   * - APB clock and reset
+     - apb_pclk, apb_presetn
+     - east, Metal3
+     - y 371.3, 369.2
+     - apb_pclk
+     - apb_presetn: 8.695 ns to its synchronizer
+   * - test inputs
+     - scan_en, test_mode, scan_in[8:0]
+     - south, Metal2
+     - x 407.5 to 431.5
+     - clk, and apb_pclk for scan_in[8]
+     - 10 ns
+   * - test outputs
+     - scan_out[8:0]
+     - south, Metal2
+     - x 2041.9 to 2061.1
+     - clk, and apb_pclk for scan_out[8]
+     - 10 ns
+   * - supplies
+     - VDD, VSS
+     - TopMetal1 straps
+     - see Power
+     -
+     -
+
+A budget is the part of the clock period that the chip may use outside the block,
+counted from the clock edge as it arrives at the block's registers (the mean
+arrival over the registers that the port reaches). An input budget of 3.5 ns means
+that rx data must be at the pin 3.5 ns after that edge at the latest. An output
+budget of 3.9 ns is what the chip needs after the pin, so res_tdata leaves the
+block within 8.695 - 3.9 - 0.26 = 4.535 ns of the edge. Every minimum budget is 0,
+so the block meets hold with no delay outside it. The block was closed with an
+sg13g2_buf_4 driving each input and 20 fF on every port. The interface specification
+(Rainy-AVG interface, sections Ports and Register map) gives the function of each
+port.
+
+In shift every port gets 10 ns at the 40 ns period. scan_out[8:0] is constant 0 in
+func, and the receivers' unread bits (rx_b1_tuser[1], rx_b2_tuser[1]) and
+apb_paddr[1:0] have no load inside the block.
+
+Clocks and resets
+-----------------
+
+clk and apb_pclk are asynchronous. Every crossing between them lies inside the
+block (the command and status handshakes and the reset-seen synchronizers), so the
+chip sees each functional port timed on one clock only. At the slow corner the block's tree
+takes 2.840 ns from the clk pin to the registers, against a budget of 2.7 ns
+(scripts/check_clock_tree.tcl, first full pass). The Liberty views count that
+delay into their arcs, so the chip balances its own tree against the views rather
+than against a separate latency figure.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so the chip needs no timing relation between a
+reset and the clocks. Inside the block each reset port must reach its
+synchronizers within one clk period. Both clocks must run while either reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - What it clears
+   * - rst_n
+     - clk
+     - 100 ns (eleven clk periods)
+     - the engine, its FIFOs and configuration copy, followed by a 512-cycle
+       clear pass; the register file keeps its contents
+   * - apb_presetn
+     - apb_pclk
+     - 100 ns (five apb_pclk periods)
+     - the register file; a running sweep goes on
+
+The 100 ns lets the other domain's synchronizer see the reset with a full apb_pclk
+period to spare. The interface specification (section Clocks and resets) gives
+the outcome of each reset alone and of both together.
+
+Test modes and scan
+-------------------
+
+The block has two modes. In func, test_mode and scan_en are 0, which the chip must
+hold during normal operation. In shift, test_mode is 1 for the whole scan test.
+It makes every clock gate transparent, takes each reset straight from its port
+instead of its synchronizer, and opens the AND gates on scan_in and scan_out. The
+tester then raises scan_en to shift and lowers it for the capture cycle.
+
+A tester must observe the following:
+
+* clk and apb_pclk run at 25 MHz (40 ns) from one source and in phase, because the
+  shift constraints time the paths between the two domains at that period.
+* rst_n and apb_presetn are held high while shifting, since under test_mode a low
+  reset clears every register of its domain at once.
+* All nine chains shift on the rising edge of their clock. Chains 0 to 7 are on clk
+  and chain 8 on apb_pclk, so no chain crosses a domain.
+* 695 shift cycles load the longest chain. The shorter chains are padded at the
+  front of their patterns.
+
+The chains are stitched by position after placement (flow/chains.tcl). The clk
+registers are sorted from south to north and cut into eight bands of equal count,
+one band a chain, and each band is followed in a snake through strips 15.12 um
+high. A chain is never allowed to end on a synchronizer's first stage. The
+lengths and last registers below are from the chains stage's log of the current
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - Last register
+   * - 0
+     - clk
+     - 694
+     - u_ratio_unit.stage3_newton_high[6]
+   * - 1
+     - clk
+     - 694
+     - u_engine_ctrl.cnt_align[10]
+   * - 2
+     - clk
+     - 694
+     - u_readout.fifo_entry[111]
+   * - 3
+     - clk
+     - 694
+     - u_rx_gate.search_window[0]
+   * - 4
+     - clk
+     - 694
+     - u_rx_gate.square_b1[11]
+   * - 5
+     - clk
+     - 694
+     - u_lane1.e4_difference_i[25]
+   * - 6
+     - clk
+     - 694
+     - u_lane1.e4_negated_q[22]
+   * - 7
+     - clk
+     - 695
+     - u_lane1.u_bank0.capture_word[12]
+   * - 8
+     - apb_pclk
+     - 187
+     - u_apb_regs.apb_prdata[24]
+
+That is 5,740 registers in all. A shift simulation through every chain
+(scripts/run_scan_shift.sh, on the netlist of the first full pass) shifted each
+chain over its full length. Hold in shift is still open (see Open items), so scan
+at speed on silicon is not yet covered by timing.
+
+SRAM test pins
+--------------
+
+The SRAMs' BIST ports are tied inside the block and are not brought out. In every
+macro A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN and A_BIST_REN are tied to 0,
+and A_BIST_ADDR, A_BIST_DIN and A_BIST_BM to all zeros. A_DLY is tied to 1, as
+the macro's datasheet asks, and the bit mask A_BM to all ones. The chip therefore
+cannot run the macros' own BIST. The memories are reached only through the
+function (every word is cleared after reset and read back in a readout).
+
+Power
+-----
+
+VDD and VSS are 25 straps each on TopMetal1, 2.2 um wide, running north to south
+from y = 10.7 um to y = 1648.7 um. They come in VDD and VSS pairs 2.0 um apart at a
+100.8 um pitch, with one pair on the core's centre line. The first VSS strap starts
+at x = 22.58 um and the last VDD strap ends at x = 2448.18 um. The chip's grid must
+meet every strap from TopMetal2, with TopVia2 at each crossing, so that the straps
+are held at the supply along their length.
+
+TopMetal2 is free over the whole block. The chip's straps there must keep the
+kit's TopMetal2 rules among themselves, and in particular TM2.bR of the kit's
+design rules: 5.0 um between TopMetal2 lines where one of them is wider than
+5.0 um and they run side by side for more than 50 um. The kit's rule deck
+checks TM2.bR only among its recommended rules, so it must be run with those
+enabled.
+
+The static IR drop limit is 2% of 1.2 V per rail for the whole path from the pads
+to the cells. The block's share is the drop that sign-off measures with the supply
+held at its TopMetal1 pins, taken from the sign-off run named in the README's
+targets table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static IR drop inside the block, worst rail
+     - 0.20% (2.45 mV), first full pass figure
+     - sign-off ir, first full pass (First sign-off of the routed layout)
+   * - left for the chip's grid, pads to straps
+     - 1.80% (21.6 mV)
+     - from the figure above
+   * - block power at the workload
+     - 53.8 mW
+     - sign-off power, first full pass
+
+The 0.20% stands until a whole sign-off run on the final layout replaces it.
+
+Long-life rules
+---------------
+
+The block is closed for fifteen years of continuous duty, by rules that only
+tighten the kit. Timing carries a late derate of 1.11 on cell delays (5% on-chip
+variation and 6% end-of-life slowdown) and 1.05 on net delays, and an early derate
+of 0.95 on both, at every corner and in both modes. The SRAM has slow, typical and
+fast views of its own and gets nothing extra.
+
+Electromigration is checked against half the kit's DC current limits. The flow
+reads the kit's platform through a copy in the build folder. ``make platform``
+builds it with scripts/make_platform.py, which copies the platform, halves every
+DCCURRENTDENSITY AVERAGE value in the copy of the technology LEF, and sets
+the SRAM Liberty's A_DOUT load limit to 0.064 pF in its three corners (the kit
+gives it in farads). The block's grid and signal wires were sized and checked
+against the halved limits, with the worst segment, on a Metal1 rail, at 55% of
+the limit (scripts/check_current_density.py). The chip must hold the
+wires that join the block, and its own grid, to the same halved limits.
+
+The Liberty views hold nominal delays. write_timing_model in the installed
+OpenROAD does not apply set_timing_derate: at the fast corner a model written
+with the derates in its constraints and one written without them are identical
+byte for byte. The views are therefore written without the derates, and the chip
+applies the long-life derates to the block's instance as it does to its own
+cells. A chip that uses the same global derates needs nothing more. Note that the
+setup and hold arcs at the block's inputs then lack the block's own variation
+between its clock and data paths. Final timing across the boundary should time
+the block flat, with its netlist, SPEF and mode SDC, which carries the derates, as
+sign-off does.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/rainy_avg/handoff from the final
+database after the hold ECO (eco.odb, eco.v and eco.gds) and the committed files
+alone, in one OpenROAD session for each step. The sizes are those of the current
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Size
+   * - rainy_avg.gds
+     - the layout as sign-off judged it, a copy of eco.gds
+     - 66.7 MB
+   * - rainy_avg.lef
+     - abstract: outline, 280 signal pins, VDD and VSS on TopMetal1, obstructions
+       on Metal1 to Metal5 over the whole outline
+     - 48 kB
+   * - rainy_avg.v
+     - the netlist that sign-off judged, without fill (a copy of eco.v)
+     - 6.6 MB
+   * - rainy_avg_sim.v
+     - the same without decaps and antenna diodes, for simulation; tie cells kept
+     - 6.5 MB
+   * - rainy_avg_func.sdc, rainy_avg_shift.sdc
+     - the block's constraints for each mode, as read on the built tree
+     - 172 kB each
+   * - rainy_avg_func_model.sdc
+     - the func constraints that the Liberty views were written from
+     - 172 kB
+   * - rainy_avg_CORNER.lib
+     - Liberty timing model, one for each corner
+     - 197 kB each
+   * - rainy_avg_CORNER.spef
+     - parasitics, one for each corner
+     - 57.2 MB each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell Liberty
+     - SRAM Liberty
+     - Extraction
+   * - slow_1p08V_125C
+     - sg13g2_stdcell_slow_1p08V_125C
+     - slow_1p08V_125C
+     - max RC, ``*C_UNIT 1.12 PF``
+   * - typ_1p20V_25C
+     - sg13g2_stdcell_typ_1p20V_25C
+     - typ_1p20V_25C
+     - nominal, ``*C_UNIT 1 PF``
+   * - fast_1p32V_m40C
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - min RC, ``*C_UNIT 0.88 PF``
+
+The parasitics are extracted as sign-off extracts them. One extraction with the
+platform's IHP_rcx_patterns.rules is made after each cut layer's resistance is set
+to the technology LEF's value (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm,
+TopVia2 2.2 ohm), and the corners differ only by the capacitance unit in the
+SPEF header. Every net with a load is annotated. The 640 drivers left without
+parasitics are 636 clock-tree load cells whose outputs are unconnected and the
+four unread inputs named under Ports.
+
+Each Liberty view is written in its own session with only its corner's cell and
+SRAM libraries and its corner's SPEF loaded, so that no view takes another
+corner's delays. The model's constraints are the func SDC without the driving
+cells on clk and apb_pclk, because the model would otherwise count that driver
+into every arc, and without the derates (see Long-life rules). The mode SDC files
+are complete on their own, with each port budget tied by -reference_pin to a
+register clock pin inside the block, so they serve flat timing of the block with
+its netlist and SPEF, and the Liberty views serve timing at the chip.
+
+The clock-to-output of res_tdata[0] from clk in each view shows the corners apart
+(rising and falling output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Load 1 fF
+     - Load 23.4 fF
+   * - slow_1p08V_125C
+     - 2.743 ns, 2.731 ns
+     - 2.847 ns, 2.824 ns
+   * - typ_1p20V_25C
+     - 1.757 ns, 1.752 ns
+     - 1.824 ns, 1.808 ns
+   * - fast_1p32V_m40C
+     - 1.191 ns, 1.188 ns
+     - 1.234 ns, 1.226 ns
+
+At the fast corner the flat path in the block's own timing, without derates and
+into 1 fF, arrives at 1.196 ns rising and 1.192 ns falling, within 5 ps of the
+view.
+
+The LEF was checked after it was written: it has 280 signal pins, each a single
+rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 south on
+Metal2), VDD and VSS with 25 TopMetal1 rectangles each, obstructions on Metal1 to
+Metal5 only, and no TopMetal2. TopMetal1 carries only the straps, which the LEF
+gives as pins, so it has no obstruction. A chip router may use the gaps between
+the straps, keeping the TopMetal1 spacing to them.
+
+Open items
+----------
+
+The items that sign-off has not yet passed stand in signoff/pending, each with its
+figure and cause. As of this writing they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - mutants
+     - 83.3% caught (25 of 30) against 85%
+   * - setup, func, slow
+     - -0.213 ns on 15 endpoints, ratio unit to the lane 1 SRAM address pins
+   * - hold, shift
+     - -0.565 ns slow and -0.357 ns fast, scan_en to the ratio unit's first stage
+   * - slew
+     - 140 pins over 0.75 ns at slow, worst 1.382 ns
+   * - capacitance
+     - SRAM A_DOUT pins up to 72.4 fF against the view's 64 fF
+   * - clock slew
+     - 684 ps at typical against 150 ps on 92 of 5,740 register clock pins
+   * - antennas
+     - 8 nets over a ratio of 200, worst 292.5 on Metal4
+   * - sign-off record
+     - no whole sign-off run recorded yet
+   * - clock tree
+     - skew 0.954 ns, insertion 2.840 ns, slew 0.822 ns at slow, against 0.6, 2.7 and
+       0.35 ns, and short Metal3 stubs on two trunk nets
+   * - utilization
+     - 53.5% against 52%
+   * - DRC
+     - no verdict on the layout after the hold ECO

@@ -68,6 +68,7 @@ across a hierarchy does not apply.
 | doc/plan.rst | the plan: units, pipeline, memories, floorplan, clocking, derived sizes and margins |
 | doc/interface.rst | everything seen at the ports and registers, the reference for the testbench and the model |
 | doc/design_review.rst | the review of the plan, its fixes and what covers each |
+| doc/integration.rst | placing the block on the chip: pins, clocks, resets, scan, power and the hand-off views |
 | runs/ | the run table and a record of each run that decided something |
 
 ## Building
@@ -84,8 +85,23 @@ holds every result and can be a link to a cache folder.
 | `make synth`, `make floorplan` ... `make repair` | one flow stage each, from the database of the stage before |
 | `make cts`, `make grt`, `make drt`, `make final`, `make gds` | the back end, each from the stage before |
 | `make signoff` | builds to GDS, runs the whole sign-off and the project's own checks (`make own-checks`); it takes hours |
-| `make handoff` | LEF, netlist, SDC, GDS, and Liberty and SPEF for each corner, in build/rainy_avg/handoff |
+| `make handoff` | the hand-off views below, in build/rainy_avg/handoff |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through `signoff` |
 
 Threads are pinned: `NUM_CORES` (default 8) and `FIRST_CORE` (default 0).
+
+### Hand-off views
+
+`make handoff` writes the views of the final layout after the hold ECO (eco.odb,
+eco.v, eco.gds), one OpenROAD session a step. doc/integration.rst says how the chip
+uses them.
+
+| View | Files |
+|---|---|
+| layout | rainy_avg.gds, a copy of the GDS that sign-off judged |
+| abstract | rainy_avg.lef: outline, pins, TopMetal1 supply straps, obstructions on Metal1 to Metal5 |
+| netlists | rainy_avg.v (as judged, no fill) and rainy_avg_sim.v (no fill, decaps or antenna diodes) |
+| constraints | rainy_avg_func.sdc and rainy_avg_shift.sdc, and rainy_avg_func_model.sdc that the timing models come from |
+| timing models | rainy_avg_slow_1p08V_125C.lib, rainy_avg_typ_1p20V_25C.lib, rainy_avg_fast_1p32V_m40C.lib, each written with its corner's libraries only and without derates |
+| parasitics | one SPEF for each of the three corners, from one extraction scaled to max, nominal and min RC |
