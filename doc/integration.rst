@@ -99,11 +99,11 @@ Clocks and resets
 
 clk and apb_pclk are asynchronous. Every crossing between them lies inside the
 block (the command and status handshakes and the reset-seen synchronizers), so the
-chip sees each functional port timed on one clock only. At the slow corner the block's tree
-takes 2.840 ns from the clk pin to the registers, against a budget of 2.7 ns
-(scripts/check_clock_tree.tcl, first full pass). The Liberty views count that
-delay into their arcs, so the chip balances its own tree against the views rather
-than against a separate latency figure.
+chip sees each functional port timed on one clock only. At the slow corner the
+block's tree takes 2.840 ns from the clk pin to the registers, against a budget of
+2.7 ns (scripts/check_clock_tree.tcl, first full pass). The Liberty views count
+that delay into their arcs, so the chip balances its own tree against the views
+rather than against a separate latency figure.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no timing relation between a
@@ -284,9 +284,28 @@ byte for byte. The views are therefore written without the derates, and the chip
 applies the long-life derates to the block's instance as it does to its own
 cells. A chip that uses the same global derates needs nothing more. Note that the
 setup and hold arcs at the block's inputs then lack the block's own variation
-between its clock and data paths. Final timing across the boundary should time
-the block flat, with its netlist, SPEF and mode SDC, which carries the derates, as
-sign-off does.
+between its clock and data paths. The block's flat timing at the slow corner in
+func, with its SPEF and its func SDC read with and without the derates, shows how
+much that is at the inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path from an input
+     - Slack with derates
+     - Slack without
+   * - setup, clk (res_tready to u_readout.fifo_count[3])
+     - 0.94 ns
+     - 1.53 ns
+   * - hold, clk (rx_a_tdata[13] to u_rx_gate.g_fifo[0].entry[13])
+     - 0.22 ns
+     - 0.55 ns
+   * - setup, apb_pclk (apb_paddr[10] to u_apb_regs.apb_prdata[8])
+     - 4.78 ns
+     - 5.36 ns
+
+Final timing across the boundary should therefore time the block flat, with its
+netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 
 Hand-off views
 --------------
