@@ -425,8 +425,6 @@ figure and cause. As of this writing they are:
 
    * - Item
      - State
-   * - mutants
-     - 83.3% caught (25 of 30) against 85%
    * - setup, func, slow
      - -0.213 ns on 15 endpoints, ratio unit to the lane 1 SRAM address pins
    * - hold, shift

@@ -44,8 +44,8 @@ has produced the figure yet.
 | gate-level simulation | every run on both netlists | 22 of 22 | sign-off gatesim |
 | scan shift, every chain | all nine chains | 5,740 flops on 9 chains, each shifts its full length | scripts/run_scan_shift.sh on final.v |
 | four-state run, no unknown control output | RTL and netlist | pass on both | scripts/run_xprop.sh on final.v |
-| RTL coverage | 90% lines and branches | 99.75% lines, 99.19% branches | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 83.3% of 30 (open), control passes | `signoff --only mutants` |
+| RTL coverage | 90% lines and branches | 99.76% lines, 99.36% branches | `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 90% of 30 (27), 80% of 20 control (16) | `signoff --only mutants` |
 
 ## Status
 
@@ -56,7 +56,7 @@ for func and shift, the flow through placement on the designed floorplan, which
 violations, clean LVS, proved equivalence, passing gate-level runs, and a scripted hold ECO that meets functional hold at every corner. Open, and
 listed in `signoff/pending` with their figures: setup after routing, hold in shift,
 data and clock slew, the clock tree's skew and insertion delay, eight antenna
-nets, utilization, and the mutant rate. The sign-off checks of the first full
+nets and utilization. The sign-off checks of the first full
 pass were run group by group (runs/first_signoff.rst), not as one whole run, so
 no run has recorded runs/signoff.csv yet. The block is flat, so flat timing
 across a hierarchy does not apply.
