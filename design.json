@@ -40,7 +40,8 @@
       "+test=alignment",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",
