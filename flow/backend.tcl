@@ -7,9 +7,11 @@ set ::fast_libs [list \
 
 # Clock tree
 set ::clock_buffer sg13g2_buf_16
-set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A buf_4 leaf with eight registers and 60 um of wire gave up to 684 ps of slew at
+# typical against 150 ps, so leaves are buf_8 or larger and clusters smaller.
+set ::clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_cluster_size 8
-set ::clock_cluster_diameter 60
+set ::clock_cluster_diameter 40
 set ::clock_buffer_distance 300
 set ::clock_slew_target 0.23
 set ::clock_stage_delay 0.11
@@ -47,7 +49,7 @@ proc load_corners {name} {
   }
   read_db $::out_dir/$name.odb
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
   set_dont_use $::dont_use_cells
 }
 
@@ -132,10 +134,35 @@ proc report_clock_slew {file} {
   close $out
 }
 
-# Parasitics from the routed wires, one extraction for both corners
-proc extract_corners {} {
+# Parasitics from the routed wires, as sign-off extracts them
+# One extraction with the nominal rules and the LEF's via resistance gives NAME.spef.
+# Its copies for the corners scale capacitance as sign-off does. The timer uses
+# extracted parasitics only once they are read back as SPEF, so each copy is read
+# for its corner.
+proc extract_corners {name} {
+  dict for {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  read_corner_spefs $name
+}
+
+proc read_corner_spefs {name} {
+  set in [open $::out_dir/$name.spef]
+  set text [read $in]
+  close $in
+  dict for {corner scale} $::rc_scale {
+    set start [string first "*C_UNIT 1 PF" $text]
+    if {$start < 0} {
+      error "$name.spef has no *C_UNIT 1 PF line"
+    }
+    set out [open $::out_dir/${name}_$corner.spef w]
+    puts -nonewline $out [string replace $text $start [expr {$start + 11}] "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $corner $::out_dir/${name}_$corner.spef
+  }
 }
 
 # Violations in the detailed router's report

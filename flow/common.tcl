@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::design $::env(DESIGN)
 set ::out_dir $::env(OUT_DIR)
 set ::sdc_file $::env(SDC_FILE)
+set ::shift_sdc_file [file join [file dirname $::sdc_file] rainy_avg_shift.sdc]
 set_thread_count $::env(NUM_CORES)
 
 proc read_libraries {} {
@@ -16,8 +17,68 @@ proc load_stage {name} {
   read_libraries
   read_db $::out_dir/$name.odb
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
   set_dont_use $::dont_use_cells
+}
+
+# Wire estimates at the sign-off corners
+# Sign-off extracts with the nominal rules and scales capacitance by 1.12 at slow
+# (max RC) and 0.88 at fast (min RC), with the technology LEF's via resistance. The
+# platform's per-layer figures get the same scaling, and its via figures give way to
+# the LEF's. A session with one corner takes the slow scale.
+set ::rc_scale {slow 1.12 fast 0.88}
+proc cut_resistances {} {
+  set in [open $::platform_dir/lef/sg13g2_tech.lef]
+  set cuts {}
+  set layer ""
+  set cut 0
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^LAYER (\w+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^END } $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
+      set cut 1
+    } elseif {$cut && ![dict exists $cuts $layer] && [regexp {^\s*RESISTANCE ([\d.eE+-]+)} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  close $in
+  if {[dict size $cuts] < 6} {
+    error "cut resistances: found only [dict keys $cuts] in the technology LEF"
+  }
+  return $cuts
+}
+
+proc set_corner_rc {{clock_layer ""}} {
+  set corners [sta::scenes]
+  set in [open $::platform_dir/setRC.tcl]
+  set lines [split [read $in] "\n"]
+  close $in
+  set cuts [cut_resistances]
+  foreach corner $corners {
+    set scale [dict get $::rc_scale [expr {[llength $corners] == 1 ? "slow" : $corner}]]
+    set flag [expr {[llength $corners] == 1 ? {} : [list -corner $corner]}]
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+        set_layer_rc {*}$flag -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+        if {$layer eq $clock_layer} {
+          set clock_rc [list -resistance $ohms -capacitance [expr {$farads * $scale}]]
+        }
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+        if {$kind eq "-clock" && $clock_layer ne ""} {
+          continue
+        }
+        set_wire_rc {*}$flag $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+      } elseif {[regexp {^set_layer_rc -via (\S+)} $line -> via]} {
+        # The LEF gives ohms a cut and the timer takes kilohms.
+        set_layer_rc {*}$flag -via $via -resistance [expr {[dict get $cuts $via] / 1000.0}]
+      }
+    }
+    if {$clock_layer ne ""} {
+      set_wire_rc {*}$flag -clock {*}$clock_rc
+    }
+  }
 }
 
 # The functional SDC holds scan_en and test_mode at 0, and the tools then skip the

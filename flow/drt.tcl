@@ -29,7 +29,7 @@ check_antennas -report_file $reports/drt_antenna.rpt
 save_stage drt
 
 # Extracted timing
-extract_corners
+extract_corners drt
 read_sdc $::sdc_file
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
   -fields {slew capacitance fanout} > $reports/drt_setup.rpt

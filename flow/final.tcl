@@ -20,9 +20,8 @@ write_def $::out_dir/final.def
 write_verilog -remove_cells $::plain_fill_cells $::out_dir/final.v
 
 # Extracted timing
-extract_corners
+extract_corners final
 read_sdc $::sdc_file
-write_spef $::out_dir/final.spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
   -fields {slew capacitance fanout} > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
