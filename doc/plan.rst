@@ -250,36 +250,57 @@ Core size
 ~~~~~~~~~
 
 The core is sized from synthesis. The floorplan stage takes the synthesized cells
-with the synthesis buffers removed, costs every flop as its scan twin, adds 18% for
+with the synthesis buffers removed, costs every flop as its scan twin, adds 28% for
 the clock tree and timing repair, and adds the macros. The core holds all of that at
 52% utilization in a 3:2 outline, with the width rounded up to the 0.48 um site and
-the height to the 3.78 um row. The trial netlist run (runs/trial_netlist.rst) gave:
+the height to the 3.78 um row. Core margins of 10.08 um (21 sites) and 11.34 um (3
+rows) make the die.
+
+The first estimate of 32,000 logic cells was low. Trial synthesis gave 45,024 to
+47,753 logic cells over DIV_BITS 16 to 20 (runs/trial_netlist.rst), and the divider
+and the ratio unit's wide multipliers account for most of the difference. The planned
+size is therefore about 45,000 logic cells at DIV_BITS 16, and the sign-off limit on
+cells is twice that, because the mapper's buffers, which the floorplan stage removes,
+about double the synthesized count.
+
+The first full pass used 18% for growth and came out at 53.5% on the final layout
+(runs/first_full_pass.rst): its 749,300 um2 of synthesized and scan cells grew 26% to
+about 947,000 um2. We take 28%, so the final layout lands at or just below 52%. With
+the lane request registers in (synthesis of the commit that adds them), the figures
+are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - synthesized standard cells, 5,764 flops
-     - 678,700 um2
+   * - synthesized standard cells, 45,006 logic cells, 5,881 flops
+     - 673,100 um2
    * - scan twins (49.0 to 63.5 um2 a flop)
-     - +83,700 um2
-   * - clock tree and repair, 18%
-     - +137,200 um2, so 899,600 um2 projected
+     - +85,400 um2
+   * - clock tree and repair, 28%
+     - +212,400 um2, so 970,800 um2 projected
    * - eight SRAMs
      - 1,200,800 um2
    * - core at 52%
-     - 4.04 mm2, 2461.92 x 1644.30 um
+     - 4.18 mm2, 2503.20 x 1670.76 um
+   * - die with the margins
+     - 4.27 mm2, 2523.36 x 1693.44 um
 
-The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 426.5 um for each of
+The die lies inside the specification's window of 4.15 to 4.35 mm2, which is the
+outline that 52% gives for about 2.17 mm2 of cells and macros.
+
+The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 447.1 um for each of
 the west and east regions. The street is centred on the core and, on the site grid,
 is 40.64 um wide. The four macro rows take 765.4 um of height. The spine is planned at
-30 um and comes to 35.46 um on the row grid, and each channel is 421.02 um. The north
-quad ends 1.44 um below the core's north edge, which is the part of a row that its
-height leaves over, and the south quad sits on the south edge. Every macro has a 4 um
-halo with a hard blockage and cut rows, so capture registers can sit beside the pin
-edges. The spine has a soft blockage, because logic placed there straddles a macro row
-and routes around it.
+30 um and comes to 31.68 um on the row grid, and each channel is 436.14 um. The south
+quad sits on the south edge and the north quad ends less than a row below the north
+edge. Every macro has a 4 um halo with a hard blockage and cut rows, so capture
+registers can sit beside the pin edges.
+
+The spine has a hard blockage from the macro stage on, because logic placed there
+straddles a macro row and routes around it. The street stays open, and a 20 um gap
+over the middle of each macro column takes a trunk repeater (see Clock structure).
 
 The south quad is flush with the south edge, so the scan ports sit below the west
 region (scan_in, scan_en, test_mode) and below the east region (scan_out).

@@ -45,21 +45,7 @@ report_stage grt_routed "congested gcells $overflow" "nets with the trunk rule $
 
 # Routed repair
 # Routed wires detour round the macro rows, so slew, setup and hold are repaired again
-# with their parasitics. The legalizer is kept out of the spine as in the clock tree
-# stage, because a cell there whose net crosses a macro row detours through the
-# spine's ends.
-set srams [find_srams]
-set halo [micron $::macro_halo]
-set spine_low [expr {[[[dict get $srams "2 0"] getBBox] yMax] + $halo}]
-set spine_high [expr {[[[dict get $srams "1 2"] getBBox] yMin] - $halo}]
-set street_low [expr {[[[dict get $srams "1 0"] getBBox] xMax] + $halo}]
-set street_high [expr {[[[dict get $srams "1 1"] getBBox] xMin] - $halo}]
-set spine_blockages [list \
-  [odb::dbBlockage_create $block [expr {[[[dict get $srams "1 0"] getBBox] xMin] - $halo}] \
-    $spine_low $street_low $spine_high] \
-  [odb::dbBlockage_create $block $street_high $spine_low \
-    [expr {[[[dict get $srams "1 1"] getBBox] xMax] + $halo}] $spine_high]]
-
+# with their parasitics.
 release_test_ports
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_ports
@@ -74,9 +60,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
 check_placement -verbose
-foreach blockage $spine_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 global_connect
 if {[file exists $reports/grt_congestion.rpt]} {
   set overflow [route_violations $reports/grt_congestion.rpt]

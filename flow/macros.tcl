@@ -74,14 +74,19 @@ dict for {key inst} $srams {
 }
 
 # Spine
-# The spine between the quads' backs is kept for the clock trunk. A soft blockage
-# keeps logic out of it in global placement, while the legalizer can still put trunk
-# buffers there.
+# The spine between the quads' backs is kept for the clock trunk by a hard blockage,
+# because a cell there whose net crosses a macro row must detour through the spine's
+# ends. The street stays open, and a 20 um gap over the middle of each macro column
+# takes a trunk repeater.
 set spine_low [expr {[[[dict get $srams "2 0"] getBBox] yMax] + $halo}]
 set spine_high [expr {[[[dict get $srams "1 2"] getBBox] yMin] - $halo}]
-set spine_blockage [odb::dbBlockage_create $block \
-  [expr {$west_x - $halo}] $spine_low [expr {$east_x + $width + $halo}] $spine_high]
-$spine_blockage setSoft
+set gap [micron 10]
+foreach column {0 1} {
+  set box [[dict get $srams "1 $column"] getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] $spine_low [expr {$middle - $gap}] $spine_high
+  odb::dbBlockage_create $block [expr {$middle + $gap}] $spine_low [expr {[$box xMax] + $halo}] $spine_high
+}
 
 # Rows under macros and halos
 # IHP needs no well taps, so cutting the rows is all that the tap step does here.

@@ -19,7 +19,7 @@ set ::fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8}
 # the clock tree and repair. The core holds that and the macros at target_utilization.
 set ::target_utilization 0.52
 set ::utilization_tolerance 0.03
-set ::cell_growth 0.18
+set ::cell_growth 0.28
 # Placement repair brings about 13 points of that growth, so about 5% is left for the
 # clock tree and hold repair once placement is repaired.
 set ::placed_cell_growth 0.05
