@@ -28,22 +28,6 @@ set entries [dict create \
   channel_s [list $street_x [expr {($south_bottom_high + $south_top_low) / 2}]] \
   east [list [expr {$east_end + 20}] $spine_y]]
 
-# Spine held empty
-# Cells in the spine whose nets cross a macro row must detour through the spine's
-# ends, and the trunk then lost its rule there in global routing (GRT-0273). A hard
-# blockage keeps the tree builder and the legalizer out of the spine, all but the
-# street, for this stage.
-set halo [micron $::macro_halo]
-set spine_low [expr {[[[dict get $srams "2 0"] getBBox] yMax] + $halo}]
-set spine_high [expr {[[[dict get $srams "1 2"] getBBox] yMin] - $halo}]
-set street_low [expr {[[[dict get $srams "1 0"] getBBox] xMax] + $halo}]
-set street_high [expr {[[[dict get $srams "1 1"] getBBox] xMin] - $halo}]
-set spine_blockages [list \
-  [odb::dbBlockage_create $block [expr {[[[dict get $srams "1 0"] getBBox] xMin] - $halo}] \
-    $spine_low $street_low $spine_high] \
-  [odb::dbBlockage_create $block $street_high $spine_low \
-    [expr {[[[dict get $srams "1 1"] getBBox] xMax] + $halo}] $spine_high]]
-
 # Clock cells on legal sites
 # A cell goes on the nearest row to the point, and takes that row's orientation, since
 # rows alternate R0 and MX.
@@ -106,17 +90,17 @@ proc load_centre {net} {
   return [list [to_micron [expr {$sum_x / $loads}]] [to_micron [expr {$sum_y / $loads}]]]
 }
 
-# Branch of a clock pin, from the first-level buffer that it hangs on
-# The result is the first-level net's name, with "gated" added below a fine-grain gate.
+# Subtree of a clock pin
+# The result is the name of the nearest fine-grain gate above the pin, or else the
+# first-level net that the pin hangs on.
 proc clock_branch {iterm first_level} {
-  set gated 0
   for {set depth 0} {$depth < 100} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
     }
     if {[$net getName] in $first_level} {
-      return [expr {$gated ? "[$net getName] gated" : [$net getName]}]
+      return [$net getName]
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
@@ -124,11 +108,9 @@ proc clock_branch {iterm first_level} {
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set gated 1
-      set iterm [$inst findITerm CLK]
-    } else {
-      set iterm [$inst findITerm A]
+      return [$inst getName]
     }
+    set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} {
       return ""
     }
@@ -215,15 +197,33 @@ set front_buffer [odb::dbInst_create $block [$db findMaster $::clock_buffer] clk
 place_clock_cell $front_buffer [expr {$root_right + 1}] \
   [to_micron [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 
-# Trunk repeater where the street meets the spine
-# It drives the lane gates up and down the street and the out gate at the east end.
-# The ratio gate and the front buffer stay on the root buffer.
-set junction [odb::dbNet_create $block clk_trunk_east]
+# Trunk repeaters
+# The trunk from the root to the street is about 1.2 mm, and as one net its far end
+# had 0.5 ns of slew at slow. A repeater in the gap that the spine blockage leaves
+# over the middle of the west macro column halves it. The repeater where the street
+# meets the spine drives the lane gates up and down the street, and a second one in
+# the gap over the east column drives the out gate and the east front buffer.
+lassign [sram_box $srams "1 0"] west_column_low - west_column_high
+set trunk_west [odb::dbNet_create $block clk_trunk_west]
+$trunk_west setSigType CLOCK
+set repeater [odb::dbInst_create $block [$db findMaster $::clock_buffer] clk_trunk_west_buf]
+[$repeater findITerm A] connect $trunk
+[$repeater findITerm X] connect $trunk_west
+place_clock_cell $repeater [expr {($west_column_low + $west_column_high) / 2 - 4}] $spine_y
+
+set junction [odb::dbNet_create $block clk_trunk_street]
 $junction setSigType CLOCK
 set repeater [odb::dbInst_create $block [$db findMaster $::clock_buffer] clk_trunk_buf]
-[$repeater findITerm A] connect $trunk
+[$repeater findITerm A] connect $trunk_west
 [$repeater findITerm X] connect $junction
 place_clock_cell $repeater $street_x $spine_y
+
+set trunk_east [odb::dbNet_create $block clk_trunk_east]
+$trunk_east setSigType CLOCK
+set repeater [odb::dbInst_create $block [$db findMaster $::clock_buffer] clk_trunk_east_buf]
+[$repeater findITerm A] connect $junction
+[$repeater findITerm X] connect $trunk_east
+place_clock_cell $repeater [expr {($east_low + $east_end) / 2 - 4}] $spine_y
 
 # Root gates at the region entries, each with its first buffer level beside it
 foreach {gate_name entry} $::root_gates {
@@ -231,7 +231,10 @@ foreach {gate_name entry} $::root_gates {
   if {$gate eq "NULL"} {
     error "cts: no root gate $gate_name"
   }
-  if {$entry ne "west"} {
+  if {$entry eq "east"} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $trunk_east
+  } elseif {$entry ne "west"} {
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $junction
   }
@@ -254,7 +257,7 @@ foreach iterm [$front getITerms] {
   }
 }
 set front_east_buffer [odb::dbInst_create $block [$db findMaster $::clock_buffer] clk_front_east_buf]
-[$front_east_buffer findITerm A] connect $junction
+[$front_east_buffer findITerm A] connect $trunk_east
 [$front_east_buffer findITerm X] connect $front_east
 lassign [dict get $entries east] x y
 place_clock_cell $front_east_buffer [expr {$x + 30}] $y
@@ -341,7 +344,7 @@ set tree_nets [concat $register_nets [lrange $tree_nets [llength $first_level] e
 # Tree
 # The Liberty fanout limit of 8 binds the clock nets too. The trunk and the gate
 # groups are left out of the tree builder, which would buffer the trunk again.
-set_wire_rc -clock -layer Metal5
+set_corner_rc Metal5
 clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffers \
   -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
   -sink_clustering_max_diameter $::clock_cluster_diameter \
@@ -428,11 +431,34 @@ foreach net [$block getNets] {
   puts "cts: [$net getName] had [llength $loads] loads, now $group groups"
 }
 
-# Branch balance
-# Below its first level each branch has a register tree and its fine-grain gates' trees,
-# and the gates and their buffers make the gated registers later. A string of buffers
-# at the head of each earlier tree brings its mean latency at the slow corner up to the
-# latest one's.
+# Subtree balance
+# Below its first level each branch has a register tree and a tree under each
+# fine-grain gate, and the gates and their buffers make the gated registers later.
+# Buffers ahead of each earlier subtree, at the register buffer's output or at the
+# gate's clock input, bring its mean latency at the slow corner up to the latest
+# subtree's.
+proc delay_chain {driver_term load_terms stages name} {
+  set block [ord::get_db_block]
+  set box [[$driver_term getInst] getBBox]
+  if {[llength $load_terms] == 1} {
+    set box [[[lindex $load_terms 0] getInst] getBBox]
+  }
+  set source_net [$driver_term getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set feed [odb::dbNet_create $block ${name}_delay_$stage]
+    $feed setSigType CLOCK
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] ${name}_delay_${stage}_buf]
+    [$delay findITerm A] connect $source_net
+    [$delay findITerm X] connect $feed
+    place_clock_cell $delay [to_micron [$box xMin]] [to_micron [$box yMin]] PLACED
+    set source_net $feed
+  }
+  foreach term $load_terms {
+    $term disconnect
+    $term connect $source_net
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::sdc_file
 estimate_parasitics -placement
@@ -442,43 +468,25 @@ dict for {branch values} $latencies {
   set target [expr {max($target, [lindex $values 0])}]
 }
 dict for {branch values} $latencies {
-  lassign $branch name gated
-  if {$name ni $first_level} {
-    continue
-  }
   set stages [expr {int(round(($target - [lindex $values 0]) / $::clock_stage_delay))}]
-  set heads [list ${name}_regs_buf]
-  if {$gated ne ""} {
-    set heads {}
-    foreach inst [$block getInsts] {
-      if {[regexp "^${name}_gates_\\d+_buf\$" [$inst getName]]} {
-        lappend heads [$inst getName]
-      }
+  if {$stages > 0} {
+    if {$branch in $first_level} {
+      set head [$block findInst ${branch}_regs_buf]
+      set output [$head findITerm X]
+      set net [$output getNet]
+      set loads [lmap term [$net getITerms] {expr {[$term getIoType] eq "INPUT" ? $term : [continue]}}]
+      delay_chain $output $loads $stages ${branch}_regs
+    } else {
+      set clock_pin [[$block findInst $branch] findITerm CLK]
+      delay_chain [driver_of [$clock_pin getNet]] [list $clock_pin] $stages [string map {. _ / _} $branch]
     }
   }
-  foreach head $heads {
-    set buffer [$block findInst $head]
-    set output [$buffer findITerm X]
-    set net [$output getNet]
-    set box [$buffer getBBox]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set feed [odb::dbNet_create $block ${head}_delay_$stage]
-      $feed setSigType CLOCK
-      $output disconnect
-      $output connect $feed
-      set delay [odb::dbInst_create $block [$db findMaster $::clock_buffer] ${head}_delay_${stage}_buf]
-      [$delay findITerm A] connect $feed
-      [$delay findITerm X] connect $net
-      place_clock_cell $delay [to_micron [$box xMax]] [to_micron [$box yMin]] PLACED
-      set output [$delay findITerm X]
-    }
-  }
-  puts [format "cts: %-22s mean %.3f ns (%.3f to %.3f, %d pins), %d stages added" \
+  puts [format "cts: %-32s mean %.3f ns (%.3f to %.3f, %d pins), %d stages added" \
     $branch {*}[lrange $values 0 3] $stages]
 }
 estimate_parasitics -placement
 dict for {branch values} [branch_latencies $first_level] {
-  puts [format "cts: %-22s mean %.3f ns (%.3f to %.3f, %d pins) after balance" $branch {*}$values]
+  puts [format "cts: %-32s mean %.3f ns (%.3f to %.3f, %d pins) after balance" $branch {*}$values]
 }
 
 # Trunk rule, double width and spacing on Metal4 and Metal5
@@ -524,10 +532,6 @@ repair_both_corners
 detailed_placement
 check_placement -verbose
 global_connect
-
-foreach blockage $spine_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 
 # Reports
 estimate_parasitics -placement

@@ -47,9 +47,9 @@ foreach lib $::fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $::out_dir/final.odb
-source $::platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $::dont_use_cells
-read_spef $::out_dir/final.spef
+read_corner_spefs final
 read_sdc $::sdc_file
 report_stage eco_start
 set block [ord::get_db_block]
@@ -65,15 +65,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hold repair
+# Electrical, setup and hold repair on the extracted parasitics
+# The routed nets without repair buffers break the slew limit, so repair_design runs
+# first, with the test ports free. Hold is repaired under the functional constraints
+# and then under the shift constraints, whose free scan_en reaches every SCE pin.
+# Setup is timed again under the functional constraints at the end.
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
   -clock $::clock_min_layer-$::max_signal_layer
 foreach {layer adjustment} $::layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+release_test_ports
+repair_design -slew_margin 10 -cap_margin 10
+hold_test_ports
 repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
 repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+
+release_test_ports
+read_sdc $::shift_sdc_file
+report_stage eco_shift_start
+repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+unset_case_analysis [get_ports test_mode]
+read_sdc $::sdc_file
+repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
 
 # Endpoints left by the repair
 # repair_timing -hold gives up on a few endpoints (RSZ-0064) even where setup has
@@ -138,8 +153,33 @@ puts "eco: $changed nets changed, $destroyed old wires destroyed"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Detailed route
+# Detailed route, then antenna rounds
+# Rerouted nets can break the antenna rule again, so diodes are added and the router
+# runs again, up to three times. Only the diodes move in legalization.
 detailed_route -or_seed $::route_seed -output_drc $reports/eco_violations.rpt -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+  puts "eco: antenna round $round, $antenna_nets nets"
+  if {$antenna_nets == 0} {
+    break
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  detailed_route -or_seed $::route_seed -output_drc $reports/eco_violations.rpt -verbose 1
+}
 check_antennas -report_file $reports/eco_antenna.rpt
 
 # Fill and supplies
@@ -155,7 +195,7 @@ write_def $::out_dir/eco.def
 write_verilog -remove_cells $::plain_fill_cells $::out_dir/eco.v
 
 # Extracted timing
-extract_corners
+extract_corners eco
 read_sdc $::sdc_file
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
   -fields {slew capacitance fanout} > $reports/eco_setup.rpt
@@ -168,3 +208,10 @@ report_stage eco "router violations [route_violations $reports/eco_violations.rp
   "cells added [expr {[cell_count] - $cells_before}]" \
   "nets changed $changed" \
   "run time [expr {[clock seconds] - $start}] s"
+
+# Shift mode on the same parasitics
+release_test_ports
+read_sdc $::shift_sdc_file
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
+  > $reports/eco_shift_hold.rpt
+report_stage eco_shift
