@@ -1,82 +1,9 @@
-include = "signoff/rainy_avg.limits.toml"
-design = "design.json"
-patience = 4
+# Sign-off of the block. The workload's power is taken on its steady accumulation,
+# between the bench's load window figures.
+include = "signoff/rainy_avg_base.toml"
+name = "rainy_avg"
 
-[files]
-synth = "build/rainy_avg/synth.v"
-odb = "build/rainy_avg/eco.odb"
-gds = "build/rainy_avg/eco.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rainy_avg_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rainy_avg_shift.sdc"]
-
-# scan chains are stitched by the flow after synthesis
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
-
-# inputs that the specification ignores
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "rx_b1_tuser[1]", "rx_b2_tuser[1]"]
-reason = "APB ignores address bits 1:0, and only the reference stream's gate flag makes a bin"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.request"]
-stages = 3
-reason = "command toggle into clk; one stage more than the APB reset's synchronizer so a reset is seen no later than the request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge"]
-reason = "command acknowledge and the status four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.reg_floor", "u_apb_regs.reg_k", "u_apb_regs.reg_outlier_en", "u_apb_regs.reg_pl", "u_apb_regs.reg_points", "u_apb_regs.reg_pulses", "u_cfg_sync.request_start", "u_cfg_sync.request_abort"]
-to = ["u_cfg_sync.staged_*"]
-reason = "configuration and command kind, static while BUSY, loaded only when the synchronized command request shows a new command"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_sync.holding_*"]
-to = ["u_status_sync.snapshot_*"]
-reason = "status holding register, loaded before the request rises and held until it is acknowledged, captured on the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync_engine.stage"]
-modes = ["func"]
-reason = "engine reset, released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_presetn"]
-to = ["u_reset_sync_apb.stage"]
-modes = ["func"]
-reason = "APB reset, released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync_apb.stage[1]", "u_reset_sync_engine.stage[1]"]
-modes = ["func"]
-reason = "each domain's synchronized reset seen by the other domain through a plain two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["apb_presetn", "rst_n"]
-modes = ["shift"]
-reason = "test_mode replaces each reset synchronizer's output with its reset port, so in shift the reset ports reach the registers directly; the tester holds both resets static while it shifts and captures"
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"

@@ -1,6 +1,6 @@
 # Power of the testbench's idle run on the same layout, mode and corner as the main
 # configuration, for the idle-to-workload ratio. Run it with --only power.
-include = "signoff/rainy_avg.toml"
+include = "signoff/rainy_avg_base.toml"
 name = "rainy_avg-idle"
 
 [power]
