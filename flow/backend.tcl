@@ -24,6 +24,9 @@ set ::root_gates {
 
 # Timing repair
 set ::hold_margin 0.05
+# On the routed database new nets are timed without wires until they are routed, and
+# on the first pass's layout the routed hold came out 0.2 ns below the repair's view.
+set ::eco_hold_margin 0.15
 set ::repair_utilization 75
 
 # Routing

@@ -264,8 +264,9 @@ place_clock_cell $front_east_buffer [expr {$x + 30}] $y
 
 # Fine-grain gates
 # Each gate moves to the centre of its registers, since the placer left it near the
-# root gate that clocked it. A drive-1 gate cannot drive the wire to the centre of its
-# registers within the slew target, so each also gets a buffer beside it.
+# root gate that clocked it. There it drives only the root buffer of its own tree, so
+# it needs no buffer of its own. One beside each gate put every gated register a
+# stage later and raised the latest subtree's mean from 2.06 to 2.28 ns at placement.
 set first_level {clk_front clk_front_east clk_ratio clk_lane_n clk_lane_s clk_out}
 set tree_nets [lmap name $first_level {$block findNet $name}]
 foreach gate [$block getInsts] {
@@ -273,9 +274,7 @@ foreach gate [$block getInsts] {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
-  set right [place_clock_cell $gate {*}[load_centre $gated] PLACED]
-  split_net $gated [$gate findITerm GCLK] sg13g2_buf_8 [$gate getName]_buf $right \
-    [to_micron [[$gate getBBox] yMin]] PLACED
+  place_clock_cell $gate {*}[load_centre $gated] PLACED
   lappend tree_nets $gated
 }
 lappend tree_nets [[$block findBTerm apb_pclk] getNet]

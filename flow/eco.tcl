@@ -80,12 +80,12 @@ release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_ports
 repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
-repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization $::repair_utilization
 
 release_test_ports
 read_sdc $::shift_sdc_file
 report_stage eco_shift_start
-repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization $::repair_utilization
 unset_case_analysis [get_ports test_mode]
 read_sdc $::sdc_file
 repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
