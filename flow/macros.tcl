@@ -20,11 +20,12 @@ set width [$master getWidth]
 set height [$master getHeight]
 
 # Columns
-# The street is centred on the core, so the west and east regions are equal.
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+# The width that the quads leave is shared between the west and east regions in the
+# proportion west_share, from the areas of the units that each region holds.
 set street [micron $::macro_street]
-set west_x [snap [expr {$centre - $street / 2 - $width}] [$core xMin] $site_width down]
-set east_x [snap [expr {$centre + $street / 2}] [$core xMin] $site_width up]
+set spare [expr {[$core xMax] - [$core xMin] - 2 * $width - $street}]
+set west_x [snap [expr {[$core xMin] + $spare * $::west_share}] [$core xMin] $site_width down]
+set east_x [snap [expr {$west_x + $width + $street}] [$core xMin] $site_width up]
 
 # Rows, from north to south
 # R0 macros have their pins on the bottom edge and MX macros on the top, so each

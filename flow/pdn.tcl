@@ -38,15 +38,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions
 # Metal5 straps run along the middle of a row, clear of the rails, so that every
 # rail-to-TopMetal1 via stack has room. TopMetal1 straps go in VDD and VSS pairs with
-# one pair on the core's centre line, so that the rails in the streets between the
+# one pair on the street's centre line, so that the rails in the streets between the
 # SRAMs reach both supplies.
 set row_height [to_micron [[find_site] getHeight]]
 set metal5_spacing [expr {$::metal5_pitch / 2 - $::metal5_width}]
 set metal5_offset [expr {2.5 * $row_height - $::metal5_width / 2}]
 set core [[ord::get_db_block] getCoreArea]
-set core_middle [expr {[to_micron [$core dx]] / 2}]
+set srams [find_srams]
+set street_middle [expr {([to_micron [[[dict get $srams "1 0"] getBBox] xMax]] \
+  + [to_micron [[[dict get $srams "1 1"] getBBox] xMin]]) / 2 - [to_micron [$core xMin]]}]
 set pair_half [expr {$::topmetal1_width + $::topmetal1_spacing / 2}]
-set topmetal1_offset [expr {fmod($core_middle - $pair_half, $::topmetal1_pitch)}]
+set topmetal1_offset [expr {fmod($street_middle - $pair_half, $::topmetal1_pitch)}]
 
 # Core grid
 # No ring and nothing on TopMetal2, which is left to the chip.

@@ -32,6 +32,12 @@ set ::max_signal_layer Metal5
 
 # Macros
 set ::macro_street 40.0
+# The west region holds the input gate and the ratio unit, about 430,000 um2 of
+# repaired cells, and the east region the readout, register file and crossings, about
+# 120,000 um2 (second pass). With equal regions the west was full and the ratio unit
+# spread over both channels and the east region, so the west takes 70% of the width
+# that the quads leave.
+set ::west_share 0.70
 set ::macro_spine 30.24
 set ::macro_halo 4.0
 

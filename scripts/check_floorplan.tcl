@@ -14,6 +14,7 @@ set target_utilization 0.52
 set target_aspect 1.5
 set aspect_tolerance 0.05
 set target_street 40.0
+set target_west_share 0.70
 set top_signal_layer Metal5
 set forbidden_layer TopMetal2
 set pin_sides {
@@ -165,22 +166,26 @@ foreach bank {2 3} {
 result macro_orientation [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "quads, rows and R0/MX as planned"}]
 
-# Street on the centre line
+# Street
+# The street lies where west_share puts it: the west region takes that part of the
+# width the quads leave, to within a site.
 set streets {}
-set street_ok [expr {$::macro_street >= $target_street}]
+set street_ok [expr {$::macro_street >= $target_street && $::west_share == $target_west_share}]
+set spare [expr {[um [$core dx]] - 2 * [um [[[dict get $srams "1 0"] getMaster] getWidth]] - $::macro_street}]
 foreach pair {{1 0 1 1} {1 2 1 3} {2 0 2 1} {2 2 2 3}} {
   lassign $pair lane_w bank_w lane_e bank_e
   set west [[dict get $srams "$lane_w $bank_w"] getBBox]
   set east [[dict get $srams "$lane_e $bank_e"] getBBox]
   set gap [um [expr {[$east xMin] - [$west xMax]}]]
-  set middle [um [expr {([$east xMin] + [$west xMax]) / 2 - ([$core xMin] + [$core xMax]) / 2}]]
+  set west_width [um [expr {[$west xMin] - [$core xMin]}]]
   lappend streets [format "%.2f" $gap]
   if {$gap < $target_street || $gap > $target_street + 2 * [um [$site getWidth]] \
-      || abs($middle) > [um [$site getWidth]]} {
+      || abs($west_width - $spare * $target_west_share) > [um [$site getWidth]]} {
     set street_ok 0
   }
 }
-result street $street_ok "gaps $streets um, target $target_street um on the core's centre line"
+result street $street_ok [format "gaps %s um, target %.1f um; west region %.2f um, target %.0f%% of %.2f um" \
+  $streets $target_street $west_width [expr {100 * $target_west_share}] $spare]
 
 # Keep-outs
 set halo [expr {round($::macro_halo * $dbu)}]
