@@ -203,15 +203,29 @@ Clock structure
 
 clk enters at the west edge at the spine. A root buffer there drives the ratio
 unit's root gate (clk_ratio), the first always-on buffer, and a trunk along the
-spine to a repeater where the street meets it. The repeater drives the two lane
-gates (clk_lane_n and clk_lane_s, one enable) at the centres of channels N and S,
-the readout's gate (clk_out) and a second always-on buffer for the east region,
+spine. The trunk has a repeater in the spine's gap over the middle of the west macro
+column, a second where the street meets the spine, and a third in the gap over the
+east column. The street repeater drives the two lane gates (clk_lane_n and
+clk_lane_s, one enable) at the centres of channels N and S, and the east repeater
+drives the readout's gate (clk_out) and a second always-on buffer for the east region,
 so the always-on branch, clk_front, comes in two parts. Each root gate is an
 sg13g2_slgcp_1 and drives only an sg13g2_buf_16 beside it, because a drive-1 gate
-cannot drive a trunk. The nets from the root to the first buffer level carry a
-double-width, double-spacing rule on Metal4 and Metal5. Below them the tree
-builder makes the leaves within the Liberty fanout of 8, and the branches are
-balanced by buf_16 stages measured against the latest branch.
+cannot drive a trunk. The nets from the port to that first buffer level are the
+trunk. They carry a double-width, double-spacing rule on Metal4 and Metal5.
+
+Below the first level each branch has one register tree and a tree under each of its
+fine-grain gates. A fine-grain gate is placed at the centre of its registers and
+drives only the root buffer of its own tree. The tree builder makes the leaves within
+the Liberty fanout of 8 from buf_8 and buf_16 cells. Each subtree's mean latency at
+the slow corner is then raised to the latest subtree's by buf_16 stages at its head.
+
+The trunk's rule binds its wires between cells. Where a trunk wire reaches a pin, the
+via stack and the landing metal below Metal4 are part of the pin and not trunk wire,
+provided they lie inside the outline of the cell whose pin they reach or within 3 um
+of the pin. The cells' pins are on Metal1 and the clk port is on Metal3, so a trunk
+net cannot meet them on Metal4, and inside a cell's outline the short stub adds no
+length that the rule is meant to control. The own clock-tree check judges exactly
+this.
 
 The budgets are 0.6 ns of skew, 2.7 ns of insertion delay and 0.35 ns of slew at
 every tree pin at the slow corner. Sign-off holds register clock pins to 150 ps at

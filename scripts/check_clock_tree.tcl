@@ -28,7 +28,8 @@ set root_gates {u_cg_ratio u_cg_lane_n u_cg_lane_s u_cg_out}
 set trunk_layers {Metal4 Metal5}
 set trunk_width_factor 2.0
 # Wires of a trunk net off Metal4 and Metal5 are allowed only as the via stack and
-# landing metal at one of its pins, within this distance of the pin.
+# landing metal at one of its pins: within this distance of the pin, or inside the
+# outline of the cell whose pin it reaches.
 set pin_access_um 3.0
 
 set failures 0
@@ -361,6 +362,22 @@ proc pin_boxes {net} {
   return $boxes
 }
 
+proc cell_outlines {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  return $boxes
+}
+proc inside_cell {shape outlines} {
+  foreach box $outlines {
+    if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] \
+        && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc near_pin {shape boxes limit} {
   foreach box $boxes {
     set dx [expr {max(0, [$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax])}]
@@ -383,6 +400,7 @@ proc wire_problems {net} {
     return [list "[$net getName] has no wires"]
   }
   set boxes [pin_boxes $net]
+  set outlines [cell_outlines $net]
   set limit [expr {round($::pin_access_um * $::dbu)}]
   set problems {}
   set paths [odb::dbWirePathItr]
@@ -400,7 +418,7 @@ proc wire_problems {net} {
       if {$layer in $::trunk_layers && $width >= [minimum_width $layer]} {
         continue
       }
-      if {[near_pin $shape $boxes $limit]} {
+      if {[near_pin $shape $boxes $limit] || [inside_cell $shape $outlines]} {
         continue
       }
       lappend problems [format "%s has %.2f um wide wire on %s at (%.1f, %.1f)" [$net getName] \
@@ -441,7 +459,7 @@ set trunk_names {}
 foreach net $trunk {
   lappend trunk_names [$net getName]
 }
-set judged [expr {$routed ? "wires only on [join $trunk_layers { and }] away from pins, widths at least [join $widths { and }]" \
+set judged [expr {$routed ? "wires only on [join $trunk_layers { and }] away from pins and their cells, widths at least [join $widths { and }]" \
   : "non-default rule widths at least [join $widths { and }]"}]
 result [expr {[llength $trunk_problems] || [llength $trunk] == 0 ? "FAIL" : "PASS"}] trunk \
   "[llength $trunk] nets ([some $trunk_names 6]), $judged[expr {[llength $trunk_problems] ? "; [some $trunk_problems 4]" : ""}]"
