@@ -250,7 +250,7 @@ Floorplan
         |           |-------- channel S: lane 2 ---------|           |
         |           | b2 bank 2 MX |      | b2 bank 3 MX |           |
         +-----------+--------------+------+--------------+-----------+
-          south edge: scan ports   (R0 pins face down, MX pins face up)
+          south edge: scan ports   (R0 pins face down, MX pins face up; not to scale)
 
 The macros form two quads, north for lane 1 and south for lane 2. In each quad
 two macros face down and two face up across a horizontal channel that holds the
@@ -304,13 +304,20 @@ are:
 The die lies inside the specification's window of 4.15 to 4.35 mm2, which is the
 outline that 52% gives for about 2.17 mm2 of cells and macros.
 
-The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 447.1 um for each of
-the west and east regions. The street is centred on the core and, on the site grid,
-is 40.64 um wide. The four macro rows take 765.4 um of height. The spine is planned at
-30 um and comes to 31.68 um on the row grid, and each channel is 436.14 um. The south
-quad sits on the south edge and the north quad ends less than a row below the north
-edge. Every macro has a 4 um halo with a hard blockage and cut rows, so capture
-registers can sit beside the pin edges.
+The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 894 um for the west
+and east regions together. They are not equal, because the units differ in size: in
+the second pass the west units (input gate and ratio unit) took about 430,000 um2 of
+repaired cells and the east units (readout, register file, crossings and engine
+control) about 120,000 um2. With equal regions of 447 um the ratio unit spilled into
+both channels and the east region, which stretched its clock tree across the die and
+gave -0.813 ns of placed setup. The west region therefore takes 70% of the spare
+width, 625.92 um, and the east region 268.16 um, and the same netlist then placed at
+-0.200 ns. The street, 40.16 um on the site grid, is no longer on the core's centre
+line. The four macro rows take 765.4 um of height. The spine is planned at 30 um and
+comes to 31.68 um on the row grid, and each channel is 436.14 um. The south quad sits
+on the south edge and the north quad ends less than a row below the north edge. Every
+macro has a 4 um halo with a hard blockage and cut rows, so capture registers can sit
+beside the pin edges.
 
 The spine has a hard blockage from the macro stage on, because logic placed there
 straddles a macro row and routes around it. The street stays open, and a 20 um gap
@@ -324,12 +331,12 @@ Power grid
 
 Metal1 rails, horizontal Metal5 straps (1.2 um at a 30.24 um pitch, along the middle
 of a row) and vertical TopMetal1 straps (2.2 um, in VDD and VSS pairs 2.0 um apart at
-a 100.8 um pitch, with one pair on the centre line) form the grid. The TopMetal1
+a 100.8 um pitch, with one pair on the street's centre line) form the grid. The TopMetal1
 straps are the block's supply pins, and nothing is drawn on TopMetal2. The Metal5
 straps run parallel to the rails, so the rails are fed from TopMetal1 through stacked
 vias, and the straps sit mid-row so that they do not block those stacks. The Metal5
 pitch makes a VDD strap cross the 38.8 um VDD! band of every macro. The pair on the
-centre line feeds the rails in the streets, which macros cut off on both sides. The
+street's centre line feeds the rails in the streets, which macros cut off on both sides. The
 grid is sized for 80 mW with one SRAM at its full 8.7 mA, against 24 mV and half the
 technology LEF's current limits:
 
