@@ -398,3 +398,11 @@ Budgets
      - standard cells at most 15% of the workload's
    * - throughput
      - 57.5 Msample/s per receiver (bench figure rx_msps)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9037b68, in which the lanes register their SRAM request
+beside the macros. That was the one RTL change that the first full pass called for.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and the run record that makes it gives that reason.

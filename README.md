@@ -49,6 +49,10 @@ has produced the figure yet.
 
 ## Status
 
+The RTL is frozen at commit 9037b68 (doc/plan.rst, RTL freeze). An RTL change after
+it needs a reason from a report, a review or a failing test, written in its run
+record.
+
 Closed: the specification and review record, the reference model, the RTL of
 every unit at full size, the testbench (eleven runs, all passing), constraints
 for func and shift, the flow through placement on the designed floorplan, which
