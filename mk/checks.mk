@@ -54,3 +54,29 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# Excerpts for chip integration from the final layout and a whole sign-off run. The
+# timing and layout groups can come from separate out folders of a split run.
+INTEGRATION_DIR ?= build/rainy_avg/reports/integration
+INTEGRATION_TIMING_RUN ?= $(CHECKS_SIGNOFF_RUN)
+INTEGRATION_LAYOUT_RUN ?= $(CHECKS_SIGNOFF_RUN)
+INTEGRATION_PLATFORM ?= build/platform/ihp-sg13g2
+INTEGRATION_ALLOW_OTHER_DB ?= no
+INTEGRATION_LOGS := $(INTEGRATION_DIR)/logs
+
+.PHONY: integration-reports
+integration-reports:
+	@test -f $(CHECKS_DB) || { echo "integration-reports: no database $(CHECKS_DB) (set CHECKS_DB)"; exit 1; }
+	rm -f $(INTEGRATION_DIR)/*.txt $(INTEGRATION_LOGS)/*.log
+	mkdir -p $(INTEGRATION_LOGS)
+	-CLOCK_DB=$(CHECKS_DB) openroad -no_init -no_splash -exit scripts/report_clock_layers.tcl \
+	  > $(INTEGRATION_LOGS)/clock_layers.log 2>&1
+	-CLOCK_DB=$(CHECKS_DB) CLOCK_SPEF_DIR=$(INTEGRATION_TIMING_RUN)/parasitics PLATFORM_DIR=$(INTEGRATION_PLATFORM) \
+	  openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(INTEGRATION_LOGS)/clock_tree.log 2>&1
+	-python3 scripts/check_current_density.py --ir $(INTEGRATION_LAYOUT_RUN)/ir --db $(CHECKS_DB) \
+	  --lef $(INTEGRATION_PLATFORM)/lef/sg13g2_tech.lef --work $(INTEGRATION_DIR)/work \
+	  > $(INTEGRATION_LOGS)/current_density.log 2>&1
+	python3 scripts/integration_reports.py --db $(CHECKS_DB) --timing-run $(INTEGRATION_TIMING_RUN) \
+	  --layout-run $(INTEGRATION_LAYOUT_RUN) --clock-layers $(INTEGRATION_LOGS)/clock_layers.log \
+	  --clock-tree $(INTEGRATION_LOGS)/clock_tree.log --current-density $(INTEGRATION_LOGS)/current_density.log \
+	  $(if $(filter yes,$(INTEGRATION_ALLOW_OTHER_DB)),--allow-other-db) --out $(INTEGRATION_DIR)

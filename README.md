@@ -90,6 +90,7 @@ holds every result and can be a link to a cache folder.
 | `make cts`, `make grt`, `make drt`, `make final`, `make gds` | the back end, each from the stage before |
 | `make signoff` | builds to GDS, runs the whole sign-off and the project's own checks (`make own-checks`); it takes hours |
 | `make handoff` | the hand-off views below, in build/rainy_avg/handoff |
+| `make integration-reports` | short excerpts for chip integration (timing, trunk layers, transition, skew, IR, current density) from `CHECKS_DB` and a whole sign-off run, in build/rainy_avg/reports/integration |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through `signoff` |
 
