@@ -199,6 +199,9 @@ def current_density_excerpt(log_path):
     stopped = re.search(r"^FAIL current_density: (.*)$", text, re.M)
     if stopped:
         raise Missing(f"current density check stopped: {stopped.group(1)}")
+    unread = re.search(r"^FAIL (\S+): (.*)$", text, re.M)
+    if unread:
+        raise Missing(f"current density of {unread.group(1)} not judged: {unread.group(2)}")
     if not re.search(r"^check_current_density: \d+ failed$", text, re.M):
         raise Missing(f"scripts/check_current_density.py did not finish, see {log_path}")
     lines = [line for line in text.splitlines() if line.startswith("PASS limits:")]
@@ -248,7 +251,7 @@ def main():
         table = [line for line in lines if re.match(r"^\S+\s+\S+\s+[0-9.]+\s+[0-9.]+$", line)]
         stopped = [line for line in lines if line.startswith("FAIL clock_layers: ")]
         if stopped:
-            raise Missing(stopped[0][5:])
+            raise Missing(stopped[0][len("FAIL clock_layers: "):])
         if not any(line.startswith("clock_layers: ") for line in lines) or not table:
             raise Missing(f"scripts/report_clock_layers.tcl did not finish, see {layers_log}")
         return header(database, None, None, args.allow_other_db), [lines[0]] + table
