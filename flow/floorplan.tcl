@@ -69,8 +69,9 @@ puts $report [format "macro area %.0f um2" $macro_area]
 puts $report [format "core %.2f x %.2f um at %.0f%% projected utilization" \
   $core_width $core_height \
   [expr {100 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "west and east regions %.1f um wide, channels and spine %.1f um high" \
-  [expr {($core_width - $quad_width) / 2}] [expr {$core_height - $quad_stack + $::macro_spine}]]
+puts $report [format "west and east regions %.1f and %.1f um wide, channels and spine %.1f um high" \
+  [expr {($core_width - $quad_width) * $::west_share}] [expr {($core_width - $quad_width) * (1 - $::west_share)}] \
+  [expr {$core_height - $quad_stack + $::macro_spine}]]
 close $report
 puts [exec cat $::out_dir/floorplan_size.txt]
 

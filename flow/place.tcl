@@ -23,4 +23,32 @@ place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
 # Final pass
 global_placement -density $::place_density
 
+# Capture registers at their read data pins
+# Each register that A_DOUT drives goes just outside the macro's halo, level with its
+# pin, so that the read data nets stay within the view's 64 fF. Legalization spreads
+# them along the rows there.
+set halo [micron $::macro_halo]
+set moved 0
+dict for {key sram} [find_srams] {
+  set box [$sram getBBox]
+  set pins_down [expr {[$sram getOrient] eq "R0"}]
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $sram || ![[$flop getMaster] isSequential]} {
+        continue
+      }
+      set height [[$flop getMaster] getHeight]
+      set y [expr {$pins_down ? [$box yMin] - $halo - $height : [$box yMax] + $halo}]
+      $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
+      incr moved
+    }
+  }
+}
+puts "place: $moved capture registers moved to their read data pins"
+
 save_stage place
