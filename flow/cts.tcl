@@ -340,6 +340,37 @@ foreach net $tree_nets {
 }
 set tree_nets [concat $register_nets [lrange $tree_nets [llength $first_level] end]]
 
+# Repeaters on the first level
+# A register or gate-group buffer far from its branch buffer left up to 0.57 ns of
+# slew on the first-level net at placement. Each load beyond 300 um gets a buf_16 of
+# its own halfway along. Clocking the whole tree by repair_clock_nets at 250 um
+# instead added about 1 ns to every branch.
+foreach name $first_level {
+  set net [$block findNet $name]
+  set driver_box [[[driver_of $net] getInst] getBBox]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+    if {$distance <= [micron 300]} {
+      continue
+    }
+    set load_name [[$iterm getInst] getName]
+    set feed [odb::dbNet_create $block ${load_name}_feed]
+    $feed setSigType CLOCK
+    set repeater [odb::dbInst_create $block [$db findMaster $::clock_buffer] ${load_name}_repeater]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $feed
+    $iterm disconnect
+    $iterm connect $feed
+    place_clock_cell $repeater [to_micron [expr {([$box xMin] + [$driver_box xMin]) / 2}]] \
+      [to_micron [expr {([$box yMin] + [$driver_box yMin]) / 2}]] PLACED
+    puts [format "cts: repeater for %s, %.0f um from %s" $load_name [to_micron $distance] $name]
+  }
+}
+
 # Tree
 # The Liberty fanout limit of 8 binds the clock nets too. The trunk and the gate
 # groups are left out of the tree builder, which would buffer the trunk again.
