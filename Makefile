@@ -68,7 +68,7 @@ $(eval $(call stage,route_estimate,$(OUT)/repair.odb))
 
 # Clock tree, routing and fill, each from the database before it
 BACKEND := flow/backend.tcl
-.PHONY: cts grt drt final eco gds final-image
+.PHONY: cts grt drt final eco eco2 gds final-image
 $(eval $(call stage,cts,$(OUT)/repair.odb $(BACKEND)))
 $(eval $(call stage,grt,$(OUT)/cts.odb $(BACKEND)))
 $(eval $(call stage,drt,$(OUT)/grt.odb $(BACKEND)))
@@ -76,6 +76,7 @@ $(eval $(call stage,final,$(OUT)/drt.odb $(BACKEND)))
 
 # Hold repair on the routed database, the last stage before sign-off
 $(eval $(call stage,eco,$(OUT)/final.odb $(BACKEND)))
+$(eval $(call stage,eco2,$(OUT)/eco.odb $(BACKEND) flow/eco.tcl))
 
 # GDS from the final DEF
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so that file
@@ -103,9 +104,10 @@ $(OUT)/$(1).gds: $(OUT)/$(1).odb
 	  | grep -v "Matches GDS_ALLOW_EMPTY" | grep .; then rm -f $(OUT)/$(1).gds; false; fi
 endef
 
-gds: $(OUT)/eco.gds
+gds: $(OUT)/eco2.gds
 $(eval $(call gds_rule,final))
 $(eval $(call gds_rule,eco))
+$(eval $(call gds_rule,eco2))
 
 # Picture of the routed layout
 final-image: $(OUT)/final.odb
@@ -155,10 +157,10 @@ ci:
 include mk/checks.mk
 
 # Whole sign-off on the final layout, then the project's own checks; fails if either fails
-signoff: $(OUT)/eco.gds
+signoff: $(OUT)/eco2.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/eco.v CHECKS_DB=$(OUT)/eco.odb CHECKS_GDS=$(OUT)/eco.gds || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/eco2.v CHECKS_DB=$(OUT)/eco2.odb CHECKS_GDS=$(OUT)/eco2.gds || status=1; \
 	exit $$status
 
 # README picture of the final layout, supplies hidden, 720 pixels wide and quantized
@@ -176,7 +178,7 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN = $(PIN) $(OPENROAD) -no_init -exit flow/handoff.tcl > $(LOGS)/handoff_$(1).log 2>&1 \
   || { tail -20 $(LOGS)/handoff_$(1).log; exit 1; }
 .PHONY: handoff
-handoff: $(OUT)/eco.gds
+handoff: $(OUT)/eco2.gds
 	rm -rf $(OUT)/handoff
 	@mkdir -p $(LOGS) $(OUT)/handoff
 	HANDOFF_STEP=layout $(call HANDOFF_RUN,layout)
@@ -187,5 +189,5 @@ handoff: $(OUT)/eco.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_STEP=timing HANDOFF_CORNER=$$corner $(call HANDOFF_RUN,$$corner); \
 	done
-	cp $(OUT)/eco.gds $(OUT)/handoff/$(DESIGN).gds
+	cp $(OUT)/eco2.gds $(OUT)/handoff/$(DESIGN).gds
 	@ls -l $(OUT)/handoff

@@ -168,6 +168,30 @@ proc read_corner_spefs {name} {
   }
 }
 
+# Nets whose parasitics are partial once the corner SPEFs are read
+# A net that the router left open is extracted in pieces, and the timer reports its
+# driver as partially annotated.
+proc open_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets {}
+  set partial 0
+  foreach line [split $text "\n"] {
+    if {[regexp {partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {[regexp {unannotated drivers} $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Violations in the detailed router's report
 proc route_violations {file} {
   set count 0

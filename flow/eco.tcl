@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set start [clock seconds]
+
+# Round
+# The first round starts from the final stage and the second from the first round,
+# each with the parasitics extracted at the end of the round before.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 set ::clock_tree_built 1
 set reports $::out_dir/reports
 file mkdir $reports
@@ -35,7 +41,7 @@ proc cell_count {} {
   return $count
 }
 
-# Both corners with the final stage's parasitics
+# Both corners with the parasitics of the stage before
 # The SPEF is read rather than extracted here, because extraction in this session
 # leaves non-orthogonal wires in the database and the detailed router then stops with
 # DRT-1010.
@@ -46,13 +52,33 @@ foreach lib $::slow_libs {
 foreach lib $::fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $::out_dir/final.odb
+read_db $::out_dir/$eco_from.odb
 set_corner_rc
 set_dont_use $::dont_use_cells
-read_corner_spefs final
+read_corner_spefs $eco_from
 read_sdc $::sdc_file
-report_stage eco_start
+report_stage ${eco_to}_start
 set block [ord::get_db_block]
+
+# Open nets
+# The router can leave a net open, which extraction shows as a partially annotated
+# driver. Such a net loses its wire here and is routed again with the round's changes.
+set reopened {}
+foreach name [open_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    lappend reopened $name
+  }
+}
+puts "$eco_to: [llength $reopened] open nets to route again: $reopened"
+
+# Clock nets and their drivers are left to the tree stage.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Fill out
 remove_fillers
@@ -84,7 +110,7 @@ repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization $::repair_u
 
 release_test_ports
 read_sdc $::shift_sdc_file
-report_stage eco_shift_start
+report_stage ${eco_to}_shift_start
 repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization $::repair_utilization
 unset_case_analysis [get_ports test_mode]
 read_sdc $::sdc_file
@@ -105,14 +131,14 @@ set delay_cells 0
 foreach name [lsort -unique $leftover] {
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin slack_max] < 1.0} {
-    puts "eco: hold endpoint $name left as it is"
+    puts "$eco_to: hold endpoint $name left as it is"
     continue
   }
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-    -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+    -buffer_name ${eco_to}_hold_$delay_cells -net_name ${eco_to}_hold_net_$delay_cells
   incr delay_cells
 }
-puts "eco: $delay_cells delay cells at the leftover hold endpoints"
+puts "$eco_to: $delay_cells delay cells at the leftover hold endpoints"
 
 # Legalize new cells only
 # Every cell that the repair left as it was is locked, so the legalizer moves only
@@ -130,7 +156,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-save_stage eco_placed
+save_stage ${eco_to}_placed
 
 # Old wires of changed nets
 # The resizer already drops the wires of the nets that it edits, so this usually finds
@@ -149,17 +175,17 @@ dict for {name terms} $pins_after {
     incr destroyed
   }
 }
-puts "eco: $changed nets changed, $destroyed old wires destroyed"
+puts "$eco_to: $changed nets changed, $destroyed old wires destroyed"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
 
 # Detailed route, then antenna rounds
 # Rerouted nets can break the antenna rule again, so diodes are added and the router
 # runs again, up to three times. Only the diodes move in legalization.
-detailed_route -or_seed $::route_seed -output_drc $reports/eco_violations.rpt -verbose 1
+detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
-  set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
-  puts "eco: antenna round $round, $antenna_nets nets"
+  set antenna_nets [check_antennas -report_file $reports/${eco_to}_antenna.rpt]
+  puts "$eco_to: antenna round $round, $antenna_nets nets"
   if {$antenna_nets == 0} {
     break
   }
@@ -178,9 +204,9 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  detailed_route -or_seed $::route_seed -output_drc $reports/eco_violations.rpt -verbose 1
+  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
 }
-check_antennas -report_file $reports/eco_antenna.rpt
+check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
 # Fill and supplies
 filler_placement $::plain_fill_cells
@@ -190,21 +216,22 @@ check_placement -verbose
 # Views
 # The database and the DEF are written ahead of extraction, which drops the router's
 # patches.
-save_stage eco
-write_def $::out_dir/eco.def
-write_verilog -remove_cells $::plain_fill_cells $::out_dir/eco.v
+save_stage $eco_to
+write_def $::out_dir/$eco_to.def
+write_verilog -remove_cells $::plain_fill_cells $::out_dir/$eco_to.v
 
 # Extracted timing
-extract_corners eco
+extract_corners $eco_to
 read_sdc $::sdc_file
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
-  -fields {slew capacitance fanout} > $reports/eco_setup.rpt
+  -fields {slew capacitance fanout} > $reports/${eco_to}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner slow \
-  > $reports/eco_hold_slow.rpt
+  > $reports/${eco_to}_hold_slow.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
-  > $reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-report_stage eco "router violations [route_violations $reports/eco_violations.rpt]" \
+  > $reports/${eco_to}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_to}_electrical.rpt
+set open_after [open_nets]
+report_stage $eco_to "open nets [llength $open_after] $open_after" "router violations [route_violations $reports/${eco_to}_violations.rpt]" \
   "cells added [expr {[cell_count] - $cells_before}]" \
   "nets changed $changed" \
   "run time [expr {[clock seconds] - $start}] s"
@@ -213,5 +240,5 @@ report_stage eco "router violations [route_violations $reports/eco_violations.rp
 release_test_ports
 read_sdc $::shift_sdc_file
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
-  > $reports/eco_shift_hold.rpt
-report_stage eco_shift
+  > $reports/${eco_to}_shift_hold.rpt
+report_stage ${eco_to}_shift

@@ -31,7 +31,7 @@ proc write_file {path text} {
 # Abstract, netlists and parasitics
 if {$step eq "layout"} {
   read_corner_libraries slow_1p08V_125C
-  read_db $::out_dir/eco.odb
+  read_db $::out_dir/eco2.odb
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
 
@@ -65,7 +65,7 @@ if {$step eq "layout"} {
   # Netlists
   # The netlist that sign-off judged has no fill. The simulation netlist also drops
   # decaps and antenna diodes, and keeps the tie cells.
-  file copy -force $::out_dir/eco.v $views/$::design.v
+  file copy -force $::out_dir/eco2.v $views/$::design.v
   set physical_cells {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -129,7 +129,7 @@ if {$step eq "layout"} {
 if {$step eq "constraints"} {
   set mode $::env(HANDOFF_MODE)
   read_corner_libraries slow_1p08V_125C
-  read_db $::out_dir/eco.odb
+  read_db $::out_dir/eco2.odb
   read_spef $views/${::design}_slow_1p08V_125C.spef
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
@@ -163,7 +163,7 @@ if {$step eq "constraints"} {
 if {$step eq "timing"} {
   set corner $::env(HANDOFF_CORNER)
   read_corner_libraries $corner
-  read_db $::out_dir/eco.odb
+  read_db $::out_dir/eco2.odb
   read_spef $views/${::design}_$corner.spef
   read_sdc $views/${::design}_func_model.sdc
   write_timing_model -library_name ${::design}_$corner $views/${::design}_$corner.lib

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/rainy_avg/synth.v"
-odb = "build/rainy_avg/eco.odb"
-gds = "build/rainy_avg/eco.gds"
+odb = "build/rainy_avg/eco2.odb"
+gds = "build/rainy_avg/eco2.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
