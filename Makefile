@@ -156,10 +156,11 @@ ci:
 
 include mk/checks.mk
 
-# Whole sign-off on the final layout, then the project's own checks; fails if either fails
+# Whole sign-off on the final layout, recorded in runs/signoff.csv, then the project's
+# own checks; fails if either fails
 signoff: $(OUT)/eco2.gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/eco2.v CHECKS_DB=$(OUT)/eco2.odb CHECKS_GDS=$(OUT)/eco2.gds || status=1; \
 	exit $$status
 
