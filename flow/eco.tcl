@@ -102,6 +102,14 @@ foreach {layer adjustment} $::layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# Reconnecting a pin marks a reopened net for the incremental global route, so it gets
+# new guides.
+foreach name $reopened {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_ports
