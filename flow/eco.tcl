@@ -73,12 +73,6 @@ foreach name [open_nets] {
 }
 puts "$eco_to: [llength $reopened] open nets to route again: $reopened"
 
-# Clock nets and their drivers are left to the tree stage.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-  }
-}
 
 # Fill out
 remove_fillers
@@ -109,6 +103,13 @@ foreach name $reopened {
   set iterm [lindex [$net getITerms] 0]
   $iterm disconnect
   $iterm connect $net
+}
+
+# Clock nets are left to the tree stage.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
 }
 release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
