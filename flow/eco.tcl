@@ -100,6 +100,7 @@ global_route -start_incremental
 # new guides.
 foreach name $reopened {
   set net [$block findNet $name]
+  $net setDoNotTouch 0
   set iterm [lindex [$net getITerms] 0]
   $iterm disconnect
   $iterm connect $net
