@@ -89,6 +89,21 @@ foreach column {0 1} {
   odb::dbBlockage_create $block [expr {$middle + $gap}] $spine_low [expr {[$box xMax] + $halo}] $spine_high
 }
 
+# Street beside the macro rows
+# The street is the only way north and south across a macro row below Metal5. Cells
+# placed in it beside the macros took its tracks, and routed nets there detoured to
+# over 400 fF. A hard blockage keeps it for wires, while the crossings with the spine
+# and the channels stay open.
+foreach lane {1 2} {
+  foreach row {{0 1} {2 3}} {
+    lassign $row west_bank east_bank
+    set west_box [[dict get $srams "$lane $west_bank"] getBBox]
+    set east_box [[dict get $srams "$lane $east_bank"] getBBox]
+    odb::dbBlockage_create $block [expr {[$west_box xMax] + $halo}] [$west_box yMin] \
+      [expr {[$east_box xMin] - $halo}] [$west_box yMax]
+  }
+}
+
 # Rows under macros and halos
 # IHP needs no well taps, so cutting the rows is all that the tap step does here.
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
