@@ -166,8 +166,8 @@ signoff: $(OUT)/eco2.gds
 
 # README picture of the final layout, supplies hidden, 720 pixels wide and quantized
 .PHONY: layout-picture
-layout-picture: $(OUT)/final.odb
-	IMAGE_DB=$(OUT)/final.odb IMAGE_FILE=$(OUT)/reports/final_small.png IMAGE_WIDTH=720 \
+layout-picture: $(OUT)/eco2.odb
+	IMAGE_DB=$(OUT)/eco2.odb IMAGE_FILE=$(OUT)/reports/final_small.png IMAGE_WIDTH=720 \
 	  IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
 	convert $(OUT)/reports/final_small.png -colors 48 -strip runs/layout.png
 

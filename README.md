@@ -98,8 +98,8 @@ Threads are pinned: `NUM_CORES` (default 8) and `FIRST_CORE` (default 0).
 
 ### Hand-off views
 
-`make handoff` writes the views of the final layout after the hold ECO (eco.odb,
-eco.v, eco.gds), one OpenROAD session a step. doc/integration.rst says how the chip
+`make handoff` writes the views of the final layout after the two ECO rounds (eco2.odb,
+eco2.v, eco2.gds), one OpenROAD session a step. doc/integration.rst says how the chip
 uses them.
 
 | View | Files |
