@@ -204,3 +204,116 @@ proc route_violations {file} {
   close $in
   return $count
 }
+
+# Clock nets whose routed shapes do not join all of their pins
+# Shapes on one layer join where they touch, a via joins its two layers, and a pin
+# joins the shapes over it on its own layers. The detailed router in an ECO round has left trunk
+# nets open without a report.
+proc open_clock_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+          set levels [list [[$shape getTechLayer] getRoutingLevel]]
+        }
+        lappend shapes [list $levels $box]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set pin_levels {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+            lappend pin_levels [$layer getRoutingLevel]
+          }
+        }
+      }
+      lappend shapes [list pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lsort -unique $pin_levels]]
+    }
+    set count [llength $shapes]
+    set parent {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend parent $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $shapes $i] levels_i box_i pins_i
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $shapes $j] levels_j box_j pins_j
+        if {$levels_i eq "pin" && $levels_j eq "pin"} {
+          continue
+        }
+        set joined 0
+        if {$levels_i eq "pin"} {
+          foreach level $pins_i {
+            if {$level in $levels_j} {
+              set joined 1
+            }
+          }
+        } elseif {$levels_j eq "pin"} {
+          foreach level $pins_j {
+            if {$level in $levels_i} {
+              set joined 1
+            }
+          }
+        } else {
+          foreach level $levels_i {
+            if {$level in $levels_j} {
+              set joined 1
+            }
+          }
+        }
+        if {!$joined} {
+          continue
+        }
+        lassign $box_i ax1 ay1 ax2 ay2
+        lassign $box_j bx1 by1 bx2 by2
+        if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} {
+          continue
+        }
+        set root_i $i
+        while {[lindex $parent $root_i] != $root_i} {
+          set root_i [lindex $parent $root_i]
+        }
+        set root_j $j
+        while {[lindex $parent $root_j] != $root_j} {
+          set root_j [lindex $parent $root_j]
+        }
+        lset parent $root_i $root_j
+      }
+    }
+    set roots {}
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $shapes $i 0] ne "pin"} {
+        continue
+      }
+      set root $i
+      while {[lindex $parent $root] != $root} {
+        set root [lindex $parent $root]
+      }
+      dict set roots $root 1
+    }
+    if {[dict size $roots] > 1} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}

@@ -218,6 +218,29 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
+# Open clock nets
+# The router has left trunk nets open without a report in ECO rounds, so each clock
+# net's shapes are traced, and an open one is ripped up and routed again with new
+# guides, up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set open_clocks [open_clock_nets]
+  puts "$eco_to: open clock nets, round $round: [llength $open_clocks] $open_clocks"
+  if {[llength $open_clocks] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $open_clocks {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+}
+
 # Fill and supplies
 filler_placement $::plain_fill_cells
 global_connect
