@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage pdn
 floorplan_regions
+set block [ord::get_db_block]
 
 # Port buffers
 release_test_ports
@@ -50,5 +51,38 @@ dict for {key sram} [find_srams] {
   }
 }
 puts "place: $moved capture registers moved to their read data pins"
+
+# Lane registers into their channels
+# The placer put some of a lane's registers in the other channel or the street, such
+# as lane 2's request registers in channel N, which defeats the request stage and
+# stretched their clock tree over 380 um. Each such register moves to the nearest
+# point of its own channel.
+set srams [find_srams]
+set moved 0
+foreach lane {1 2} {
+  set upper [[dict get $srams "$lane 0"] getBBox]
+  set lower [[dict get $srams "$lane 2"] getBBox]
+  set east [[dict get $srams "$lane 1"] getBBox]
+  set x_low [expr {[$upper xMin] - $halo}]
+  set x_high [expr {[$east xMax] + $halo}]
+  set y_low [expr {[$lower yMax] + $halo}]
+  set y_high [expr {[$upper yMin] - $halo}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "u_lane$lane.*" [$inst getName]] || [$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set new_x [expr {max($x_low, min($x, $x_high - $width))}]
+    set new_y [expr {max($y_low, min($y, $y_high - $height))}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+  }
+}
+puts "place: $moved lane registers moved into their channels"
 
 save_stage place
