@@ -219,6 +219,56 @@ drives only the root buffer of its own tree. The tree builder makes the leaves w
 the Liberty fanout of 8 from buf_8 and buf_16 cells. Each subtree's mean latency at
 the slow corner is then raised to the latest subtree's by buf_16 stages at its head.
 
+Every clock wire from a branch buffer to a register or gate-group buffer more than
+300 um away gets a buf_16 halfway, because those first-level nets ran up to about
+1,000 um.
+
+The latency budget below is per level at the slow corner with the long-life derates,
+for the latest branch (a lane, gated twice). The measured column is the routed
+database of the third pass (commit ea11774) before its ECO rounds, from the clock
+paths of the final stage's own timing, which reads sign-off's parasitics
+(runs/clock_tree.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Budget
+     - Measured
+   * - port and root buffer
+     - buf_16
+     - 0.25 ns
+     - 0.21 ns
+   * - trunk to the street
+     - two buf_16 repeaters, about 1.4 mm of double-width Metal5
+     - 0.45 ns
+     - 0.37 ns
+   * - root gate and its first buffer
+     - slgcp_1 and buf_16
+     - 0.75 ns
+     - 0.40 to 0.47 ns
+   * - second level
+     - register or gate-group buffer, with a repeater beyond 300 um
+     - 0.40 ns
+     - 0.31 to 0.37 ns
+   * - balance stages
+     - buf_16, about 0.11 ns each
+     - what the latest subtree leaves
+     - 0 to 1.0 ns
+   * - fine-grain gate
+     - slgcp_1
+     - 0.35 ns
+     - 0.26 ns
+   * - tree below
+     - three to five levels of buf_8 and buf_16
+     - 0.80 ns
+     - 0.49 to 0.63 ns
+   * - total, latest register
+     -
+     - 2.7 ns
+     - 2.48 ns
+
 The trunk's rule binds its wires between cells. Where a trunk wire reaches a pin, the
 via stack and the landing metal below Metal4 are part of the pin and not trunk wire,
 provided they lie inside the outline of the cell whose pin they reach or within 3 um
