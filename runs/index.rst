@@ -81,3 +81,12 @@ area from the run's own report.
      - 0 router violations
      - 450 cells added
      - first_signoff.rst
+   * - second pass, commit c5b4e08, whole sign-off
+     - ECO database and GDS, whole sign-off run
+     - -0.535 sign-off
+     - -0.922 sign-off
+     - -0.059 fast, func and shift
+     - 0
+     - 1 marker (open trunk stub); 0 router violations in the flow
+     - 1,034,923 um2 standard cells, 53.5% with macros
+     - second_pass.rst, correlation.rst, floorplan.rst, function.rst

@@ -1,0 +1,89 @@
+Clock tree
+==========
+
+In the first pass the clk tree missed every budget at the slow corner: 0.954 ns of
+skew, 2.840 ns of insertion delay and 0.822 ns of slew, with 684 ps at typical on 92
+register clock pins against sign-off's 150 ps. The ratio branch sat beside the root
+while the out branch was 2.4 mm away, and the branches were balanced by up to 11
+buf_16 stages each.
+
+Diagnosis
+---------
+
+A latency dump of every register at placement (the tree stage's own balance report)
+showed three causes.
+
+* The spread inside one branch was as large as the spread between branches. The
+  ratio branch's register tree ran from 1.79 to 2.41 ns because the ratio unit was
+  spread over the whole die (runs/floorplan.rst), so one tree reached from the west
+  edge to the east edge.
+* Balancing whole branches by their mean left each fine-grain gate's registers where
+  they fell, up to 0.5 ns apart inside a branch.
+* Every fine-grain gate drove a buf_8 beside it ahead of its own tree, a stage that
+  only the gated registers paid, which set the latest subtree.
+
+Long wires gave the slew misses: the trunk from the root to the street was one
+1.2 mm net, and the nets from a branch buffer to its register and gate-group buffers
+ran up to about 1,000 um.
+
+Fixes
+-----
+
+The tree stage (flow/cts.tcl) now
+
+* puts trunk repeaters in the spine's gaps over the middle of each macro column and
+  at the street, so no trunk net is longer than about 800 um;
+* lets each fine-grain gate drive its own tree's root buffer, with no buffer between;
+* gives every register or gate-group buffer more than 300 um from its branch buffer a
+  buf_16 halfway;
+* balances each subtree (every fine-grain gate's tree and every register tree) to
+  the latest subtree's mean at the slow corner, with buf_16 stages at its head;
+* builds leaves from buf_8 and buf_16 only, in clusters of at most 40 um.
+
+Running repair_clock_nets with a 250 um wire limit over the whole tree was tried
+instead of the targeted repeaters: it took the worst slew at placement to 0.18 ns but
+raised every branch by about 1 ns (subtree means 2.48 to 3.41 ns), so it was dropped.
+
+The specification now settles that the via stack and landing metal at a trunk cell's
+pin are pin access and not trunk wire, when they lie inside the outline of the cell
+whose pin they reach or within 3 um of the pin; scripts/check_clock_tree.tcl judges
+exactly that, and the 0.2 um Metal3 pieces at the root buffer that failed the first
+pass lie inside the buffer's outline.
+
+Results
+-------
+
+Own check (scripts/check_clock_tree.tcl, derates taken out) on the routed databases,
+slow corner, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass, after its ECO
+     - Third pass, routed, before its ECO
+     - Budget
+   * - skew
+     - 0.954 ns
+     - 0.460 ns
+     - 0.6 ns
+   * - insertion delay
+     - 2.840 ns
+     - 2.400 ns
+     - 2.7 ns
+   * - worst slew on the tree
+     - 0.822 ns, 96 pins over
+     - 0.456 ns, 16 pins over
+     - 0.35 ns
+   * - trunk
+     - 0.2 um Metal3 pieces at the root buffer
+     - pass, 9 nets
+     - Metal4 and Metal5 at double width
+
+The third pass's 16 pins over the slew limit are lane 2's request and E0 registers,
+which the placer had put in channel N, 380 um from their gated tree's root. Lane
+registers outside their channel are now moved into it after placement; the fourth
+pass, runs/third_pass.rst, shows the result at sign-off.
+
+The third pass is commit ea11774; the second pass's routed figures are not given,
+because an open trunk net in its ECO round made every figure below it meaningless.
