@@ -83,7 +83,7 @@ slow corner, func mode:
 The third pass's 16 pins over the slew limit are lane 2's request and E0 registers,
 which the placer had put in channel N, 380 um from their gated tree's root. Lane
 registers outside their channel are now moved into it after placement; the fourth
-pass, runs/third_pass.rst, shows the result at sign-off.
+pass (runs/fourth_pass.rst) shows the result.
 
 The third pass is commit ea11774; the second pass's routed figures are not given,
 because an open trunk net in its ECO round made every figure below it meaningless.
