@@ -62,8 +62,30 @@ three points. The placement estimate with scaled capacitance is more pessimistic
 before: the first pass's repaired placement read -0.152 ns with the platform's nominal
 RC, and the same database reads -0.514 ns with the slow scale and the LEF's vias.
 
-Not checked here
-----------------
+Result on the fourth pass
+-------------------------
 
-Typical-corner figures and shift mode were not compared in this run. The flow's
-final figures against sign-off's on the second pass are in runs/second_pass.rst.
+On the fourth pass (runs/fourth_pass.rst) the second ECO round's own summary and
+sign-off read the same database, eco2.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow, second ECO round
+     - Sign-off
+   * - setup, func, slow
+     - -0.060 ns
+     - -0.059865 ns
+   * - hold, func, slow
+     - +0.353 ns
+     - +0.353338 ns
+   * - hold, func, fast
+     - +0.146 ns
+     - +0.146146 ns
+   * - hold, shift, fast
+     - +0.146 ns
+     - +0.146138 ns
+
+Every figure agrees to within 1 ps, against the 30 ps asked for. Typical-corner
+figures were not compared, because the flow loads only the slow and fast corners.

@@ -90,3 +90,21 @@ area from the run's own report.
      - 1 marker (open trunk stub); 0 router violations in the flow
      - 1,034,923 um2 standard cells, 53.5% with macros
      - second_pass.rst, correlation.rst, floorplan.rst, function.rst
+   * - third pass, commit ea11774, whole sign-off
+     - second ECO round, whole sign-off run
+     - -0.007 sign-off
+     - -0.007 sign-off
+     - +0.148 fast, func and shift
+     - 0
+     - 0 markers, extra rules included
+     - 1,025,263 um2 standard cells, 53.2% with macros
+     - third_pass.rst, clock_tree.rst
+   * - fourth pass, commit 8e3ba87, whole sign-off of record
+     - second ECO round, whole sign-off run and a release run
+     - -0.060 sign-off (flow -0.060)
+     - -0.265 sign-off
+     - +0.146 fast, func and shift
+     - 0
+     - see fourth_pass.rst
+     - 1,024,873 um2 standard cells, 53.2% with macros
+     - fourth_pass.rst, setup_hold.rst, electrical.rst, correlation.rst

@@ -1,0 +1,50 @@
+Electrical rules
+================
+
+The first pass had 140 data pins over 0.75 ns of slew at the slow corner (worst
+1.382 ns), on long routed nets that nothing repaired after global route, and 13 SRAM
+A_DOUT pins carried up to 72.4 fF against the view's 64 fF, because the capture
+registers were far from the pins.
+
+Fixes
+-----
+
+* Each ECO round runs repair_design on the extracted parasitics with the test ports
+  free, ahead of its timing repair.
+* The capture registers are placed at their read data pins (runs/floorplan.rst):
+  mean read data net half-perimeter 17.2 um, worst 24.2 um.
+* The street beside the macro rows is blocked for placement, because cells there took
+  its tracks and their nets detoured (434.6 fF in the second pass).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Data slew over 0.75 ns, slow
+     - Capacitance over a limit
+     - Fanout over 8
+   * - first pass, after its ECO
+     - 140 pins, worst 1.382 ns
+     - A_DOUT up to 72.4 fF (64 fF)
+     - none
+   * - second pass
+     - 71 pins, worst 2.79 ns
+     - 7 pins, worst 434.6 fF (300 fF)
+     - none
+   * - third pass
+     - 21 pins, worst 0.955 ns
+     - none
+     - none
+   * - fourth pass
+     - 41 pins, worst 1.163 ns
+     - none
+     - none
+
+Capacitance and fanout are met. Data slew is not. In the fourth pass the worst pins
+are antenna diodes and gates on nets that the antenna rounds changed after the round's
+electrical repair had run, so nothing repaired them once they were routed. Running
+the electrical repair again after the antenna rounds, before the last routing, is the
+next step.
