@@ -11,8 +11,8 @@ recorded its figures with ``--record``; they are committed as runs/signoff.csv.
 
 ::
 
-    SIGNOFF FAIL rainy_avg (not signed off): 26 passed; failed: clocks; open:
-    electrical, slack; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL rainy_avg (not signed off): 25 passed; failed: clocks; open: slack,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 That is the verdict of the whole run. A ``--release`` run on the same build (its own
 output folder, the extra DRC rules left out as a release of over 10,000 cells does)
@@ -23,8 +23,10 @@ gave::
 
 Passed: design, size, structure, equiv, rtl, crossings, bench, coverage, mutants,
 gatesim, placement, macros, grid, routing, antenna, parasitics, power, ir, drc (no
-marker, extra rules included), lvs, corners, constrained, exceptions, sdc, goals and
-record.
+marker, extra rules included, 1,999 s), lvs, corners, constrained, exceptions, sdc and
+goals. The record check wrote its 18 figures to runs/signoff.csv and compared
+nothing, as a recording run does; the release run, started before that file existed,
+failed the check for want of it.
 
 What is left
 ------------
@@ -83,7 +85,7 @@ Figures
      - 21 pins, worst 0.955 ns
      - 41 pins, worst 1.163 ns
      - none
-   * - DRC markers
+   * - DRC markers, extra rules included
      - 0
      - 0
      - 0

@@ -105,6 +105,6 @@ area from the run's own report.
      - -0.265 sign-off
      - +0.146 fast, func and shift
      - 0
-     - see fourth_pass.rst
+     - 0 markers, extra rules included
      - 1,024,873 um2 standard cells, 53.2% with macros
      - fourth_pass.rst, setup_hold.rst, electrical.rst, correlation.rst
