@@ -9,43 +9,52 @@ sequencer streams and clears the words over a 64-bit AXI4-Stream, and APB regist
 set the sweep. The block is one flat level, `rainy_avg`, on IHP SG13G2 at 115 MHz,
 closed under long-life rules.
 
-![routed layout](runs/layout.png)
+![routed layout of the fourth pass](runs/layout.png)
 
-**The design is not signed off.** `signoff` has not yet given SIGNOFF PASS on it,
-and the open items stand in `signoff/pending`.
+**The design is not signed off, and there is no release 1.0 yet.** The whole
+sign-off run of record (the fourth pass: flow from commit 8e3ba87, sign-off settings
+of commit 17e8935) ended in SIGNOFF FAIL, and a `--release` run on the same build
+failed its bars on the same three items: setup at the slow corner by 0.060 ns, data
+slew on 41 pins, and one register clock pin at 159 ps against 150 ps at typical. Every
+other sign-off check passed, DRC with the extra rules and LVS included. Of the own
+checks, the clock tree's skew and slew at slow sit on their limits and fail, and the
+ECO's re-routes left short Metal3 pieces on three trunk nets. The open items stand in
+`signoff/pending` and in runs/fourth_pass.rst.
 
 ## Targets and results
 
-Figures come from the runs named, which runs/ records. "Not measured" means no run
-has produced the figure yet.
+Figures are from the fourth pass (runs/fourth_pass.rst) unless the row names another
+run. "Own check" is a project script that sign-off does not replace.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | `signoff --only bench`, workload run |
-| synthesized logic cells | setting 64,000 (plan about 32,000) | 45,024 at DIV_BITS 16 | trial synthesis (runs/div_bits.rst) |
-| placed timing before routing work | WNS >= -0.43 ns | -0.152 ns, ideal clocks | trial netlist (runs/trial_netlist.rst) |
-| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.213 ns, 15 endpoints (open) | sign-off timing, first full pass after the hold ECO |
-| hold, slow and fast | slack >= 0 | met in func at every corner; -0.565 ns in shift, scan_en (open) | sign-off timing, first full pass after the hold ECO |
-| max transition, data | 0.75 ns | 1.382 ns worst, 140 pins over (open) | sign-off electrical, first full pass |
-| max transition, clock | 0.35 ns (150 ps at typical) | 0.822 ns slow; 684 ps typical (open) | scripts/check_clock_tree.tcl; sign-off clocks |
-| clock skew and insertion delay | 0.6 ns, 2.7 ns | 0.954 ns, 2.840 ns at slow (open) | scripts/check_clock_tree.tcl, first full pass |
-| clock trunks on Metal4 and Metal5, double width | all trunk nets | rule on all 7 trunk nets; 0.2 um Metal3 stubs at the root buffer (open) | scripts/check_clock_tree.tcl |
-| idle power over full load, standard cells | at most 15% | 8.9% (4.10 mW over 45.85 mW) | scripts/check_power_ratio.py on sign-off power, first full pass |
-| utilization | 52% | 53.5% final (open) | sign-off placement, first full pass |
-| core aspect ratio | about 3:2 | 2452.80 x 1636.74 um (1.499) | floorplan check |
-| pin sides | rx west, res and APB east | all 280 signal pins on their sides | floorplan check |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5; no shape on TopMetal2 | sign-off routing; scripts/check_gds_layers.py |
-| static IR drop | at most 2% per rail | 0.20% (2.45 mV) | sign-off ir, first full pass |
-| DC current density, half the LEF limits | every segment | worst 55% of the limit (Metal1 rail) | scripts/check_current_density.py |
-| routing, antennas | no violation | 0 router violations; 8 antenna nets over 200 after the ECO (open) | sign-off routing and antenna |
-| LVS | clean | clean | sign-off lvs, first full pass |
-| DRC | clean | main and well decks 0 markers before the ECO; extra rules not finished, no verdict (open) | sign-off drc, first full pass |
-| equivalence, RTL against netlist | proved | proved (9 of 19,631 points on random cycles) | sign-off equiv and rtl |
-| gate-level simulation | every run on both netlists | 22 of 22 | sign-off gatesim |
-| scan shift, every chain | all nine chains | 5,740 flops on 9 chains, each shifts its full length | scripts/run_scan_shift.sh on final.v |
-| four-state run, no unknown control output | RTL and netlist | pass on both | scripts/run_xprop.sh on final.v |
-| RTL coverage | 90% lines and branches | 99.76% lines, 99.36% branches | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 90% of 30 (27), 80% of 20 control (16) | `signoff --only mutants` |
+| throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | sign-off bench, workload run |
+| logic cells | at most 90,000 (plan about 45,000) | 44,999 | sign-off size |
+| die area | 4.15 to 4.35 mm2 | 4.273 mm2 (2523.36 x 1693.44 um) | sign-off placement |
+| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | -0.060 ns, 6 endpoints (open) | sign-off slack |
+| hold, every corner, func and shift | slack >= 0 | +0.146 ns (fast) | sign-off slack |
+| flow against sign-off, same database | within 30 ps | within 1 ps (setup and hold, slow and fast) | runs/correlation.rst |
+| max transition, data | 0.75 ns | 1.163 ns worst, 41 pins over (open) | sign-off electrical |
+| capacitance and fanout | Liberty, SDC, fanout 8 | met | sign-off electrical |
+| clock-pin slew at typical | 150 ps | 159 ps on 1 of 5,881 pins (open) | sign-off clocks |
+| clock skew, insertion delay, tree slew at slow | 0.6 ns, 2.7 ns, 0.35 ns | skew 0.600 ns and slew 0.350 ns on one buffer, both at the limit and failing; insertion 2.514 ns; fast corner met (open) | own check scripts/check_clock_tree.tcl |
+| clock trunks on Metal4 and Metal5, double width | all trunk nets | fails: the ECO's re-routes of three trunk nets left 0.2 um Metal3 pieces, e.g. clk_trunk at (529.3, 844.9) um (open) | own check scripts/check_clock_tree.tcl |
+| idle over full-load power, standard cells | at most 15% | 9.3% (6.841 mW idle over 73.34 mW) | own check scripts/check_power_ratio.py, both at typical in func |
+| power on the steady accumulation | reported | 79.6 mW (31.6 mW clock tree, 6.2 mW SRAMs) | sign-off power |
+| static IR drop | 2% per rail | 0.24% (2.92 mV) | sign-off ir |
+| DC current density, half the LEF limits | every segment | worst 69% of the limit (VDD Metal1 rail) | own check scripts/check_current_density.py |
+| utilization | about 52% | 53.2% | sign-off placement |
+| floorplan: aspect, street, pin sides, layers | as planned | all pass; west region 625.92 um (70%), 280 pins on their sides, no signal above Metal5 | own check scripts/check_floorplan.tcl on eco2.odb |
+| nothing on TopMetal2 | no shape | no shape on TopMetal2 | own check scripts/check_gds_layers.py |
+| routing, antennas | no violation | none | sign-off routing and antenna |
+| DRC, extra rules included, no waiver | clean | clean, 0 markers | sign-off drc |
+| LVS | clean | clean | sign-off lvs |
+| equivalence, RTL against netlist | proved | proved | sign-off equiv and rtl |
+| gate-level simulation | every run on both netlists | passed | sign-off gatesim |
+| scan shift, every chain | all nine chains | 5,881 flops on 9 chains (8 x 711 to 712 on clk, 187 on apb_pclk), each shifts its full length | own check scripts/run_scan_shift.sh on eco2.v |
+| four-state run, no unknown control output | RTL and netlist | pass on both | own check scripts/run_xprop.sh |
+| RTL coverage | 90% lines and branches | 99.76% lines, 99.52% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants |
 
 ## Status
 
@@ -53,17 +62,25 @@ The RTL is frozen at commit 9037b68 (doc/plan.rst, RTL freeze). An RTL change af
 it needs a reason from a report, a review or a failing test, written in its run
 record.
 
-Closed: the specification and review record, the reference model, the RTL of
-every unit at full size, the testbench (eleven runs, all passing), constraints
-for func and shift, the flow through placement on the designed floorplan, which
-`signoff run --early` accepts, and a first full pass to GDS with zero router
-violations, clean LVS, proved equivalence, passing gate-level runs, and a scripted hold ECO that meets functional hold at every corner. Open, and
-listed in `signoff/pending` with their figures: setup after routing, hold in shift,
-data and clock slew, the clock tree's skew and insertion delay, eight antenna
-nets and utilization. The sign-off checks of the first full
-pass were run group by group (runs/first_signoff.rst), not as one whole run, so
-no run has recorded runs/signoff.csv yet. The block is flat, so flat timing
-across a hierarchy does not apply.
+Four passes have gone to GDS. The runs table (runs/index.rst) and one record a class
+say what each changed and gained: timing correlation (runs/correlation.rst),
+outline and floorplan (runs/floorplan.rst), clock tree (runs/clock_tree.rst), setup
+and hold (runs/setup_hold.rst), electrical rules (runs/electrical.rst), DRC
+(runs/drc.rst) and function (runs/function.rst). Units are not yet held to their
+regions by fences, because the placer in the installed OpenROAD stops when given
+regions (runs/floorplan.rst). The block is flat, so flat timing across a hierarchy
+does not apply.
+
+## Release
+
+No release has been made. The release run gave
+
+    SIGNOFF FAIL rainy_avg (not signed off): 25 passed; failed: slack, clocks,
+    electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+on the fourth pass's build, with the three open items above (record failed there only
+because that run was started before runs/signoff.csv existed). A release 1.0 needs
+those three items closed and a new whole run.
 
 ## Documents
 
@@ -84,11 +101,11 @@ holds every result and can be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench`, the flow through placement and repair with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and repair with the floorplan check, a scan shift through every chain, and `signoff run --early` on the placed database |
 | `make platform` | the long-life copy of the platform (technology LEF with halved DC current limits) |
 | `make synth`, `make floorplan` ... `make repair` | one flow stage each, from the database of the stage before |
-| `make cts`, `make grt`, `make drt`, `make final`, `make gds` | the back end, each from the stage before |
-| `make signoff` | builds to GDS, runs the whole sign-off and the project's own checks (`make own-checks`); it takes hours |
+| `make cts`, `make grt`, `make drt`, `make final`, `make eco`, `make eco2`, `make gds` | the back end, each from the stage before; the two ECO rounds repair electrical rules, setup and hold in both modes, antennas and open clock nets on the routed database |
+| `make signoff` | builds to GDS, runs the whole sign-off with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`); about two and a half hours on 7 threads |
 | `make handoff` | the hand-off views below, in build/rainy_avg/handoff |
 | `make integration-reports` | short excerpts for chip integration (timing, trunk layers, transition, skew, IR, current density) from `CHECKS_DB` and a whole sign-off run, in build/rainy_avg/reports/integration |
 | `make model-test` | the reference model's tests |
