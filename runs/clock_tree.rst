@@ -62,28 +62,46 @@ slow corner, func mode:
    * - Figure
      - First pass, after its ECO
      - Third pass, routed, before its ECO
+     - Fourth pass, routed, before its ECO
+     - Fourth pass, after its ECO rounds
      - Budget
    * - skew
      - 0.954 ns
      - 0.460 ns
+     - 0.591 ns
+     - 0.600 ns (fails on the limit)
      - 0.6 ns
    * - insertion delay
      - 2.840 ns
      - 2.400 ns
+     - 2.499 ns
+     - 2.514 ns
      - 2.7 ns
    * - worst slew on the tree
      - 0.822 ns, 96 pins over
      - 0.456 ns, 16 pins over
+     - 0.337 ns
+     - 0.350 ns (fails on the limit)
      - 0.35 ns
    * - trunk
      - 0.2 um Metal3 pieces at the root buffer
      - pass, 9 nets
+     - pass, 9 nets
+     - 0.2 um Metal3 pieces on three re-routed trunk nets
      - Metal4 and Metal5 at double width
 
 The third pass's 16 pins over the slew limit are lane 2's request and E0 registers,
 which the placer had put in channel N, 380 um from their gated tree's root. Lane
-registers outside their channel are now moved into it after placement; the fourth
-pass (runs/fourth_pass.rst) shows the result.
+registers outside their channel are now moved into it after placement, and in the
+fourth pass no register clock pin is over the target at slow before the ECO rounds.
+At sign-off one register clock pin of the input gate has 159 ps at typical against
+150 ps (runs/fourth_pass.rst).
+
+The ECO rounds route trunk nets again wherever the router left them open, and those
+re-routes are what put the fourth pass over its limits: short Metal3 pieces on three
+trunk nets, and skew and slew that moved from 0.591 and 0.337 ns to 0.600 and
+0.350 ns. Keeping the router off the trunk in the ECO rounds, or restoring the trunk's
+original wires after them, is the next step.
 
 The third pass is commit ea11774; the second pass's routed figures are not given,
 because an open trunk net in its ECO round made every figure below it meaningless.

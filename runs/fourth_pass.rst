@@ -117,3 +117,24 @@ Figures
 The flow's own report on the same database (the second ECO round's summary) read
 -0.060 ns setup and +0.353 ns hold at slow and +0.146 ns hold at fast, each within
 1 ps of sign-off (runs/correlation.rst).
+
+Own checks
+----------
+
+``make own-checks`` ran after sign-off on eco2.odb, eco2.v and eco2.gds with sign-off's
+parasitics. Floorplan (53.2% utilization, street and pins as planned), current
+density (worst 69% of the long-life limit, VDD Metal1), idle over workload power
+(9.3%: 6.841 over 73.34 mW at typical, func), no shape on TopMetal2, derates in both
+modes, scan shift through all nine chains (5,881 flops) and the four-state runs
+passed. The clock-tree check failed::
+
+    FAIL slew func slow_1p08V_125C clk worst 0.350 ns at clkbuf_7_92__f_clk_ratio_regs/A
+    FAIL skew func slow_1p08V_125C clk 0.600 ns over 5694 registers and 8 macro pins
+    PASS insertion func slow_1p08V_125C clk 2.514 ns
+    FAIL trunk 9 nets ...; clk_trunk has 0.20 um wide wire on Metal3 at (529.3, 844.9)
+
+Skew and slew sit on their limits (the fast corner passes at 0.342 ns and 0.274 ns).
+The trunk pieces come from the ECO rounds: each round found trunk nets open after
+routing and routed them again, and the router then used Metal3 for short stretches.
+Before the ECO rounds the same trunk passed, with skew 0.591 ns and slew 0.337 ns.
+
