@@ -1,8 +1,8 @@
 # Own checks beside sign-off, run from the repository root
 
-CHECKS_DB ?= build/rainy_avg/final.odb
+CHECKS_DB ?= build/rainy_avg/eco2.odb
 CHECKS_CLOCK_DB ?= $(CHECKS_DB)
-CHECKS_GDS ?= build/rainy_avg/final.gds
+CHECKS_GDS ?= build/rainy_avg/eco2.gds
 CHECKS_SYNTH ?= build/rainy_avg/synth.v
 # Stitched netlist for the scan and four-state runs: a .v file, or a database whose netlist is written first
 CHECKS_NETLIST ?= build/rainy_avg/repair.odb
