@@ -100,8 +100,8 @@ Clocks and resets
 clk and apb_pclk are asynchronous. Every crossing between them lies inside the
 block (the command and status handshakes and the reset-seen synchronizers), so the
 chip sees each functional port timed on one clock only. At the slow corner the
-block's tree takes 2.840 ns from the clk pin to the registers, against a budget of
-2.7 ns (scripts/check_clock_tree.tcl, first full pass). The Liberty views count
+block's tree takes at most 2.514 ns from the clk pin to the registers, against a
+budget of 2.7 ns (scripts/check_clock_tree.tcl on the fourth pass). The Liberty views count
 that delay into their arcs, so the chip balances its own tree against the views
 rather than against a separate latency figure.
 
@@ -203,10 +203,9 @@ build.
      - 187
      - u_apb_regs.apb_prdata[24]
 
-That is 5,740 registers in all. A shift simulation through every chain
-(scripts/run_scan_shift.sh, on the netlist of the first full pass) shifted each
-chain over its full length. Hold in shift is still open (see Open items), so scan
-at speed on silicon is not yet covered by timing.
+A shift simulation through every chain (scripts/run_scan_shift.sh, on the netlist
+of the fourth pass) shifted each chain over its full length, and hold in shift is met
+at every corner at sign-off.
 
 SRAM test pins
 --------------
@@ -247,16 +246,14 @@ targets table.
      - Value
      - Run
    * - static IR drop inside the block, worst rail
-     - 0.20% (2.45 mV), first full pass figure
-     - sign-off ir, first full pass (First sign-off of the routed layout)
+     - 0.24% (2.92 mV)
+     - sign-off ir, fourth pass (runs/fourth_pass.rst)
    * - left for the chip's grid, pads to straps
-     - 1.80% (21.6 mV)
+     - 1.76% (21.1 mV)
      - from the figure above
-   * - block power at the workload
-     - 53.8 mW
-     - sign-off power, first full pass
-
-The 0.20% stands until a whole sign-off run on the final layout replaces it.
+   * - block power on the workload's steady accumulation, typical
+     - 79.6 mW
+     - sign-off power, fourth pass
 
 Long-life rules
 ---------------
@@ -311,9 +308,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
-database after the hold ECO (eco.odb, eco.v and eco.gds) and the committed files
-alone, in one OpenROAD session for each step. The sizes are those of the current
-build.
+database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
+alone, in one OpenROAD session for each step. The sizes are those of the fourth pass's build.
 
 .. list-table::
    :header-rows: 1
@@ -322,30 +318,30 @@ build.
      - Contents
      - Size
    * - rainy_avg.gds
-     - the layout as sign-off judged it, a copy of eco.gds
-     - 66.7 MB
+     - the layout as sign-off judged it, a copy of eco2.gds
+     - 68.7 MB
    * - rainy_avg.lef
      - abstract: outline, 280 signal pins, VDD and VSS on TopMetal1, obstructions
        on Metal1 to Metal5 over the whole outline
      - 48 kB
    * - rainy_avg.v
-     - the netlist that sign-off judged, without fill (a copy of eco.v)
-     - 6.6 MB
+     - the netlist that sign-off judged, without fill (a copy of eco2.v)
+     - 6.8 MB
    * - rainy_avg_sim.v
      - the same without decaps and antenna diodes, for simulation; tie cells kept
-     - 6.5 MB
+     - 6.8 MB
    * - rainy_avg_func.sdc, rainy_avg_shift.sdc
      - the block's constraints for each mode, as read on the built tree
-     - 172 kB each
+     - 174 kB each
    * - rainy_avg_func_model.sdc
      - the func constraints that the Liberty views were written from
-     - 172 kB
+     - 174 kB
    * - rainy_avg_CORNER.lib
      - Liberty timing model, one for each corner
      - 197 kB each
    * - rainy_avg_CORNER.spef
      - parasitics, one for each corner
-     - 57.2 MB each
+     - 59.1 MB each
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +367,7 @@ The parasitics are extracted as sign-off extracts them. One extraction with the
 platform's IHP_rcx_patterns.rules is made after each cut layer's resistance is set
 to the technology LEF's value (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm,
 TopVia2 2.2 ohm), and the corners differ only by the capacitance unit in the
-SPEF header. Every net with a load is annotated. The 640 drivers left without
+SPEF header. On the first pass's layout every net with a load was annotated; the 640 drivers left without
 parasitics are 636 clock-tree load cells whose outputs are unconnected and the
 four unread inputs named under Ports.
 
@@ -384,8 +380,8 @@ are complete on their own, with each port budget tied by -reference_pin to a
 register clock pin inside the block, so they serve flat timing of the block with
 its netlist and SPEF, and the Liberty views serve timing at the chip.
 
-The clock-to-output of res_tdata[0] from clk in each view shows the corners apart
-(rising and falling output):
+The clock-to-output of res_tdata[0] from clk in each view of the first pass's layout
+shows the corners apart (rising and falling output):
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +414,7 @@ Open items
 ----------
 
 The items that sign-off has not yet passed stand in signoff/pending, each with its
-figure and cause. As of this writing they are:
+figure and cause. After the fourth pass they are:
 
 .. list-table::
    :header-rows: 1
@@ -426,23 +422,12 @@ figure and cause. As of this writing they are:
    * - Item
      - State
    * - setup, func, slow
-     - -0.213 ns on 15 endpoints, ratio unit to the lane 1 SRAM address pins
-   * - hold, shift
-     - -0.565 ns slow and -0.357 ns fast, scan_en to the ratio unit's first stage
-   * - slew
-     - 140 pins over 0.75 ns at slow, worst 1.382 ns
-   * - capacitance
-     - SRAM A_DOUT pins up to 72.4 fF against the view's 64 fF
-   * - clock slew
-     - 684 ps at typical against 150 ps on 92 of 5,740 register clock pins
-   * - antennas
-     - 8 nets over a ratio of 200, worst 292.5 on Metal4
-   * - sign-off record
-     - no whole sign-off run recorded yet
-   * - clock tree
-     - skew 0.954 ns, insertion 2.840 ns, slew 0.822 ns at slow, against 0.6, 2.7 and
-       0.35 ns, and short Metal3 stubs on two trunk nets
-   * - utilization
-     - 53.5% against 52%
-   * - DRC
-     - no verdict on the layout after the hold ECO
+     - -0.060 ns on 6 endpoints, lane 2's E4 difference into its E5 word
+   * - data slew
+     - 41 pins over 0.75 ns at slow, worst 1.163 ns, on antenna diodes and gates of
+       nets changed by the ECO's antenna rounds
+   * - clock-pin slew at typical
+     - 159 ps against 150 ps on one register clock pin
+   * - clock tree (own check)
+     - skew 0.600 ns and slew 0.350 ns at slow, on their limits; 0.2 um Metal3
+       pieces on three trunk nets that the ECO routed again
