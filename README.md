@@ -80,7 +80,12 @@ No release has been made. The release run gave
 
 on the fourth pass's build, with the three open items above (record failed there only
 because that run was started before runs/signoff.csv existed). A release 1.0 needs
-those three items closed and a new whole run.
+those three items and the clock tree's own-check misses closed and a new whole run.
+
+The hand-off views of the fourth pass were built by `make handoff` (GDS, LEF, the
+netlist and its simulation copy, func and shift SDC, and Liberty and SPEF at slow,
+typical and fast) and the integration excerpts by `make integration-reports`
+(runs/integration/). doc/integration.rst describes them for the chip.
 
 ## Documents
 
@@ -90,7 +95,7 @@ those three items closed and a new whole run.
 | doc/interface.rst | everything seen at the ports and registers, the reference for the testbench and the model |
 | doc/design_review.rst | the review of the plan, its fixes and what covers each |
 | doc/integration.rst | placing the block on the chip: pins, clocks, resets, scan, power and the hand-off views |
-| runs/ | the run table and a record of each run that decided something |
+| runs/ | the run table, a record of each run that decided something, the recorded sign-off figures (runs/signoff.csv) and the integration excerpts of the run of record (runs/integration/) |
 
 ## Building
 
