@@ -22,8 +22,8 @@ PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 OUT := $(BUILD)/$(DESIGN)
 LOGS := $(OUT)/logs
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config.mk
-SDC_DEPS := $(SDC_FILE) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+SDC_DEPS := $(sort $(SDC_FILE) $(wildcard constraints/*.sdc))
 
 export DESIGN DIV_BITS CLOCK_PERIOD_PS CLOCK_GATE_MIN_FLOPS NUM_CORES FLOW_HOME PLATFORM_DIR SDC_FILE
 export OUT_DIR := $(OUT)
@@ -36,47 +36,86 @@ STAGES := floorplan macros pins scan pdn place chains repair route_estimate
 
 all: repair
 
+# Input stamps
+# A step is redone when the hash of its inputs differs from the one recorded by its last
+# good run. The dates of its sources don't count, and a fresh checkout over a kept build
+# redoes nothing. The hash covers the files and settings that the step reads and the
+# hash of the step before it, which makes a change redo its own step and every later
+# one. Thread count and core pinning are left out. A build made before stamps were
+# recorded is redone once from the platform copy, or can be marked current with make -t
+# when it is known to come from this checkout.
+STAMPS := $(OUT)/stamps
+input_hash = $(if $(1),$(shell scripts/input_hash.sh $(2) -- 'after=$(1)' $(foreach name,$(3),'$(name)=$($(name))')))
+stale = $(if $(2),$(if $(filter $(2),$(file <$(1))),,FORCE),missing-inputs)
+make_flags = $(firstword -$(MAKEFLAGS))
+dry_run = $(findstring n,$(make_flags))$(findstring q,$(make_flags))
+# The recording line is marked + in each recipe, so that make -t records the hash as
+# well. It is empty under make -n and -q.
+record = @$(if $(dry_run),,mkdir -p $(dir $(1)) && echo $(2) > $(1))
+
+.PHONY: FORCE missing-inputs
+FORCE:
+missing-inputs:
+	@echo "inputs of a step could not be read, see the input_hash message above"; false
+
 # Long-life platform copy
+PLATFORM_HASH := $(call input_hash,kit,scripts/make_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2)
 platform: $(PLATFORM_TECH)
-$(PLATFORM_TECH): scripts/make_platform.py
+$(PLATFORM_TECH): $(call stale,$(PLATFORM_DIR).sha256,$(PLATFORM_HASH))
+	@rm -f $(PLATFORM_DIR).sha256
 	$(PYTHON) scripts/make_platform.py $(PLATFORM_DIR)
+	+$(call record,$(PLATFORM_DIR).sha256,$(PLATFORM_HASH))
 
 # Synthesis
+# The platform copy is order-only. Its contents are in the hash chain, and a copy made
+# again from the same kit need not redo synthesis.
+SYNTH_INPUTS := $(RTL) flow/synth.tcl $(FLOW_HOME)/scripts/abc_area.script \
+  $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+SYNTH_SETTINGS := DESIGN RTL DIV_BITS CLOCK_PERIOD_PS CLOCK_GATE_MIN_FLOPS
+synth_HASH := $(call input_hash,$(PLATFORM_HASH),$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 synth: $(OUT)/synth.v
-$(OUT)/synth.v: $(RTL) flow/synth.tcl $(PLATFORM_TECH)
+$(OUT)/synth.v: $(call stale,$(STAMPS)/synth.sha256,$(synth_HASH)) | $(PLATFORM_TECH)
+	@rm -f $(STAMPS)/synth.sha256
 	@mkdir -p $(LOGS)
 	$(PIN) $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
 	@grep '^synth:' $(LOGS)/synth.log
+	+$(call record,$(STAMPS)/synth.sha256,$(synth_HASH))
 
-# OpenROAD stages, each from the database before it
+# OpenROAD stages, each from the output of the stage before it
+# The floorplan size and the ECO's source and target are taken from the environment
+# when they are set there.
+STAGE_SETTINGS := DESIGN SDC_FILE
 define stage
+$(1)_HASH := $$(call input_hash,$$($(basename $(2))_HASH),flow/$(1).tcl $(FLOW_COMMON) $(SDC_DEPS) $(3),$(STAGE_SETTINGS) $(4))
 $(1): $(OUT)/$(1).odb
-$(OUT)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_DEPS)
+$(OUT)/$(1).odb: $(OUT)/$(2) $$(call stale,$(STAMPS)/$(1).sha256,$$($(1)_HASH))
+	@rm -f $(STAMPS)/$(1).sha256
 	@mkdir -p $(LOGS)
 	$(PIN) $(OPENROAD) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; false)
+	+$$(call record,$(STAMPS)/$(1).sha256,$$($(1)_HASH))
 endef
 
-$(eval $(call stage,floorplan,$(OUT)/synth.v))
-$(eval $(call stage,macros,$(OUT)/floorplan.odb))
-$(eval $(call stage,pins,$(OUT)/macros.odb))
-$(eval $(call stage,scan,$(OUT)/pins.odb))
-$(eval $(call stage,pdn,$(OUT)/scan.odb))
-$(eval $(call stage,place,$(OUT)/pdn.odb))
-$(eval $(call stage,chains,$(OUT)/place.odb))
-$(eval $(call stage,repair,$(OUT)/chains.odb))
-$(eval $(call stage,route_estimate,$(OUT)/repair.odb))
+$(eval $(call stage,floorplan,synth.v,,CORE_WIDTH CORE_HEIGHT))
+$(eval $(call stage,macros,floorplan.odb))
+$(eval $(call stage,pins,macros.odb))
+$(eval $(call stage,scan,pins.odb))
+$(eval $(call stage,pdn,scan.odb))
+$(eval $(call stage,place,pdn.odb))
+$(eval $(call stage,chains,place.odb))
+$(eval $(call stage,repair,chains.odb))
+$(eval $(call stage,route_estimate,repair.odb))
 
 # Clock tree, routing and fill, each from the database before it
 BACKEND := flow/backend.tcl
 .PHONY: cts grt drt final eco eco2 gds final-image
-$(eval $(call stage,cts,$(OUT)/repair.odb $(BACKEND)))
-$(eval $(call stage,grt,$(OUT)/cts.odb $(BACKEND)))
-$(eval $(call stage,drt,$(OUT)/grt.odb $(BACKEND)))
-$(eval $(call stage,final,$(OUT)/drt.odb $(BACKEND)))
+$(eval $(call stage,cts,repair.odb,$(BACKEND)))
+$(eval $(call stage,grt,cts.odb,$(BACKEND)))
+$(eval $(call stage,drt,grt.odb,$(BACKEND)))
+$(eval $(call stage,final,drt.odb,$(BACKEND)))
 
 # Hold repair on the routed database, the last stage before sign-off
-$(eval $(call stage,eco,$(OUT)/final.odb $(BACKEND)))
-$(eval $(call stage,eco2,$(OUT)/eco.odb $(BACKEND) flow/eco.tcl))
+$(eval $(call stage,eco,final.odb,$(BACKEND),ECO_FROM ECO_TO))
+$(eval $(call stage,eco2,eco.odb,$(BACKEND) flow/eco.tcl))
 
 # GDS from the final DEF
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so that file
@@ -89,8 +128,12 @@ GDS_LEFS := $(PLATFORM_TECH) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 GDS_CELLS := $(abspath $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
 GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+GDS_INPUTS := $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
+GDS_SETTINGS := DESIGN GDS_EMPTY
 define gds_rule
-$(OUT)/$(1).gds: $(OUT)/$(1).odb
+$(1)_gds_HASH := $$(call input_hash,$$($(1)_HASH),$(GDS_INPUTS),$(GDS_SETTINGS))
+$(OUT)/$(1).gds: $(OUT)/$(1).odb $$(call stale,$(STAMPS)/$(1)_gds.sha256,$$($(1)_gds_HASH)) | $(PLATFORM_TECH)
+	@rm -f $(STAMPS)/$(1)_gds.sha256
 	@mkdir -p $(LOGS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(OUT)/$(1).lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT) \
@@ -102,6 +145,7 @@ $(OUT)/$(1).gds: $(OUT)/$(1).odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds_$(1).log 2>&1 || (tail -30 $(LOGS)/gds_$(1).log; false)
 	@if grep -i "warning\|error" $(LOGS)/gds_$(1).log | grep -v "No mapping for purpose 'BLOCKAGE'" \
 	  | grep -v "Matches GDS_ALLOW_EMPTY" | grep .; then rm -f $(OUT)/$(1).gds; false; fi
+	+$$(call record,$(STAMPS)/$(1)_gds.sha256,$$($(1)_gds_HASH))
 endef
 
 gds: $(OUT)/eco2.gds
@@ -158,9 +202,11 @@ include mk/checks.mk
 
 # Whole sign-off on the final layout, recorded in runs/signoff.csv, then the project's
 # own checks; fails if either fails
+# The recipe calls make, which makes make -n, -q and -t run it as well. The sign-off run
+# is only echoed then.
 signoff: $(OUT)/eco2.gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	$(if $(dry_run)$(findstring t,$(make_flags)),echo )$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/eco2.v CHECKS_DB=$(OUT)/eco2.odb CHECKS_GDS=$(OUT)/eco2.gds || status=1; \
 	exit $$status
 
