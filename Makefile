@@ -210,12 +210,11 @@ signoff: $(OUT)/eco2.gds
 	$(MAKE) --no-print-directory own-checks CHECKS_NETLIST=$(OUT)/eco2.v CHECKS_DB=$(OUT)/eco2.odb CHECKS_GDS=$(OUT)/eco2.gds || status=1; \
 	exit $$status
 
-# README picture of the final layout, supplies hidden, 720 pixels wide and quantized
+# README picture of the final layout: macros, each unit's cells and the clock trunk
 .PHONY: layout-picture
 layout-picture: $(OUT)/eco2.odb
-	IMAGE_DB=$(OUT)/eco2.odb IMAGE_FILE=$(OUT)/reports/final_small.png IMAGE_WIDTH=720 \
-	  IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
-	convert $(OUT)/reports/final_small.png -colors 48 -strip runs/layout.png
+	IMAGE_DB=$(OUT)/eco2.odb IMAGE_FILE=runs/layout.png IMAGE_WIDTH=720 \
+	  QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_picture.tcl
 
 # Hand-off views: GDS, LEF, netlists, SDC per mode, and Liberty and SPEF per corner.
 # Each Liberty model is written in a session of its own corner, so that no view
