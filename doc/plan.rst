@@ -376,6 +376,124 @@ over the middle of each macro column takes a trunk repeater (see Clock structure
 The south quad is flush with the south edge, so the scan ports sit below the west
 region (scan_in, scan_en, test_mode) and below the east region (scan_out).
 
+Unit placement
+~~~~~~~~~~~~~~
+
+The units are not fenced into their regions. The installed global placer diverges
+(GPL-0304) with any placement region, exclusive or inclusive, because it charges the
+whole design's fixed area, macros and halos included, to each region. The units are
+held in place by the floorplan and by the placement stage instead:
+
+- the west region takes 70% of the width beside the quads, so the input gate and
+  the ratio unit have room at the placement density of 0.55,
+- hard blockages on the spine and on the street beside each macro row keep cells out
+  of the places where their nets would have to detour around a macro row,
+- after the final global placement pass, every capture register moves to its A_DOUT
+  pin and every lane register that lies outside its own channel moves to the nearest
+  point of that channel, and the repair stage legalizes them.
+
+Every other cell stays where the placer's wirelength puts it. The specification sets
+no target for how much of a unit lies in its region, so the floorplan check
+(scripts/check_floorplan.tcl) prints these shares as figures. It fails on them only
+when it cannot compute them, that is when a clock port or a unit's registers are
+missing or a cell cannot be given to a unit.
+
+The check counts a unit's registers by their instance names. Synthesis flattens the
+design and numbers every other cell, so the check gives each of those to the unit
+whose named cells it reaches through the fewest nets, and the cell figures are
+therefore an estimate. The clock tree belongs to no unit. A cell is inside when its
+centre lies in the unit's region, with the west and east regions bounded by the
+quads' outer edges and each channel by its quad's two macro rows and halos. The span
+runs from the 10th to the 90th percentile of the register centres. Each row below
+comes from one unit_share line and one unit_spread line of the check on the final
+database of the fourth pass (flow at commit 8e3ba87):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Cells
+     - Inside, by count and area
+     - Registers
+     - Inside
+     - Register span
+   * - u_rx_gate
+     - west
+     - 6,987
+     - 87.5%, 87.3%
+     - 943
+     - 86.2%
+     - 1049 x 446 um
+   * - u_ratio_unit
+     - west
+     - 24,344
+     - 77.2%, 74.7%
+     - 1,492
+     - 64.3%
+     - 959 x 866 um
+   * - u_lane1
+     - channel N
+     - 10,923
+     - 93.0%, 95.3%
+     - 1,148
+     - 100.0%
+     - 876 x 412 um
+   * - u_lane2
+     - channel S
+     - 10,123
+     - 99.3%, 99.5%
+     - 1,148
+     - 100.0%
+     - 788 x 412 um
+   * - u_readout
+     - east
+     - 2,898
+     - 48.9%, 52.5%
+     - 671
+     - 55.1%
+     - 640 x 151 um
+   * - u_apb_regs
+     - east
+     - 970
+     - 19.9%, 28.1%
+     - 122
+     - 39.3%
+     - 623 x 525 um
+   * - u_cfg_sync
+     - east
+     - 2,027
+     - 20.8%, 18.9%
+     - 184
+     - 17.4%
+     - 724 x 363 um
+   * - u_status_sync
+     - east
+     - 302
+     - 0.0%, 0.0%
+     - 111
+     - 0.0%
+     - 241 x 94 um
+   * - u_engine_ctrl
+     - east
+     - 425
+     - 8.7%, 5.5%
+     - 58
+     - 0.0%
+     - 234 x 98 um
+
+The lanes stay in their channels, because the placement stage puts their registers
+there. The ratio unit does not stay in the west region. About a third of its
+registers lie in the channels as far east as the street, and its registers cover
+1.40 x 1.16 mm (x from 28 to 1424 um, y from 221 to 1378 um), which the clk_ratio
+tree has to span. The east units sit mostly at the east end of channel S. Neither
+region is short of room, since standard cells fill 36.9% of the west region and
+13.7% of the east region against the global placement's target density of 0.55,
+which points to the units' connections to the lanes as what pulls them into the
+channels. On the repaired placement of the same pass the register figures are the
+same, apart from the root gates that the clock tree stage places, and the cell
+figures differ by at most 5 points.
+
 Power grid
 ~~~~~~~~~~
 

@@ -1,4 +1,4 @@
-# Floorplan targets on a placed database and the flow settings
+# Floorplan targets and unit placement figures on a placed database and the flow settings
 # Run: FLOORPLAN_DB=build/rainy_avg/place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # CELL_GROWTH is the cell area still to come. It defaults to the flow's figure for a
 # repaired placement; give 0 for a final database.
@@ -325,6 +325,286 @@ result routing_layers \
   [expr {$settings_ok && [llength $high_signal] == 0 && $on_forbidden == 0}] \
   "max signal layer $::max_signal_layer (target $top_signal_layer), $wired_nets routed nets,\
  [llength $high_signal] signal shapes above it, $on_forbidden supply shapes on $forbidden_layer"
+
+# Unit placement
+# No placement regions are used, because the global placer diverges with any, so these
+# are figures and not targets. Registers keep their unit's instance name. Synthesis
+# flattens the design and numbers its other cells, so each of those goes to the unit
+# whose named cells it reaches through the fewest nets, by majority at that distance.
+# The clock tree, traced from the clock ports, belongs to no unit.
+
+# Regions as the flow draws them
+# The west and east regions end at the quads' outer edges, as in floorplan_regions. A
+# channel spans its quad and halos between the two macro rows, as in the placement
+# stage's move of lane registers. At the quads' ends a channel overlaps the west or east
+# region by the halo, and a cell there is inside both.
+set west_end [$core xMax]
+set east_start [$core xMin]
+dict for {key inst} $srams {
+  set west_end [expr {min($west_end, [[$inst getBBox] xMin])}]
+  set east_start [expr {max($east_start, [[$inst getBBox] xMax])}]
+}
+set regions [dict create]
+foreach lane {1 2} channel {channel_n channel_s} {
+  set upper [[dict get $srams "$lane 0"] getBBox]
+  set lower [[dict get $srams "$lane 2"] getBBox]
+  set east [[dict get $srams "$lane 1"] getBBox]
+  dict set regions $channel [list [expr {[$upper xMin] - $halo}] [expr {[$lower yMax] + $halo}] \
+    [expr {[$east xMax] + $halo}] [expr {[$upper yMin] - $halo}]]
+}
+dict set regions west [list [$core xMin] [$core yMin] $west_end [$core yMax]]
+dict set regions east [list $east_start [$core yMin] [$core xMax] [$core yMax]]
+set planned_regions {
+  u_rx_gate west u_ratio_unit west u_cg_ratio west
+  u_lane1 channel_n u_cg_lane_n channel_n
+  u_lane2 channel_s u_cg_lane_s channel_s
+  u_readout east u_apb_regs east u_cfg_sync east u_status_sync east u_engine_ctrl east u_cg_out east
+}
+
+proc regions_at {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inside {}
+  dict for {name corners} $::regions {
+    lassign $corners x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      lappend inside $name
+    }
+  }
+  return [list [um $x] [um $y] $inside]
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc percent {part whole} {
+  return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
+}
+
+# Region fill by every standard cell
+set fill [dict create]
+dict for {name corners} $regions {
+  dict set fill $name 0.0
+}
+foreach inst $cells {
+  set inside [lindex [regions_at $inst] 2]
+  if {[llength $inside]} {
+    set name [lindex $inside 0]
+    dict set fill $name [expr {[dict get $fill $name] + [cell_area $inst]}]
+  }
+}
+dict for {name corners} $regions {
+  lassign $corners x1 y1 x2 y2
+  set region_area [expr {[um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+  set filled [dict get $fill $name]
+  puts [format "region_fill   %-9s %.0f %.0f %.0f %.0f um, %.0f um2 of cells in %.0f um2 (%.1f%%)" $name \
+    [um $x1] [um $y1] [um $x2] [um $y2] $filled $region_area [percent $filled $region_area]]
+}
+
+# Clock tree
+set clock_nets [dict create]
+set clock_cells [dict create]
+set pending {}
+set clock_ports 0
+foreach name {clk apb_pclk} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+    incr clock_ports
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $clock_nets $net]} {
+    continue
+  }
+  dict set clock_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] \
+        && (![string match *lgcp* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK")} {
+      continue
+    }
+    dict set clock_cells $inst 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+# Named cells and the rest
+# The SRAMs take part in the attribution, so that a cell that serves only macro pins,
+# such as a tie cell, goes to its lane. They are left out of the figures.
+set owner [dict create]
+set unnamed [dict create]
+set antenna 0
+set clock_tree 0
+foreach inst [concat $macros $cells] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    incr antenna
+  } elseif {[regexp {^(u_[^./]+)} [$inst getName] -> unit]} {
+    regsub {_[0-9]+$} $unit {_*} unit
+    dict set owner $inst $unit
+  } elseif {[dict exists $clock_cells $inst]} {
+    incr clock_tree
+  } else {
+    dict set unnamed $inst 1
+  }
+}
+set named [expr {[dict size $owner] - [llength $macros]}]
+
+# Attribution by connectivity
+set frontier [dict keys $owner]
+while {[llength $frontier]} {
+  set net_votes [dict create]
+  foreach inst $frontier {
+    set unit [dict get $owner $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets $net]} {
+        dict update net_votes $net units {
+          dict incr units $unit
+        }
+      }
+    }
+  }
+  set votes [dict create]
+  dict for {net units} $net_votes {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $unnamed $inst] && ![dict exists $owner $inst]} {
+        dict for {unit count} $units {
+          dict update votes $inst tally {
+            dict incr tally $unit $count
+          }
+        }
+      }
+    }
+  }
+  set frontier {}
+  dict for {inst tally} $votes {
+    set best ""
+    foreach unit [lsort [dict keys $tally]] {
+      if {$best eq "" || [dict get $tally $unit] > [dict get $tally $best]} {
+        set best $unit
+      }
+    }
+    dict set owner $inst $best
+    lappend frontier $inst
+  }
+}
+set attributed [expr {[dict size $owner] - $named - [llength $macros]}]
+set unattributed [expr {[dict size $unnamed] - $attributed}]
+puts [format "unit_cells    %d named, %d attributed by connectivity, %d clock tree, %d antenna diodes,\
+ %d unattributed" $named $attributed $clock_tree $antenna $unattributed]
+
+# Cells by unit
+set units [dict create]
+dict for {inst unit} $owner {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set register [expr {[$master isSequential] && ![dict exists $unnamed $inst]}]
+    dict lappend units $unit [list {*}[regions_at $inst] [cell_area $inst] $register]
+  }
+}
+set problems {}
+if {$clock_ports != 2} {
+  lappend problems "clock ports clk and apb_pclk not both found"
+}
+if {$unattributed > 0} {
+  lappend problems "$unattributed cells unattributed"
+}
+foreach {unit region} $planned_regions {
+  set registers 0
+  if {[dict exists $units $unit]} {
+    foreach cell [dict get $units $unit] {
+      incr registers [lindex $cell 4]
+    }
+  }
+  if {$registers == 0} {
+    lappend problems "no registers for $unit"
+  }
+}
+result unit_figures [expr {[llength $problems] == 0}] \
+  "[dict size $units] units[expr {[llength $problems] ? ", [join $problems {, }]" : ", every cell attributed"}]"
+
+# Share inside the planned region
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
+}
+foreach unit [lsort [dict keys $units]] {
+  set members [dict get $units $unit]
+  set planned [expr {[dict exists $planned_regions $unit] ? [dict get $planned_regions $unit] : "none"}]
+  set figures {}
+  foreach {label registers_only} {cells 0 registers 1} {
+    set count 0
+    set inside 0
+    set area 0.0
+    set area_inside 0.0
+    foreach cell $members {
+      lassign $cell x y where cell_area register
+      if {$registers_only && !$register} {
+        continue
+      }
+      incr count
+      set area [expr {$area + $cell_area}]
+      if {$planned in $where} {
+        incr inside
+        set area_inside [expr {$area_inside + $cell_area}]
+      }
+    }
+    if {$planned eq "none"} {
+      lappend figures [format "%s %d (%.0f um2)" $label $count $area]
+    } else {
+      lappend figures [format "%s %d (%.0f um2), %.1f%% inside, %.1f%% of area" $label $count $area \
+        [percent $inside $count] [percent $area_inside $area]]
+    }
+  }
+  puts [format "unit_share    %-19s %-9s %s" $unit $planned [join $figures "; "]]
+
+  # Where the cells are, a channel's halo counting for the channel
+  set counts [dict create west 0 east 0 channel_n 0 channel_s 0 other 0]
+  foreach cell $members {
+    set where [lindex $cell 2]
+    dict incr counts [expr {[llength $where] ? [lindex $where 0] : "other"}]
+  }
+  set places {}
+  dict for {where count} $counts {
+    lappend places [format "%s %.1f%%" $where [percent $count [llength $members]]]
+  }
+  puts [format "unit_where    %-19s %s of cells" $unit [join $places ", "]]
+
+  # Bounding box and 10th to 90th percentile span
+  set figures {}
+  foreach {label registers_only} {cells 0 registers 1} {
+    set xs {}
+    set ys {}
+    foreach cell $members {
+      if {!$registers_only || [lindex $cell 4]} {
+        lappend xs [lindex $cell 0]
+        lappend ys [lindex $cell 1]
+      }
+    }
+    if {[llength $xs] > 0} {
+      lappend figures [format "%s box %.0f %.0f %.0f %.0f um, 10-90%% span %.0f x %.0f um" $label \
+        [percentile $xs 0] [percentile $ys 0] [percentile $xs 1] [percentile $ys 1] \
+        [expr {[percentile $xs 0.9] - [percentile $xs 0.1]}] \
+        [expr {[percentile $ys 0.9] - [percentile $ys 0.1]}]]
+    }
+  }
+  puts [format "unit_spread   %-19s %s" $unit [join $figures "; "]]
+}
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]
