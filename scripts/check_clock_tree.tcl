@@ -261,6 +261,27 @@ if {[info exists ::env(CLOCK_MODE)]} {
     result [expr {$late <= $max_insertion && [llength $unclocked] == 0 ? "PASS" : "FAIL"}] "insertion $where $clock" \
       [format "%.3f ns from the port to %s, limit %.2f" $late $last $max_insertion]
   }
+
+  # Insertion delay with the derates, for the chip's own timing
+  # The SDC is read again, so the late derates apply as they do at sign-off.
+  read_sdc $::env(CLOCK_SDC)
+  foreach clock $clocks {
+    set late -1e9
+    set last ""
+    foreach name [concat [dict get $trees($clock) registers] [dict get $trees($clock) macros]] {
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $late} {
+        set late $arrival
+        set last $name
+      }
+    }
+    if {$last eq ""} {
+      result FAIL "insertion_derated $where $clock" "no clocked sink"
+    } else {
+      result NOTE "insertion_derated $where $clock" \
+        [format "%.3f ns from the port to %s, with the SDC's derates" $late [string map {\\ {}} $last]]
+    }
+  }
   puts "timing $where done"
   finish
 }

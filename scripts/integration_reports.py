@@ -143,7 +143,8 @@ def clock_tree_lines(log_path, kinds):
         raise Missing(f"scripts/check_clock_tree.tcl did not finish, see {log_path}")
     found = {}
     for line in text.splitlines():
-        match = re.match(r"^(PASS|FAIL)\s+(slew|skew|insertion) (\S+) (\S+) (\S+)\s+((?:worst )?[0-9.]+ ns.*)$", line)
+        match = re.match(r"^(PASS|FAIL|NOTE)\s+(slew|skew|insertion|insertion_derated) (\S+) (\S+) (\S+)\s+"
+                         r"((?:worst )?[0-9.]+ ns.*)$", line)
         if match and match.group(2) in kinds:
             status, kind, mode, corner, clock, detail = match.groups()
             found[(kind, mode, corner, clock)] = f"{status} {kind} {mode} {corner} {clock}: {detail}"
@@ -177,9 +178,10 @@ def transition_excerpt(run, report, clock_log):
 
 
 def clock_tree_excerpt(clock_log):
-    found = clock_tree_lines(clock_log, {"skew", "insertion"})
+    kinds = ["skew", "insertion", "insertion_derated"]
+    found = clock_tree_lines(clock_log, set(kinds))
     return [pick(found, (kind, mode, corner, clock), clock_log)
-            for mode in MODES for corner in CORNERS for clock in CLOCKS for kind in ["skew", "insertion"]]
+            for mode in MODES for corner in CORNERS for clock in CLOCKS for kind in kinds]
 
 
 def ir_excerpt(run, report):
