@@ -260,6 +260,26 @@ if {[info exists ::env(CLOCK_MODE)]} {
         [expr {[llength $unclocked] ? "; no clock arrival at [llength $unclocked]: [some $unclocked]" : ""}]]
     result [expr {$late <= $max_insertion && [llength $unclocked] == 0 ? "PASS" : "FAIL"}] "insertion $where $clock" \
       [format "%.3f ns from the port to %s, limit %.2f" $late $last $max_insertion]
+    set latest_pin($clock) $last
+  }
+
+  # Stages to the latest sink
+  # Arrival at the output of every cell on the way, for the plan's latency table.
+  foreach clock $clocks {
+    set stages {}
+    set iterm [[ord::get_db_block] findITerm $latest_pin($clock)]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set name "[$inst getName]/[[$driver getMTerm] getName]"
+      set stages [linsert $stages 0 [format "%s (%s) %.3f" [string map {\\ {}} $name] \
+        [string range [[$inst getMaster] getName] 7 end] [get_property [get_pins $name] arrival_max_rise]]]
+      set iterm [$inst findITerm [expr {[is_gate [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    puts "NOTE path $where $clock [join $stages {, }]"
   }
 
   # Insertion delay with the derates, for the chip's own timing
