@@ -223,6 +223,17 @@ Every clock wire from a branch buffer to a register or gate-group buffer more th
 300 um away gets a buf_16 halfway, because those first-level nets ran up to about
 1,000 um.
 
+The ratio unit's registers cover most of the west region and reach into both
+channels (see Unit placement), so the tree builder leaves some nets below the first
+level long as well, up to 1,070 um in the fourth pass. Their far loads were the
+latest registers, the worst tree pin (0.337 ns at slow after routing) and the one
+register clock pin over 150 ps at typical (159 ps). Every clock net with a load more
+than 400 um from its driver therefore gets the trunk's double width and spacing on
+Metal4 and Metal5, which about halves its resistance without adding a stage. There
+are 32 such nets. On the same placement this took the routed skew from 0.591 to
+0.490 ns, the insertion delay from 2.499 to 2.408 ns and the worst tree slew from
+0.337 to 0.277 ns, and setup from +0.289 to +0.451 ns.
+
 The latency budget below is per level at the slow corner with the long-life derates,
 for the latest branch (a lane, gated twice). The measured column is the routed
 database of the third pass (commit ea11774) before its ECO rounds, from the clock

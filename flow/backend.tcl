@@ -24,9 +24,6 @@ set ::root_gates {
 
 # Timing repair
 set ::hold_margin 0.05
-# On the routed database new nets are timed without wires until they are routed, and
-# on the first pass's layout the routed hold came out 0.2 ns below the repair's view.
-set ::eco_hold_margin 0.15
 set ::repair_utilization 75
 
 # Routing
@@ -316,4 +313,63 @@ proc open_clock_nets {} {
     }
   }
   return $found
+}
+
+# Long routed nets over the slew or capacitance limit
+# repair_design buffers a net by its Steiner tree, so it misses a route that detours
+# round the SRAM rows (0.27 pF on a 460 um read bus bit, 0.90 ns of slew). Each signal
+# net still over a limit gets a buf_8 beside its driver for the loads more than 100 um
+# away, or for every load where none is that far.
+proc repair_long_nets {prefix} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "repair_long_nets: no pin $name"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      puts "repair_long_nets: $name has no cell driver, left as it is"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [micron 100]} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      set far $loads
+    }
+    set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [to_micron $driver_x] [to_micron $driver_y]] \
+      -buffer_name ${prefix}_drive_$count -net_name ${prefix}_drive_net_$count
+    incr count
+  }
+  puts "repair_long_nets: $count of [dict size $nets] nets buffered"
+  return $count
 }

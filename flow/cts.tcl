@@ -539,6 +539,34 @@ foreach net $trunk_nets {
 }
 puts "cts: trunk rule on [llength $trunk_nets] nets: [lmap net $trunk_nets {$net getName}]"
 
+# Long tree nets at double width
+# The ratio unit's registers spread over most of the west region, so the tree builder
+# left branch nets of up to 1,070 um. The farthest loads on them were the latest
+# registers, the tree's worst slew (0.350 ns at slow) and a register clock pin at
+# 159 ps at typical. Every other clock net with a load more than 400 um from its
+# driver gets the trunk's width and spacing, which about halves its wire resistance.
+create_ndr -name clock_long -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net in $trunk_nets} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_box [[$driver getInst] getBBox]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]) > [micron 400]} {
+      $net setNonDefaultRule [$block findNonDefaultRule clock_long]
+      lappend long_nets [$net getName]
+      break
+    }
+  }
+}
+puts "cts: double width on [llength $long_nets] long tree nets: $long_nets"
+
 # Legal placement of the tree
 detailed_placement
 global_connect

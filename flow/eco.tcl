@@ -1,6 +1,7 @@
 # Hold repair on the routed database
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 set start [clock seconds]
 
@@ -12,6 +13,13 @@ set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 set ::clock_tree_built 1
 set reports $::out_dir/reports
 file mkdir $reports
+
+# Margins
+# In the fourth pass the routed result came out below the round's own view by up to
+# 0.029 ns of hold and 0.060 ns of setup, so hold is repaired to 0.05 ns and setup to
+# 0.10 ns, and hold repair keeps 0.10 ns of setup.
+set hold_margin 0.05
+set setup_margin 0.10
 
 # Pins of every signal net, with the place and master of each cell on it
 proc net_pins {} {
@@ -59,6 +67,7 @@ read_corner_spefs $eco_from
 read_sdc $::sdc_file
 report_stage ${eco_to}_start
 set block [ord::get_db_block]
+set clock_wires [record_clock_wires]
 
 # Open nets
 # The router can leave a net open, which extraction shows as a partially annotated
@@ -96,6 +105,14 @@ foreach {layer adjustment} $::layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Routed nets keep their extracted parasitics, while every net that the repair changes
+# is estimated from its placement. Without the estimate a new net has no wire at all.
+# The estimate must follow the incremental start (else EST-0104), and the SPEF is read
+# again over it.
+estimate_parasitics -placement
+read_corner_spefs $eco_from
+
 # Reconnecting a pin marks a reopened net for the incremental global route, so it gets
 # new guides.
 foreach name $reopened {
@@ -114,17 +131,21 @@ foreach net [$block getNets] {
 }
 release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
+repair_long_nets $eco_to
 hold_test_ports
-repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
-repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization $::repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_utilization $::repair_utilization
 
 release_test_ports
 read_sdc $::shift_sdc_file
 report_stage ${eco_to}_shift_start
-repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization $::repair_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_utilization $::repair_utilization
 unset_case_analysis [get_ports test_mode]
 read_sdc $::sdc_file
-repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_utilization
+report_stage ${eco_to}_view
 
 # Endpoints left by the repair
 # repair_timing -hold gives up on a few endpoints (RSZ-0064) even where setup has
@@ -191,8 +212,11 @@ global_route -end_incremental -congestion_report_file $reports/${eco_to}_congest
 
 # Detailed route, then antenna rounds
 # Rerouted nets can break the antenna rule again, so diodes are added and the router
-# runs again, up to three times. Only the diodes move in legalization.
+# runs again, up to three times. Only the diodes move in legalization. Every routed
+# clock net is held out of each router run and keeps its wires.
+hold_clock_wires
 detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+release_clock_wires
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/${eco_to}_antenna.rpt]
   puts "$eco_to: antenna round $round, $antenna_nets nets"
@@ -205,7 +229,18 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend placed $inst
     }
   }
-  repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
+  # A diode on a clock net is fine, but the router's repair stops on a dont_touch net.
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 0
+      lappend clock_nets $net
+    }
+  }
+  repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
+  }
   foreach inst $placed {
     $inst setPlacementStatus LOCKED
   }
@@ -214,32 +249,16 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  hold_clock_wires
   detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+  release_clock_wires
 }
 check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
-# Open clock nets
-# The router has left trunk nets open without a report in ECO rounds, so each clock
-# net's shapes are traced, and an open one is ripped up and routed again with new
-# guides, up to three times.
-for {set round 1} {$round <= 3} {incr round} {
-  set open_clocks [open_clock_nets]
-  puts "$eco_to: open clock nets, round $round: [llength $open_clocks] $open_clocks"
-  if {[llength $open_clocks] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $open_clocks {
-    set net [$block findNet $name]
-    $net setDoNotTouch 0
-    odb::dbWire_destroy [$net getWire]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
-  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
-}
+# Clock wires
+# A clock net must keep the wires that it had at the start of the round, unless the
+# round changed its pins, and must join all of its pins.
+check_clock_wires $clock_wires
 
 # Fill and supplies
 filler_placement $::plain_fill_cells
