@@ -85,14 +85,14 @@ proc record_clock_wires {} {
 # aside because the router stops on a special net's guides (DRT-0218).
 set ::held_clock_wires [dict create]
 set ::routed_clock_nets {}
-proc hold_clock_wires {} {
+proc hold_clock_wires {{free {}}} {
   set block [ord::get_db_block]
   set open [open_clock_nets]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
-    if {[$net getWire] eq "NULL" || [$net getName] in $open} {
+    if {[$net getWire] eq "NULL" || [$net getName] in $open || [$net getName] in $free} {
       lappend ::routed_clock_nets [$net getName]
       continue
     }
@@ -191,5 +191,39 @@ proc check_clock_wires {recorded} {
  as routed before the round, [llength $::routed_clock_nets] routed in it, [llength $moved] moved, [llength $open] open"
   if {[llength $moved] > 0 || [llength $open] > 0} {
     error "clock wires: moved [lrange $moved 0 9], open [lrange $open 0 9]"
+  }
+}
+
+# Clock nets named in the router's report of remaining violations
+proc clock_nets_in_violations {report} {
+  set block [ord::get_db_block]
+  set found {}
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend found $name
+      }
+    }
+  }
+  close $in
+  return [lsort -unique $found]
+}
+
+# Detailed route with the clock wires held
+# A held wire cannot move, so the router can leave a short against it (a leaf clock
+# net and a signal net on Metal2 in a trial round). The clock nets named in its
+# remaining violations are then left free, and the router runs once more.
+proc route_with_clock_wires {report} {
+  hold_clock_wires
+  detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
+  release_clock_wires
+  set free [clock_nets_in_violations $report]
+  if {[llength $free] > 0} {
+    puts "clock wires: violations on [llength $free] clock nets, routed again with them free: $free"
+    hold_clock_wires $free
+    detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
+    release_clock_wires
   }
 }

@@ -214,9 +214,7 @@ global_route -end_incremental -congestion_report_file $reports/${eco_to}_congest
 # Rerouted nets can break the antenna rule again, so diodes are added and the router
 # runs again, up to three times. Only the diodes move in legalization. Every routed
 # clock net is held out of each router run and keeps its wires.
-hold_clock_wires
-detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
-release_clock_wires
+route_with_clock_wires $reports/${eco_to}_violations.rpt
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/${eco_to}_antenna.rpt]
   puts "$eco_to: antenna round $round, $antenna_nets nets"
@@ -249,9 +247,7 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  hold_clock_wires
-  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
-  release_clock_wires
+  route_with_clock_wires $reports/${eco_to}_violations.rpt
 }
 check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
