@@ -217,7 +217,21 @@ proc clock_nets_in_violations {report} {
 # remaining violations are then left free, and the router runs once more.
 proc route_with_clock_wires {report} {
   hold_clock_wires
-  detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
+  if {[catch {detailed_route -or_seed $::route_seed -output_drc $report -verbose 1} message]} {
+    # The router has stopped on the guides of a clock net left to it (DRT-0218) after
+    # an antenna round. The round then routes with every clock net free, and routes
+    # again any clock net that its shapes show open, as before the hold existed.
+    release_clock_wires
+    puts "clock wires: the router stopped with the clock wires held ($message), routing with them free"
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend ::routed_clock_nets [$net getName]
+      }
+    }
+    detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
+    route_open_clock_nets $report
+    return
+  }
   release_clock_wires
   set free [clock_nets_in_violations $report]
   if {[llength $free] > 0} {
@@ -225,5 +239,28 @@ proc route_with_clock_wires {report} {
     hold_clock_wires $free
     detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
     release_clock_wires
+  }
+}
+
+# Open clock nets routed again with new guides, up to three times
+proc route_open_clock_nets {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set open [open_clock_nets]
+    puts "clock wires: open clock nets, round $round: [llength $open] $open"
+    if {[llength $open] == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach name $open {
+      set net [$block findNet $name]
+      $net setDoNotTouch 0
+      odb::dbWire_destroy [$net getWire]
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
   }
 }
