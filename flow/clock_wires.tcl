@@ -214,53 +214,69 @@ proc clock_nets_in_violations {report} {
 # Detailed route with the clock wires held
 # A held wire cannot move, so the router can leave a short against it (a leaf clock
 # net and a signal net on Metal2 in a trial round). The clock nets named in its
-# remaining violations are then left free, and the router runs once more.
+# remaining violations then get new guides from the global router and are left free
+# while the router runs once more. Guides set back on a released net did not satisfy
+# the router (DRT-0218), so a freed net never keeps them.
 proc route_with_clock_wires {report} {
-  hold_clock_wires
-  if {[catch {detailed_route -or_seed $::route_seed -output_drc $report -verbose 1} message]} {
-    # The router has stopped on the guides of a clock net left to it (DRT-0218) after
-    # an antenna round. The round then routes with every clock net free, and routes
-    # again any clock net that its shapes show open, as before the hold existed.
-    release_clock_wires
-    puts "clock wires: the router stopped with the clock wires held ($message), routing with them free"
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] eq "CLOCK"} {
-        lappend ::routed_clock_nets [$net getName]
-      }
-    }
-    detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
-    route_open_clock_nets $report
+  if {![route_held $report {}]} {
     return
   }
-  release_clock_wires
   set free [clock_nets_in_violations $report]
   if {[llength $free] > 0} {
     puts "clock wires: violations on [llength $free] clock nets, routed again with them free: $free"
-    hold_clock_wires $free
-    detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
-    release_clock_wires
+    renew_guides $free
+    route_held $report $free
   }
+}
+
+# If the router stops with the clock wires held, the round routes with every clock net
+# free, as before the hold existed, and routes any open clock net again. Every clock
+# net then counts as routed in the round.
+proc route_held {report free} {
+  hold_clock_wires $free
+  if {![catch {detailed_route -or_seed $::route_seed -output_drc $report -verbose 1} message]} {
+    release_clock_wires
+    return 1
+  }
+  release_clock_wires
+  puts "clock wires: the router stopped with the clock wires held ($message), routing with them free"
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend ::routed_clock_nets [$net getName]
+    }
+  }
+  detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
+  route_open_clock_nets $report
+  return 0
+}
+
+# New guides for nets whose wires are dropped
+# Reconnecting a pin marks the net for the incremental global route.
+proc renew_guides {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
 }
 
 # Open clock nets routed again with new guides, up to three times
 proc route_open_clock_nets {report} {
-  set block [ord::get_db_block]
   for {set round 1} {$round <= 3} {incr round} {
     set open [open_clock_nets]
     puts "clock wires: open clock nets, round $round: [llength $open] $open"
     if {[llength $open] == 0} {
       return
     }
-    global_route -start_incremental
-    foreach name $open {
-      set net [$block findNet $name]
-      $net setDoNotTouch 0
-      odb::dbWire_destroy [$net getWire]
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental
+    renew_guides $open
     detailed_route -or_seed $::route_seed -output_drc $report -verbose 1
   }
 }
