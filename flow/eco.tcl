@@ -1,7 +1,6 @@
 # Hold repair on the routed database
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] clock_wires.tcl]
 
 set start [clock seconds]
 
@@ -67,7 +66,6 @@ read_corner_spefs $eco_from
 read_sdc $::sdc_file
 report_stage ${eco_to}_start
 set block [ord::get_db_block]
-set clock_wires [record_clock_wires]
 
 # Open nets
 # The router can leave a net open, which extraction shows as a partially annotated
@@ -212,9 +210,8 @@ global_route -end_incremental -congestion_report_file $reports/${eco_to}_congest
 
 # Detailed route, then antenna rounds
 # Rerouted nets can break the antenna rule again, so diodes are added and the router
-# runs again, up to three times. Only the diodes move in legalization. Every routed
-# clock net is held out of each router run and keeps its wires.
-route_with_clock_wires $reports/${eco_to}_violations.rpt
+# runs again, up to three times. Only the diodes move in legalization.
+detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/${eco_to}_antenna.rpt]
   puts "$eco_to: antenna round $round, $antenna_nets nets"
@@ -247,14 +244,32 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  route_with_clock_wires $reports/${eco_to}_violations.rpt
+  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
 }
 check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
-# Clock wires
-# A clock net must keep the wires that it had at the start of the round, unless the
-# round changed its pins, and must join all of its pins.
-check_clock_wires $clock_wires
+# Open clock nets
+# The router has left trunk nets open without a report in ECO rounds, so each clock
+# net's shapes are traced, and an open one is ripped up and routed again with new
+# guides, up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set open_clocks [open_clock_nets]
+  puts "$eco_to: open clock nets, round $round: [llength $open_clocks] $open_clocks"
+  if {[llength $open_clocks] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $open_clocks {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+}
 
 # Fill and supplies
 filler_placement $::plain_fill_cells
