@@ -9,8 +9,10 @@ drawn on TopMetal2, which is left to the chip. The block runs on two asynchronou
 clocks, clk at 115 MHz for the streams and apb_pclk at 50 MHz for the register
 file, and is closed under the long-life rules described below.
 
-The block is not signed off yet. Its open items are listed under Open items, and
-the figures in this document name the run that produced them.
+Sign-off passed on the fifth pass, the run of record (runs/fifth_pass.rst), and
+release 1.0 is made from it. One of the project's own checks is open, the clock
+trunk's layers and the tree slew at one gate after the ECO rounds, and it is listed
+under Open items. The figures in this document name the run that produced them.
 
 Ports
 -----
@@ -100,8 +102,10 @@ Clocks and resets
 clk and apb_pclk are asynchronous. Every crossing between them lies inside the
 block (the command and status handshakes and the reset-seen synchronizers), so the
 chip sees each functional port timed on one clock only. At the slow corner the
-block's tree takes at most 2.514 ns from the clk pin to the registers, against a
-budget of 2.7 ns (scripts/check_clock_tree.tcl on the fourth pass). The Liberty views count
+block's tree takes at most 2.505 ns from the clk pin to the registers without
+derates, against a budget of 2.7 ns, and 2.758 ns with the long-life late derates
+(1.172 ns and 1.283 ns at fast; scripts/check_clock_tree.tcl on the fifth pass). The
+budget is on the tree's own figures, without derates. The Liberty views count
 that delay into their arcs, so the chip balances its own tree against the views
 rather than against a separate latency figure.
 
@@ -204,7 +208,7 @@ build.
      - u_apb_regs.apb_prdata[24]
 
 A shift simulation through every chain (scripts/run_scan_shift.sh, on the netlist
-of the fourth pass) shifted each chain over its full length, and hold in shift is met
+of the fifth pass) shifted each chain over its full length, and hold in shift is met
 at every corner at sign-off.
 
 SRAM test pins
@@ -246,14 +250,14 @@ targets table.
      - Value
      - Run
    * - static IR drop inside the block, worst rail
-     - 0.24% (2.92 mV)
-     - sign-off ir, fourth pass (runs/fourth_pass.rst)
+     - 0.24% (2.90 mV)
+     - sign-off ir, fifth pass (runs/fifth_pass.rst)
    * - left for the chip's grid, pads to straps
      - 1.76% (21.1 mV)
      - from the figure above
    * - block power on the workload's steady accumulation, typical
-     - 79.6 mW
-     - sign-off power, fourth pass
+     - 78.5 mW (31.5 mW in the clock tree)
+     - sign-off power, fifth pass
 
 Long-life rules
 ---------------
@@ -270,8 +274,8 @@ builds it with scripts/make_platform.py, which copies the platform, halves every
 DCCURRENTDENSITY AVERAGE value in the copy of the technology LEF, and sets
 the SRAM Liberty's A_DOUT load limit to 0.064 pF in its three corners (the kit
 gives it in farads). The block's grid and signal wires were sized and checked
-against the halved limits, with the worst segment, on a Metal1 rail, at 55% of
-the limit (scripts/check_current_density.py). The chip must hold the
+against the halved limits, with the worst segment, on a VDD Metal1 rail, at 63% of
+the limit (scripts/check_current_density.py on the fifth pass). The chip must hold the
 wires that join the block, and its own grid, to the same halved limits.
 
 The Liberty views hold nominal delays. write_timing_model in the installed
@@ -283,7 +287,8 @@ cells. A chip that uses the same global derates needs nothing more. Note that th
 setup and hold arcs at the block's inputs then lack the block's own variation
 between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
-much that is at the inputs:
+much that is at the inputs (measured on the fourth pass's layout, not repeated on
+the fifth):
 
 .. list-table::
    :header-rows: 1
@@ -304,12 +309,70 @@ much that is at the inputs:
 Final timing across the boundary should therefore time the block flat, with its
 netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 
+Figures of the release
+----------------------
+
+These are the figures of release 1.0, all from the fifth pass (runs/fifth_pass.rst):
+the final database after the two ECO rounds, built by ``make signoff`` from commit
+b6878ba, and the sign-off run on it. ``make integration-reports`` writes the lines
+behind them into build/rainy_avg/reports/integration, and runs/integration/ keeps
+those of this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Excerpt
+   * - setup, func, slow, with the long-life derates
+     - +0.281 ns, u_ratio_unit.stage6_reciprocal[4] to u_ratio_unit.low_low_q[27]
+     - timing.txt
+   * - hold, func, slow and fast
+     - +0.173 ns (u_rx_gate.square_index[10] to join_index[0]), +0.049 ns
+       (u_lane2.e4_new_sum_i[3] to e5_word[3])
+     - timing.txt
+   * - setup and hold, shift, slow and fast
+     - setup +2.847 and +6.462 ns, hold +0.173 and +0.049 ns
+     - timing.txt
+   * - clock skew and insertion at slow, clk, no derates
+     - 0.584 ns, 2.505 ns (2.758 ns with the derates)
+     - clock_tree.txt
+   * - clock skew and insertion at slow, apb_pclk, no derates
+     - 0.182 ns, 1.127 ns (1.237 ns with the derates)
+     - clock_tree.txt
+   * - data transition at slow, both modes
+     - 0.720 ns worst, none over 0.75 ns
+     - transition.txt
+   * - clock transition at slow, every tree pin
+     - clk 0.361 ns at u_cg_lane_s.u_cell/CLK (over 0.35 ns), apb_pclk 0.184 ns
+     - transition.txt
+   * - register clock pins at typical (sign-off)
+     - 128.6 ps worst, limit 150 ps
+     - runs/signoff.csv
+   * - trunk layers
+     - clk_trunk_street has 191.8 um of Metal2 and 40.3 um of Metal3 at 0.2 um,
+       from the ECO's re-routes; the report lists every trunk net by layer
+     - clock_layers.txt
+   * - static IR drop
+     - VDD 0.241% (2.90 mV), VSS 0.154% (1.85 mV)
+     - ir.txt
+   * - DC current density, half the kit's limits
+     - worst 63% (VDD Metal1), 62% (VSS Metal1)
+     - current_density.txt
+   * - power, workload's steady window, typical
+     - 78.5 mW for the block (31.5 mW clock tree, 6.2 mW SRAMs)
+     - sign-off power
+   * - idle over load power, standard cells, typical, func
+     - 6.827 mW idle (idle run) over 72.24 mW load (workload's steady window),
+       9.5%, limit 15%
+     - scripts/check_power_ratio.py in ``make signoff``
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
-alone, in one OpenROAD session for each step. The sizes are those of the fourth pass's build.
+alone, in one OpenROAD session for each step. The sizes are those of the fifth pass's build.
 
 .. list-table::
    :header-rows: 1
@@ -319,29 +382,29 @@ alone, in one OpenROAD session for each step. The sizes are those of the fourth 
      - Size
    * - rainy_avg.gds
      - the layout as sign-off judged it, a copy of eco2.gds
-     - 68.7 MB
+     - 66.9 MB
    * - rainy_avg.lef
      - abstract: outline, 280 signal pins, VDD and VSS on TopMetal1, obstructions
        on Metal1 to Metal5 over the whole outline
      - 48 kB
    * - rainy_avg.v
      - the netlist that sign-off judged, without fill (a copy of eco2.v)
-     - 6.8 MB
+     - 6.6 MB
    * - rainy_avg_sim.v
      - the same without decaps and antenna diodes, for simulation; tie cells kept
-     - 6.8 MB
+     - 6.6 MB
    * - rainy_avg_func.sdc, rainy_avg_shift.sdc
      - the block's constraints for each mode, as read on the built tree
-     - 174 kB each
+     - 175 kB each
    * - rainy_avg_func_model.sdc
      - the func constraints that the Liberty views were written from
-     - 174 kB
+     - 175 kB
    * - rainy_avg_CORNER.lib
      - Liberty timing model, one for each corner
      - 197 kB each
    * - rainy_avg_CORNER.spef
      - parasitics, one for each corner
-     - 59.1 MB each
+     - 57.1 MB each
 
 .. list-table::
    :header-rows: 1
@@ -413,21 +476,21 @@ the straps, keeping the TopMetal1 spacing to them.
 Open items
 ----------
 
-The items that sign-off has not yet passed stand in signoff/pending, each with its
-figure and cause. After the fourth pass they are:
+Sign-off has no open item. The project's own clock-tree check has one, which stands
+in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - setup, func, slow
-     - -0.060 ns on 6 endpoints, lane 2's E4 difference into its E5 word
-   * - data slew
-     - 41 pins over 0.75 ns at slow, worst 1.163 ns, on antenna diodes and gates of
-       nets changed by the ECO's antenna rounds
-   * - clock-pin slew at typical
-     - 159 ps against 150 ps on one register clock pin
-   * - clock tree (own check)
-     - skew 0.600 ns and slew 0.350 ns at slow, on their limits; 0.2 um Metal3
-       pieces on three trunk nets that the ECO routed again
+   * - clock trunk on Metal4 and Metal5 only
+     - 191.8 um of Metal2 and 40.3 um of Metal3 at 0.2 um on clk_trunk_street,
+       where the ECO rounds routed it again after their router ripped it up
+   * - clock slew at every tree pin, slow
+     - 0.361 ns at u_cg_lane_s.u_cell/CLK against 0.35 ns, from the same re-route;
+       0.253 ns at fast
+
+The chip sees neither directly: sign-off's clock checks, including the 150 ps at
+typical on every register clock pin (128.6 ps worst), pass, and the Liberty views
+carry the tree's delays as built.

@@ -234,11 +234,19 @@ are 32 such nets. On the same placement this took the routed skew from 0.591 to
 0.490 ns, the insertion delay from 2.499 to 2.408 ns and the worst tree slew from
 0.337 to 0.277 ns, and setup from +0.289 to +0.451 ns.
 
-The latency budget below is per level at the slow corner with the long-life derates,
-for the latest branch (a lane, gated twice). The measured column is the routed
-database of the third pass (commit ea11774) before its ECO rounds, from the clock
-paths of the final stage's own timing, which reads sign-off's parasitics
-(runs/clock_tree.rst).
+Skew, insertion delay and tree slew are the tree's own figures: slow corner,
+propagated clocks, extracted parasitics, and no on-chip variation or end-of-life
+derate. The derates are margins of the timing checks, where they already act on the
+launch and capture clock paths, so adding them to the tree's figures would count them
+twice. The own clock-tree check (scripts/check_clock_tree.tcl) reads the tree on this
+basis, and it prints the latest arrival with the SDC's derates as well, which
+doc/integration.rst gives the chip.
+
+The budget below is per level for the latest branch, a lane, which is gated twice.
+The measured column is the own check's stage listing for the latest register on the
+final database of the fifth pass (u_lane2.e6_word[35], runs/fifth_pass.rst). Before
+the ECO rounds the latest register was a ratio unit register at 2.408 ns; the rounds'
+re-routes of the street trunk slowed lane S's root gate.
 
 .. list-table::
    :header-rows: 1
@@ -250,35 +258,35 @@ paths of the final stage's own timing, which reads sign-off's parasitics
    * - port and root buffer
      - buf_16
      - 0.25 ns
-     - 0.21 ns
+     - 0.20 ns
    * - trunk to the street
      - two buf_16 repeaters, about 1.4 mm of double-width Metal5
      - 0.45 ns
-     - 0.37 ns
+     - 0.34 ns
    * - root gate and its first buffer
      - slgcp_1 and buf_16
      - 0.75 ns
-     - 0.40 to 0.47 ns
+     - 0.66 ns
    * - second level
      - register or gate-group buffer, with a repeater beyond 300 um
      - 0.40 ns
-     - 0.31 to 0.37 ns
+     - 0.19 ns
    * - balance stages
-     - buf_16, about 0.11 ns each
+     - buf_16, about 0.10 ns each
      - what the latest subtree leaves
-     - 0 to 1.0 ns
+     - 0.38 ns (three)
    * - fine-grain gate
      - slgcp_1
      - 0.35 ns
-     - 0.26 ns
+     - 0.21 ns
    * - tree below
-     - three to five levels of buf_8 and buf_16
+     - buf_16 levels from the tree builder, long nets at double width
      - 0.80 ns
-     - 0.49 to 0.63 ns
+     - 0.54 ns
    * - total, latest register
      -
      - 2.7 ns
-     - 2.48 ns
+     - 2.505 ns
 
 The trunk's rule binds its wires between cells. Where a trunk wire reaches a pin, the
 via stack and the landing metal below Metal4 are part of the pin and not trunk wire,
@@ -294,6 +302,20 @@ the typical corner, which is about 0.23 ns at slow, so the leaves are built to
 0.23 ns. A macro's A_CLK cannot share one leaf driver with all 64 of its capture
 registers under the fanout limit (65 pins), so each A_CLK sits on one of its
 capture registers' leaves, and must not arrive after them.
+
+A tree built exactly to the budgets fails after any later change. In the fourth pass
+the ECO rounds moved the routed tree by +0.009 ns of skew and +0.013 ns of slew, and
+the tree stage's placement estimates read 0.16 ns more skew and 0.55 ns more slew
+than the routed tree, so the routed database is what the targets are judged on. The
+routed tree is built to 0.50 ns of skew, 2.55 ns of insertion delay and 0.30 ns of
+slew at every tree pin at slow, and register clock pins to 130 ps at typical. That
+leaves about ten times the ECO's drift to every budget.
+
+In the fifth pass the routed tree met these targets (0.490 ns, 2.408 ns and
+0.277 ns), but the ECO rounds routed twelve to fourteen double-width clock nets again
+and moved skew by +0.094 ns and slew by +0.084 ns, past the tree slew budget at lane
+S's root gate. Keeping the ECO's router off the clock nets is still open
+(runs/fifth_pass.rst).
 
 Floorplan
 ---------
@@ -417,7 +439,7 @@ centre lies in the unit's region, with the west and east regions bounded by the
 quads' outer edges and each channel by its quad's two macro rows and halos. The span
 runs from the 10th to the 90th percentile of the register centres. Each row below
 comes from one unit_share line and one unit_spread line of the check on the final
-database of the fourth pass (flow at commit 8e3ba87):
+database of the fifth pass (runs/fifth_pass.rst, flow at commit b6878ba):
 
 .. list-table::
    :header-rows: 1
@@ -431,64 +453,64 @@ database of the fourth pass (flow at commit 8e3ba87):
      - Register span
    * - u_rx_gate
      - west
-     - 6,987
-     - 87.5%, 87.3%
+     - 6,466
+     - 87.0%, 86.7%
      - 943
      - 86.2%
      - 1049 x 446 um
    * - u_ratio_unit
      - west
-     - 24,344
+     - 24,045
      - 77.2%, 74.7%
      - 1,492
      - 64.3%
      - 959 x 866 um
    * - u_lane1
      - channel N
-     - 10,923
-     - 93.0%, 95.3%
+     - 10,359
+     - 92.8%, 95.2%
      - 1,148
      - 100.0%
      - 876 x 412 um
    * - u_lane2
      - channel S
-     - 10,123
+     - 9,453
      - 99.3%, 99.5%
      - 1,148
      - 100.0%
      - 788 x 412 um
    * - u_readout
      - east
-     - 2,898
-     - 48.9%, 52.5%
+     - 2,439
+     - 44.3%, 50.1%
      - 671
      - 55.1%
      - 640 x 151 um
    * - u_apb_regs
      - east
-     - 970
-     - 19.9%, 28.1%
+     - 939
+     - 19.0%, 27.5%
      - 122
      - 39.3%
      - 623 x 525 um
    * - u_cfg_sync
      - east
-     - 2,027
-     - 20.8%, 18.9%
+     - 1,958
+     - 20.9%, 19.0%
      - 184
      - 17.4%
      - 724 x 363 um
    * - u_status_sync
      - east
-     - 302
+     - 317
      - 0.0%, 0.0%
      - 111
      - 0.0%
      - 241 x 94 um
    * - u_engine_ctrl
      - east
-     - 425
-     - 8.7%, 5.5%
+     - 308
+     - 11.4%, 6.2%
      - 58
      - 0.0%
      - 234 x 98 um
@@ -498,8 +520,8 @@ there. The ratio unit does not stay in the west region. About a third of its
 registers lie in the channels as far east as the street, and its registers cover
 1.40 x 1.16 mm (x from 28 to 1424 um, y from 221 to 1378 um), which the clk_ratio
 tree has to span. The east units sit mostly at the east end of channel S. Neither
-region is short of room, since standard cells fill 36.9% of the west region and
-13.7% of the east region against the global placement's target density of 0.55,
+region is short of room, since standard cells fill 35.8% of the west region and
+12.2% of the east region against the global placement's target density of 0.55,
 which points to the units' connections to the lanes as what pulls them into the
 channels. On the repaired placement of the same pass the register figures are the
 same, apart from the root gates that the clock tree stage places, and the cell
@@ -570,7 +592,13 @@ Budgets
    * - slew
      - 0.75 ns data, 0.35 ns clock at slow; tree built to 0.23 ns at slow
    * - clock tree
-     - skew 0.6 ns, insertion delay 2.7 ns
+     - skew 0.6 ns, insertion delay 2.7 ns, without derates; built to 0.50 ns,
+       2.55 ns and 0.30 ns of tree slew once routed, and 130 ps at typical on
+       register clock pins
+   * - ECO repair margins
+     - hold 0.05 ns and setup 0.10 ns, and hold repair keeps 0.10 ns of setup,
+       because the routed result came out up to 0.029 ns of hold and 0.060 ns of
+       setup below a round's own view in the fourth pass
    * - IR drop
      - 2% of 1.2 V, 24 mV per rail
    * - idle power

@@ -105,3 +105,50 @@ original wires after them, is the next step.
 
 The third pass is commit ea11774; the second pass's routed figures are not given,
 because an open trunk net in its ECO round made every figure below it meaningless.
+
+Fifth pass
+----------
+
+Every clock net with a load more than 400 um from its driver now carries the trunk's
+double width and spacing (32 nets), and the routed tree met the targets that the plan
+now sets below the budgets. The ECO rounds ripped up and routed again twelve to
+fourteen of the double-width nets, which took back most of the gain
+(runs/fifth_pass.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow, func
+     - Fifth pass, routed, before its ECO
+     - Fifth pass, after its ECO rounds
+     - Target once routed
+     - Budget
+   * - skew
+     - 0.490 ns
+     - 0.584 ns
+     - 0.50 ns
+     - 0.6 ns
+   * - insertion delay
+     - 2.408 ns
+     - 2.505 ns (2.758 ns with the derates)
+     - 2.55 ns
+     - 2.7 ns
+   * - worst slew on the tree
+     - 0.277 ns
+     - 0.361 ns at u_cg_lane_s.u_cell/CLK (fails)
+     - 0.30 ns
+     - 0.35 ns
+   * - register clock pins at typical (sign-off)
+     - not run
+     - 128.6 ps
+     - 130 ps
+     - 150 ps
+   * - trunk
+     - pass, 9 nets
+     - 191.8 um of Metal2 and 40.3 um of Metal3 at 0.2 um on clk_trunk_street
+     - Metal4 and Metal5
+     - Metal4 and Metal5 at double width
+
+The fifth pass is commit b6878ba. Holding the clock wires out of the ECO's router was
+tried and stopped the router with DRT-0218; runs/fifth_pass.rst has the details.
+

@@ -42,9 +42,14 @@ Results
      - 41 pins, worst 1.163 ns
      - none
      - none
+   * - fifth pass
+     - none
+     - none
+     - none
 
-Capacitance and fanout are met. Data slew is not. In the fourth pass the worst pins
-are antenna diodes and gates on nets that the antenna rounds changed after the round's
-electrical repair had run, so nothing repaired them once they were routed. Running
-the electrical repair again after the antenna rounds, before the last routing, is the
-next step.
+In the fourth pass the worst pins were on lane 1's read data, whose routes detour
+round the SRAM rows, and on one net that a round's repair_design had buffered without
+any wire in its view, with antenna diodes at its far end. In the fifth pass each round
+estimates the nets that it changes and buffers every net still over a limit on the
+extracted parasitics beside its driver (repair_long_nets), and sign-off finds no pin
+over any limit (runs/fifth_pass.rst).

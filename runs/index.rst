@@ -99,7 +99,7 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 1,025,263 um2 standard cells, 53.2% with macros
      - third_pass.rst, clock_tree.rst
-   * - fourth pass, commit 8e3ba87, whole sign-off of record
+   * - fourth pass, commit 8e3ba87, whole sign-off
      - second ECO round, whole sign-off run and a release run
      - -0.060 sign-off (flow -0.060)
      - -0.265 sign-off
@@ -108,3 +108,30 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 1,024,873 um2 standard cells, 53.2% with macros
      - fourth_pass.rst, setup_hold.rst, electrical.rst, correlation.rst
+   * - ECO trial on the fourth pass's routed layout (margins, estimates, long nets)
+     - first ECO round only
+     - +0.293 flow
+     - 0
+     - +0.029 fast, func and shift
+     - 0
+     - 0 router violations
+     - 150 cells added
+     - fifth_pass.rst
+   * - clock-wire hold trials on the fifth pass's routed layout
+     - first ECO round, stopped by DRT-0218
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 2 router violations (one short against a held clock wire)
+     - not recorded
+     - fifth_pass.rst
+   * - fifth pass, commit b6878ba, whole sign-off of record
+     - second ECO round, whole sign-off run and a release run
+     - +0.281 sign-off (flow +0.281)
+     - 0
+     - +0.049 fast, func and shift
+     - 0
+     - 0 markers, extra rules included
+     - 980,798 um2 standard cells, 52.2% with macros
+     - fifth_pass.rst, clock_tree.rst, setup_hold.rst, electrical.rst

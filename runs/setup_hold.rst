@@ -49,6 +49,10 @@ Sign-off timing, slow corner for setup, worst corner for hold:
      - -0.060 ns
      - +0.146 ns
      - +0.146 ns
+   * - fifth pass (two rounds, margins 0.05 and 0.10 ns, b6878ba)
+     - +0.281 ns
+     - +0.049 ns
+     - +0.049 ns
 
 Hold is met in both modes at every corner, and the scan_en misses are gone. Setup is
 not met: on the routed database before the ECO rounds the third and fourth passes
@@ -57,3 +61,8 @@ it below zero. The margin was chosen on the second pass, where a single round ha
 absorb the difference between its view and the routed result; with two rounds a
 smaller margin, or a setup guard on the hold repair, is the next step. The remaining
 path is lane 2's E4 difference through the outlier compare and add into the E5 word.
+
+In the fifth pass each round repairs hold to 0.05 ns and setup to 0.10 ns, with a
+0.10 ns setup guard on hold repair, and times the nets that it changes on placement
+estimates; the margins come from the fourth pass's measured drift between a round's
+view and its routed result (runs/fifth_pass.rst).
