@@ -271,15 +271,29 @@ set back on the released net, and then, with new guides from an incremental glob
 route, on the held clock nets themselves. The hold was withdrawn, and the rounds
 route open clock nets again as the fourth pass did.
 
+After this run a separate trial on the fourth pass's routed layout, without the
+double width on long nets, found the cause of that stop. In the installed OpenROAD a
+second detailed_route in one session keeps the database view of its first run, and
+only pin_access reads it again. With pin_access after every hold and release, with
+the held nets' pins disconnected and their guides set aside, and with each special
+box cut back by half its width at both ends (the router grows it by that much), both
+rounds finished with 0 router violations and 0 open nets. All nine trunk nets kept
+exactly their routed shapes and guides, and the own check passed (skew 0.588 ns,
+slew 0.337 ns, insertion 2.497 ns, on each round's own extraction). Each pin_access
+costs about 3.8 minutes, so a round takes about 15 minutes longer. Even
+detailed_route alone on the routed database, with no change, flags 22 spacing
+violations between the centre strips of the trunk's jogs, which the design rule
+check does not report. This version was not in the run of record and has not run
+with the double width on long nets; it is the next step.
+
 The re-routes matter beyond the trunk rule. In the first round they moved the ratio
 unit's clock enough that hold from ratio_i to lane 1's request registers fell from
 the round's +0.050 ns to -0.223 ns at fast once extracted. The second round repaired
 that from the extracted layout and ended at +0.049 ns, because its own re-routes of
 the same nets came out close to the first round's. That agreement is not designed in.
-Two attempts at keeping the trunk's wires have failed (routing open nets again in the
-third and fourth passes, and the hold here). What is left to try is the splice that
-the tool notes describe: route the changed nets in a scratch copy made from the DEF,
-where the clock nets are special, and copy their wiring back.
+Two attempts at keeping the trunk's wires have failed in a whole run (routing open
+nets again in the third and fourth passes, and the hold here). The hold with the
+fixes above is the next one.
 
 Setup with margin, hold kept
 ----------------------------

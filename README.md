@@ -92,7 +92,7 @@ sign-off check. Open:
 
 | Item | Figure | Cause |
 |---|---|---|
-| clock trunk on Metal4 and Metal5 only (own check) | 191.8 um of Metal2 and 40.3 um of Metal3, 0.2 um wide, on clk_trunk_street | the ECO's detailed router rips up double-width clock nets and they are routed again; holding them out of the router stopped it with DRT-0218 (runs/fifth_pass.rst) |
+| clock trunk on Metal4 and Metal5 only (own check) | 191.8 um of Metal2 and 40.3 um of Metal3, 0.2 um wide, on clk_trunk_street | the ECO's detailed router rips up double-width clock nets and they are routed again; holding them out of the router stopped it with DRT-0218 in this pass; a later trial that reruns pin access after each hold kept every trunk wire (runs/fifth_pass.rst) |
 | clock slew at every tree pin, slow (own check) | 0.361 ns at u_cg_lane_s.u_cell/CLK against 0.35 ns | the same re-route of the street trunk; 0.277 ns before the ECO rounds |
 | units held to regions | no fences; ratio unit's registers 64.3% in the west region | the installed placer diverges with regions (GPL-0304); doc/plan.rst, Unit placement |
 
