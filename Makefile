@@ -114,8 +114,8 @@ $(eval $(call stage,drt,grt.odb,$(BACKEND)))
 $(eval $(call stage,final,drt.odb,$(BACKEND)))
 
 # Hold repair on the routed database, the last stage before sign-off
-$(eval $(call stage,eco,final.odb,$(BACKEND),ECO_FROM ECO_TO))
-$(eval $(call stage,eco2,eco.odb,$(BACKEND) flow/eco.tcl))
+$(eval $(call stage,eco,final.odb,$(BACKEND) flow/clock_wires.tcl,ECO_FROM ECO_TO))
+$(eval $(call stage,eco2,eco.odb,$(BACKEND) flow/eco.tcl flow/clock_wires.tcl))
 
 # GDS from the final DEF
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so that file
@@ -157,6 +157,21 @@ $(eval $(call gds_rule,eco2))
 final-image: $(OUT)/final.odb
 	IMAGE_DB=$(OUT)/final.odb IMAGE_FILE=$(OUT)/reports/final.png IMAGE_HIDE="Nets/Power Nets/Ground" \
 	  QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl
+
+# Clock wires of one routed stage against another's, as the ECO rounds compare them
+# The databases are taken as they are: this target builds none of them.
+CLOCK_WIRES_BEFORE ?= final
+CLOCK_WIRES_AFTER ?= eco
+.PHONY: compare-clock-wires
+compare-clock-wires:
+	@mkdir -p $(OUT)/reports
+	CLOCK_WIRES_STEP=record CLOCK_WIRES_DB=$(OUT)/$(CLOCK_WIRES_BEFORE).odb \
+	  CLOCK_WIRES_RECORD=$(OUT)/reports/$(CLOCK_WIRES_BEFORE)_clock_wires.txt \
+	  $(PIN) $(OPENROAD) -no_init -exit scripts/compare_clock_wires.tcl
+	CLOCK_WIRES_STEP=compare CLOCK_WIRES_DB=$(OUT)/$(CLOCK_WIRES_AFTER).odb \
+	  CLOCK_WIRES_RECORD=$(OUT)/reports/$(CLOCK_WIRES_BEFORE)_clock_wires.txt \
+	  CLOCK_WIRES_REPORT=$(OUT)/reports/$(CLOCK_WIRES_AFTER)_vs_$(CLOCK_WIRES_BEFORE)_clock_wires.rpt \
+	  $(PIN) $(OPENROAD) -no_init -exit scripts/compare_clock_wires.tcl
 
 # Floorplan targets on the legal placement
 check-floorplan: $(OUT)/repair.odb

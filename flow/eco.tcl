@@ -1,6 +1,7 @@
 # Hold repair on the routed database
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 set start [clock seconds]
 
@@ -19,6 +20,23 @@ file mkdir $reports
 # 0.10 ns, and hold repair keeps 0.10 ns of setup.
 set hold_margin 0.05
 set setup_margin 0.10
+# The fifth pass ended with a data pin at 0.720 ns of slew against 0.75 ns, at the far
+# load of a routed net with 0.21 pF of wire, which repair_design with its 10% margin
+# left as it was. The routed nets that repair_long_nets buffers are therefore judged
+# against the limit less 10% as well.
+set slew_margin 0.10
+
+# Data slew limit of the constraints
+proc design_slew_limit {} {
+  set file [file join [file dirname $::sdc_file] rainy_avg_common.sdc]
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} $text -> limit]} {
+    error "design_slew_limit: no set_max_transition on the design in $file"
+  }
+  return $limit
+}
 
 # Pins of every signal net, with the place and master of each cell on it
 proc net_pins {} {
@@ -66,6 +84,7 @@ read_corner_spefs $eco_from
 read_sdc $::sdc_file
 report_stage ${eco_to}_start
 set block [ord::get_db_block]
+record_clock_wires $reports/${eco_to}_clock_wires_start.txt
 
 # Open nets
 # The router can leave a net open, which extraction shows as a partially annotated
@@ -129,7 +148,10 @@ foreach net [$block getNets] {
 }
 release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
+set slew_limit [design_slew_limit]
+set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
 repair_long_nets $eco_to
+set_max_transition $slew_limit [current_design]
 hold_test_ports
 repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_utilization
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
@@ -210,8 +232,11 @@ global_route -end_incremental -congestion_report_file $reports/${eco_to}_congest
 
 # Detailed route, then antenna rounds
 # Rerouted nets can break the antenna rule again, so diodes are added and the router
-# runs again, up to three times. Only the diodes move in legalization.
+# runs again, up to three times. Only the diodes move in legalization. The routed
+# clock nets are held out of each route and keep their wires (clock_wires.tcl).
+hold_clock_wires
 detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+release_clock_wires
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/${eco_to}_antenna.rpt]
   puts "$eco_to: antenna round $round, $antenna_nets nets"
@@ -244,32 +269,17 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  hold_clock_wires
   detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+  release_clock_wires
 }
 check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
-# Open clock nets
-# The router has left trunk nets open without a report in ECO rounds, so each clock
-# net's shapes are traced, and an open one is ripped up and routed again with new
-# guides, up to three times.
-for {set round 1} {$round <= 3} {incr round} {
-  set open_clocks [open_clock_nets]
-  puts "$eco_to: open clock nets, round $round: [llength $open_clocks] $open_clocks"
-  if {[llength $open_clocks] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $open_clocks {
-    set net [$block findNet $name]
-    $net setDoNotTouch 0
-    odb::dbWire_destroy [$net getWire]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
-  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
-}
+# Clock wires
+# Every clock net that was held in the routes must have the wires recorded at the
+# start of the round, and every clock net must join all of its pins at its rule's
+# width.
+compare_clock_wires $::recorded_clock_wires $::routed_clock_nets $reports/${eco_to}_clock_wires.rpt
 
 # Fill and supplies
 filler_placement $::plain_fill_cells
@@ -293,6 +303,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
   > $reports/${eco_to}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_to}_electrical.rpt
+set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
+report_check_types -max_slew -violators > $reports/${eco_to}_slew_margin.rpt
+set_max_transition $slew_limit [current_design]
 set open_after [open_nets]
 report_stage $eco_to "open nets [llength $open_after] $open_after" "router violations [route_violations $reports/${eco_to}_violations.rpt]" \
   "cells added [expr {[cell_count] - $cells_before}]" \

@@ -1,0 +1,434 @@
+# Clock wires kept through the detailed router of an ECO round
+
+# The router reads a routed net with a non-default rule back with its segments in the
+# non-preferred direction at the default width. Each jog of the trunk between two
+# adjacent tracks then shows up as a spacing violation of the net with itself, and the
+# router's repair iterations rip the net up and route it again at the default width,
+# on lower layers or left open, dont_touch or not. So while the router runs, every
+# routed clock net is a special net without pins whose special wires are its own
+# shapes, and afterwards it gets its pins, guides and wire back.
+
+proc clock_wire_shapes {net} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        lappend shapes [list via $via [$point x] [$point y] $box]
+      } else {
+        lappend shapes [list wire [$shape getTechLayer] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Special boxes that the router sees as one wire rectangle
+# The router takes a special box as a path along its longer side and extends it by
+# half its width at both ends. A long box is cut back by that much first, and a box
+# less than twice as long as it is wide is laid as narrow strips across it, each
+# less than half as wide as the box is short.
+proc special_boxes {x1 y1 x2 y2} {
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  if {$dx > 2 * $dy} {
+    set half [expr {$dy / 2}]
+    return [list [list [expr {$x1 + $half}] $y1 [expr {$x2 - $half}] $y2]]
+  }
+  if {$dy > 2 * $dx} {
+    set half [expr {$dx / 2}]
+    return [list [list $x1 [expr {$y1 + $half}] $x2 [expr {$y2 - $half}]]]
+  }
+  set boxes {}
+  if {$dx >= $dy} {
+    set strip [expr {($dy / 2 - 1) / 2 * 2}]
+    set half [expr {$strip / 2}]
+    for {set x $x1} {$x < $x2} {incr x $strip} {
+      set left [expr {min($x, $x2 - $strip)}]
+      lappend boxes [list $left [expr {$y1 + $half}] [expr {$left + $strip}] [expr {$y2 - $half}]]
+    }
+  } else {
+    set strip [expr {($dx / 2 - 1) / 2 * 2}]
+    set half [expr {$strip / 2}]
+    for {set y $y1} {$y < $y2} {incr y $strip} {
+      set bottom [expr {min($y, $y2 - $strip)}]
+      lappend boxes [list [expr {$x1 + $half}] $bottom [expr {$x2 - $half}] [expr {$bottom + $strip}]]
+    }
+  }
+  return $boxes
+}
+
+# Start of the round
+# The wires of every routed clock net are recorded for the comparison at the end, and
+# written to a file, and the place of every cell is kept, so that new and moved cells
+# can be found before each route.
+set ::recorded_clock_wires [dict create]
+set ::recorded_cells [dict create]
+set ::held_clock_wires [dict create]
+set ::routed_clock_nets {}
+proc record_clock_wires {file} {
+  set ::recorded_clock_wires [clock_wire_record]
+  write_clock_wire_record $::recorded_clock_wires $file
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::recorded_cells [$inst getName] [cell_place $inst]
+  }
+  puts "clock wires: [dict size $::recorded_clock_wires] routed clock nets recorded in $file"
+}
+
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Pins of the cells that the round added, moved or resized, in a 10 um grid
+# Each pin box is widened by the Metal2 spacing.
+proc new_pin_grid {} {
+  set grid [dict create]
+  set spacing [[[ord::get_db_tech] findLayer Metal2] getSpacing]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::recorded_cells $name] && [dict get $::recorded_cells $name] eq [cell_place $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+        [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+      foreach cell [grid_cells {*}$pin] {
+        dict lappend grid $cell $pin
+      }
+    }
+  }
+  return $grid
+}
+
+proc grid_cells {x1 y1 x2 y2} {
+  set step 10000
+  set cells {}
+  for {set x [expr {$x1 / $step}]} {$x <= $x2 / $step} {incr x} {
+    for {set y [expr {$y1 / $step}]} {$y <= $y2 / $step} {incr y} {
+      lappend cells $x,$y
+    }
+  }
+  return $cells
+}
+
+# Metal1 and Metal2 shapes of a clock net that reach a new pin
+# The router cannot reach a pin under a held wire, so it leaves a short there.
+proc over_new_pins {shapes grid} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y box
+      set level [[$via getBottomLayer] getRoutingLevel]
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      set box [list $x1 $y1 $x2 $y2]
+      set level [$layer getRoutingLevel]
+    }
+    if {$level > 2} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    foreach cell [grid_cells {*}$box] {
+      if {![dict exists $grid $cell]} {
+        continue
+      }
+      foreach pin [dict get $grid $cell] {
+        lassign $pin px1 py1 px2 py2
+        if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Hold
+# A clock net without a wire, or whose wire does not reach every pin, is left to the
+# router with the changed nets, as is a leaf net that runs over a pin of a new or
+# moved cell. A net with a non-default rule is held in any case, because the router
+# would route it again at default width. The pins come off a held net because the
+# router crashes in its pin access on a special net's instance pins, and its guides
+# are set aside because the router stops on a special net's guides (DRT-0218).
+#
+# The router reads the database at its first run in a session and keeps that view,
+# also for the antenna repair, while pin_access always reads it again. So pin_access
+# runs after every hold and release, to keep the router's view equal to the database.
+# The held wires stay only for the route itself, because check_placement takes them
+# for blockages over the cells below (DPL-0010).
+proc hold_clock_wires {} {
+  set block [ord::get_db_block]
+  set open [open_clock_nets]
+  set grid [new_pin_grid]
+  set free {}
+  set trunk_over_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" || [$net getName] in $open} {
+      lappend ::routed_clock_nets [$net getName]
+      continue
+    }
+    set shapes [clock_wire_shapes $net]
+    if {[over_new_pins $shapes $grid]} {
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        lappend free [$net getName]
+        lappend ::routed_clock_nets [$net getName]
+        continue
+      }
+      lappend trunk_over_pins [$net getName]
+    }
+
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        foreach box [special_boxes $x1 $y1 $x2 $y2] {
+          odb::dbSBox_create $special $layer {*}$box NONE
+        }
+      }
+    }
+
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+
+    set untouchable [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    $wire detach
+    $net setSpecial
+    dict set ::held_clock_wires [$net getName] [list $wire $guides $iterms $untouchable]
+  }
+  set ::routed_clock_nets [lsort -unique $::routed_clock_nets]
+  puts "clock wires: [dict size $::held_clock_wires] clock nets held, [llength $open] open ones and\
+ [llength $free] over new pins left to the router: [concat $open $free]"
+  if {[llength $trunk_over_pins] > 0} {
+    puts "clock wires: held over new pins all the same, for their non-default rule: $trunk_over_pins"
+  }
+  pin_access
+}
+
+# One held net back as a regular net with its pins, guides and wire
+# The stage stops if the router gave the net a wire of its own or connected anything
+# to it.
+proc release_clock_net {name} {
+  lassign [dict get $::held_clock_wires $name] wire guides iterms untouchable
+  set net [[ord::get_db_block] findNet $name]
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  $net setDoNotTouch 0
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] > 0} {
+    error "clock wires: the router wired or connected the held net $name"
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $wire attach $net
+  # A new guide goes to the head of the net's list.
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via_layer box congested jumper connected
+    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $connected
+  }
+  $net setDoNotTouch $untouchable
+  dict unset ::held_clock_wires $name
+}
+
+# Release
+proc release_clock_wires {} {
+  set count [dict size $::held_clock_wires]
+  foreach name [dict keys $::held_clock_wires] {
+    release_clock_net $name
+  }
+  puts "clock wires: $count clock nets released"
+  pin_access
+}
+
+
+# Comparison of clock wires
+# Each wire is written as its layer, its width and its box in database units, and each
+# via as its name and place, so that two records compare as text. A record can be
+# written to a file and compared in another session (scripts/compare_clock_wires.tcl).
+proc clock_wire_text {net} {
+  set lines {}
+  foreach shape [clock_wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      lappend lines [list via [$via getName] $x $y]
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      lappend lines [list [$layer getName] $width $x1 $y1 $x2 $y2]
+    }
+  }
+  return [lsort $lines]
+}
+
+proc clock_wire_record {} {
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+      dict set record [$net getName] [list $rule_name [clock_wire_text $net]]
+    }
+  }
+  return $record
+}
+
+proc write_clock_wire_record {record file} {
+  set out [open $file w]
+  dict for {name entry} $record {
+    puts $out [list $name {*}$entry]
+  }
+  close $out
+}
+
+proc read_clock_wire_record {file} {
+  set record [dict create]
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[catch {lassign $line name rule shapes}] || [llength $line] != 3} {
+      error "clock wires: unreadable line in $file: [string range $line 0 80]"
+    }
+    dict set record $name [list $rule $shapes]
+  }
+  close $in
+  if {[dict size $record] == 0} {
+    error "clock wires: $file holds no clock net"
+  }
+  return $record
+}
+
+# Least width of each routing layer under a net's rule
+proc rule_widths {net} {
+  set widths [dict create]
+  set rule [$net getNonDefaultRule]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set width [$layer getWidth]
+    if {$rule ne "NULL"} {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        set width [$layer_rule getWidth]
+      }
+    }
+    dict set widths [$layer getName] $width
+  }
+  return $widths
+}
+
+# Length of a net's wires on each layer, in um, from its text record
+proc layer_lengths {lines} {
+  set lengths [dict create]
+  foreach line $lines {
+    if {[lindex $line 0] eq "via"} {
+      continue
+    }
+    lassign $line layer width x1 y1 x2 y2
+    dict incr lengths $layer [expr {max($x2 - $x1, $y2 - $y1) - $width}]
+  }
+  set result {}
+  foreach layer [lsort [dict keys $lengths]] {
+    lappend result $layer [format %.1f [expr {[dict get $lengths $layer] / 1000.0}]]
+  }
+  return $result
+}
+
+# Every clock net recorded at the start must have the same wires at the end, but those
+# that the round left to the router (freed). Every clock net must join all of its pins,
+# and no wire of a clock net may be narrower than its rule on its layer. The nets with a
+# non-default rule get their length on each layer before and after. The lines go to
+# the log and to the report file; the stage stops on any miss.
+proc compare_clock_wires {recorded freed report_file} {
+  set block [ord::get_db_block]
+  set current [clock_wire_record]
+  set lines {}
+  set changed {}
+  set changed_freed {}
+  set gone {}
+  dict for {name entry} $recorded {
+    lassign $entry rule shapes
+    if {![dict exists $current $name]} {
+      lappend gone $name
+      continue
+    }
+    set now [lindex [dict get $current $name] 1]
+    if {$now ne $shapes} {
+      if {$name in $freed} {
+        lappend changed_freed $name
+      } else {
+        lappend changed $name
+      }
+    }
+    if {$rule ne "default"} {
+      lappend lines "clock wires: $name ($rule) before [layer_lengths $shapes] after [layer_lengths $now]"
+    }
+  }
+  set narrow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set widths [rule_widths $net]
+    foreach line [lindex [dict get $current [$net getName]] 1] {
+      if {[lindex $line 0] ne "via" && [lindex $line 1] < [dict get $widths [lindex $line 0]]} {
+        lappend narrow "[$net getName] [lindex $line 0] [lindex $line 1]"
+        break
+      }
+    }
+  }
+  set open [open_clock_nets]
+  lappend lines "clock wires: [dict size $recorded] clock nets routed at the start,\
+ [llength $freed] left to the router ([llength $changed_freed] of them changed: $changed_freed),\
+ [llength $changed] others changed, [llength $gone] without wires, [llength $open] open,\
+ [llength $narrow] narrower than their rule"
+  foreach kind {changed gone open narrow} {
+    foreach item [set $kind] {
+      lappend lines "clock wires: $kind $item"
+    }
+  }
+  set out [open $report_file w]
+  foreach line $lines {
+    puts $line
+    puts $out $line
+  }
+  close $out
+  if {[llength $changed] + [llength $gone] + [llength $open] + [llength $narrow] > 0} {
+    error "clock wires: [llength $changed] changed, [llength $gone] without wires,\
+ [llength $open] open, [llength $narrow] narrow (see $report_file)"
+  }
+}
