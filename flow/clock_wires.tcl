@@ -174,12 +174,16 @@ proc hold_clock_wires {} {
   set open [open_clock_nets]
   set grid [new_pin_grid]
   set free {}
+  set unwired {}
   set trunk_over_pins {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
     if {[$net getWire] eq "NULL" || [$net getName] in $open} {
+      if {[$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+      }
       lappend ::routed_clock_nets [$net getName]
       continue
     }
@@ -225,8 +229,9 @@ proc hold_clock_wires {} {
     dict set ::held_clock_wires [$net getName] [list $wire $guides $iterms $untouchable]
   }
   set ::routed_clock_nets [lsort -unique $::routed_clock_nets]
-  puts "clock wires: [dict size $::held_clock_wires] clock nets held, [llength $open] open ones and\
- [llength $free] over new pins left to the router: [concat $open $free]"
+  puts "clock wires: [dict size $::held_clock_wires] clock nets held, [llength $open] open ones,\
+ [llength $unwired] without wires and [llength $free] over new pins left to the router:\
+ [concat $open $unwired $free]"
   if {[llength $trunk_over_pins] > 0} {
     puts "clock wires: held over new pins all the same, for their non-default rule: $trunk_over_pins"
   }
@@ -368,8 +373,10 @@ proc layer_lengths {lines} {
   return $result
 }
 
-# Every clock net recorded at the start must have the same wires at the end, but those
-# that the round left to the router (freed). Every clock net must join all of its pins,
+# Every clock net recorded at the start must have the same wires at the end, but a
+# net with the default rule that the round left to the router (freed) because it lost
+# its wire, was open or ran over a new pin. A net with a non-default rule may not
+# change for any reason. Every clock net must join all of its pins,
 # and no wire of a clock net may be narrower than its rule on its layer. The nets with a
 # non-default rule get their length on each layer before and after. The lines go to
 # the log and to the report file; the stage stops on any miss.
@@ -388,7 +395,7 @@ proc compare_clock_wires {recorded freed report_file} {
     }
     set now [lindex [dict get $current $name] 1]
     if {$now ne $shapes} {
-      if {$name in $freed} {
+      if {$name in $freed && $rule eq "default"} {
         lappend changed_freed $name
       } else {
         lappend changed $name

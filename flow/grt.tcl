@@ -19,6 +19,49 @@ foreach {layer adjustment} $::layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Diodes at the trunk's sinks
+# In the fifth pass the detailed route left clk_trunk_street over the antenna rule at
+# clk_trunk_east_buf/A (cumulative Metal4 ratio 431.88 against 200). The ECO's
+# antenna repair then gave it a diode and destroyed its wire, and the router laid it
+# again with about 2.6 mm of Metal5 to the east edge and back. So every input pin on a
+# net with the trunk's rule gets a diode beside it before global routing, and the
+# trunk is routed once with its diodes. Only the diodes move in legalization.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set diode_master [[ord::get_db] findMaster $::antenna_diode]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+set trunk_diodes 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne $trunk_rule} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master trunk_diode_$trunk_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    incr trunk_diodes
+  }
+}
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "grt: $trunk_diodes diodes at the inputs on trunk nets"
+
 # The stage keeps a congested route for inspection, and detailed routing refuses it.
 # The router writes its congestion report only when some gcell overflows.
 file delete -force $reports/grt_congestion.rpt
