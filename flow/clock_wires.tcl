@@ -169,7 +169,12 @@ proc over_new_pins {shapes grid} {
 # runs after every hold and release, to keep the router's view equal to the database.
 # The held wires stay only for the route itself, because check_placement takes them
 # for blockages over the cells below (DPL-0010).
-proc hold_clock_wires {} {
+#
+# The antenna repair destroys the wire of every net that it gives a diode, and it did
+# so to a routed long clock net with no violation of its own in the sixth pass. So
+# around the antenna repair the nets with a non-default rule are held as well
+# (rule_only), without pin_access, since the next route holds again and reruns it.
+proc hold_clock_wires {{rule_only 0}} {
   set block [ord::get_db_block]
   set open [open_clock_nets]
   set grid [new_pin_grid]
@@ -178,6 +183,9 @@ proc hold_clock_wires {} {
   set trunk_over_pins {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    if {$rule_only && [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     if {[$net getWire] eq "NULL" || [$net getName] in $open} {
@@ -235,7 +243,9 @@ proc hold_clock_wires {} {
   if {[llength $trunk_over_pins] > 0} {
     puts "clock wires: held over new pins all the same, for their non-default rule: $trunk_over_pins"
   }
-  pin_access
+  if {!$rule_only} {
+    pin_access
+  }
 }
 
 # One held net back as a regular net with its pins, guides and wire
@@ -268,13 +278,15 @@ proc release_clock_net {name} {
 }
 
 # Release
-proc release_clock_wires {} {
+proc release_clock_wires {{access 1}} {
   set count [dict size $::held_clock_wires]
   foreach name [dict keys $::held_clock_wires] {
     release_clock_net $name
   }
   puts "clock wires: $count clock nets released"
-  pin_access
+  if {$access} {
+    pin_access
+  }
 }
 
 

@@ -257,7 +257,9 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend clock_nets $net
     }
   }
+  hold_clock_wires 1
   repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
+  release_clock_wires 0
   foreach net $clock_nets {
     $net setDoNotTouch 1
   }
