@@ -23,9 +23,12 @@ foreach {layer adjustment} $::layer_adjustments {
 # In the fifth pass the detailed route left clk_trunk_street over the antenna rule at
 # clk_trunk_east_buf/A (cumulative Metal4 ratio 431.88 against 200). The ECO's
 # antenna repair then gave it a diode and destroyed its wire, and the router laid it
-# again with about 2.6 mm of Metal5 to the east edge and back. So every input pin on a
-# net with the trunk's rule gets a diode beside it before global routing, and the
-# trunk is routed once with its diodes. Only the diodes move in legalization.
+# again with about 2.6 mm of Metal5 to the east edge and back. So every buffer input on
+# a net with the trunk's rule gets a diode beside it before global routing, and the
+# trunk is routed once with its diodes. The only trunk pin over the rule in these
+# routes was a buffer input, and root gates get none: with diodes beside them as
+# well, the router laid 0.2 um Metal3 on the street trunk 3.8 um from lane N's gate,
+# which the trunk rule does not allow. Only the diodes move in legalization.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set diode_master [[ord::get_db] findMaster $::antenna_diode]
 set placed {}
@@ -40,7 +43,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     set box [$iterm getBBox]
@@ -60,7 +63,7 @@ foreach inst $placed {
 }
 check_placement -verbose
 global_connect
-puts "grt: $trunk_diodes diodes at the inputs on trunk nets"
+puts "grt: $trunk_diodes diodes at the buffer inputs on trunk nets"
 
 # The stage keeps a congested route for inspection, and detailed routing refuses it.
 # The router writes its congestion report only when some gcell overflows.
