@@ -23,47 +23,94 @@ foreach {layer adjustment} $::layer_adjustments {
 # In the fifth pass the detailed route left clk_trunk_street over the antenna rule at
 # clk_trunk_east_buf/A (cumulative Metal4 ratio 431.88 against 200). The ECO's
 # antenna repair then gave it a diode and destroyed its wire, and the router laid it
-# again with about 2.6 mm of Metal5 to the east edge and back. So every buffer input on
-# a net with the trunk's rule gets a diode beside it before global routing, and the
-# trunk is routed once with its diodes. The only trunk pin over the rule in these
-# routes was a buffer input, and root gates get none: with diodes beside them as
-# well, the router laid 0.2 um Metal3 on the street trunk 3.8 um from lane N's gate,
-# which the trunk rule does not allow. Only the diodes move in legalization.
+# again with about 2.6 mm of Metal5 to the east edge and back. So every input pin on a
+# net with the trunk's rule gets a diode before global routing, and the trunk is
+# routed once with its diodes. With diodes at the buffer inputs only, lane N's root
+# gate took the same 431.88 ratio. A diode that the legalizer put a row away from its
+# gate made the router lay 0.2 um Metal3 on the street trunk 3.8 um from the gate,
+# which the trunk rule does not allow, so each diode is fixed against its pin's cell
+# on the same row, on the side nearer the pin, and the legalizer moves the neighbour
+# that was there. A side that a fixed cell, a blockage or the core's edge takes is not
+# used; with both taken the diode is placed at the pin and legalized.
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc diode_spot {inst pin_box width taken core} {
+  set cell [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set left [list [expr {[$cell xMin] - $width}] [$cell yMin] [$cell xMin] [$cell yMax]]
+  set right [list [$cell xMax] [$cell yMin] [expr {[$cell xMax] + $width}] [$cell yMax]]
+  set sides [expr {$pin_x - [$cell xMin] <= [$cell xMax] - $pin_x ? [list $left $right] : [list $right $left]}]
+  foreach side $sides {
+    lassign $side x1 y1 x2 y2
+    if {$x1 < [$core xMin] || $x2 > [$core xMax]} {
+      continue
+    }
+    set free 1
+    foreach box $taken {
+      if {[boxes_overlap $side $box]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x1 $y1]
+    }
+  }
+  return {}
+}
+
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set diode_master [[ord::get_db] findMaster $::antenna_diode]
-set placed {}
+set diode_width [$diode_master getWidth]
+set core [$block getCoreArea]
+set taken {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set trunk_diodes 0
+set fixed_diodes 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne $trunk_rule} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
+    set inst [$iterm getInst]
     set box [$iterm getBBox]
     set diode [odb::dbInst_create $block $diode_master trunk_diode_$trunk_diodes]
     [$diode findITerm A] connect $net
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
+    set spot [diode_spot $inst $box $diode_width $taken $core]
+    if {[llength $spot] == 2} {
+      $diode setOrient [$inst getOrient]
+      $diode setLocation {*}$spot
+      $diode setPlacementStatus FIXED
+      set placed_box [$diode getBBox]
+      lappend taken [list [$placed_box xMin] [$placed_box yMin] [$placed_box xMax] [$placed_box yMax]]
+      incr fixed_diodes
+    } else {
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+    }
     incr trunk_diodes
   }
 }
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_connect
-puts "grt: $trunk_diodes diodes at the buffer inputs on trunk nets"
+puts "grt: $trunk_diodes diodes at the inputs on trunk nets, $fixed_diodes of them against their pin's cell"
 
 # The stage keeps a congested route for inspection, and detailed routing refuses it.
 # The router writes its congestion report only when some gcell overflows.
