@@ -96,7 +96,7 @@ foreach net [$block getNets] {
     if {[llength $spot] == 2} {
       $diode setOrient [$inst getOrient]
       $diode setLocation {*}$spot
-      $diode setPlacementStatus FIXED
+      $diode setPlacementStatus FIRM
       set placed_box [$diode getBBox]
       lappend taken [list [$placed_box xMin] [$placed_box yMin] [$placed_box xMax] [$placed_box yMax]]
       incr fixed_diodes
