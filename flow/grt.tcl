@@ -28,10 +28,13 @@ foreach {layer adjustment} $::layer_adjustments {
 # routed once with its diodes. With diodes at the buffer inputs only, lane N's root
 # gate took the same 431.88 ratio. A diode that the legalizer put a row away from its
 # gate made the router lay 0.2 um Metal3 on the street trunk 3.8 um from the gate,
-# which the trunk rule does not allow, so each diode is fixed against its pin's cell
-# on the same row, on the side nearer the pin, and the legalizer moves the neighbour
-# that was there. A side that a fixed cell, a blockage or the core's edge takes is not
-# used; with both taken the diode is placed at the pin and legalized.
+# which the trunk rule does not allow, so a root gate's diode is fixed against the
+# gate on the same row, on the side nearer the pin, and the legalizer moves the
+# neighbour that was there. A side that a fixed cell, a blockage or the core's edge
+# takes is not used. A buffer's diode, and a gate's with both sides taken, is placed
+# at its pin and legalized with every other cell locked. Fixing the buffers' diodes
+# as well moved more neighbours and left 2 or 3 gcells over capacity in global
+# routing (three trials), where this left none.
 proc boxes_overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
@@ -92,7 +95,10 @@ foreach net [$block getNets] {
     set box [$iterm getBBox]
     set diode [odb::dbInst_create $block $diode_master trunk_diode_$trunk_diodes]
     [$diode findITerm A] connect $net
-    set spot [diode_spot $inst $box $diode_width $taken $core]
+    set spot {}
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set spot [diode_spot $inst $box $diode_width $taken $core]
+    }
     if {[llength $spot] == 2} {
       $diode setOrient [$inst getOrient]
       $diode setLocation {*}$spot
@@ -107,10 +113,39 @@ foreach net [$block getNets] {
     incr trunk_diodes
   }
 }
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match trunk_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match trunk_diode_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set under_diode 0
+  foreach fixed $fixed_boxes {
+    if {[boxes_overlap $box $fixed]} {
+      set under_diode 1
+      break
+    }
+  }
+  if {!$under_diode} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
-puts "grt: $trunk_diodes diodes at the inputs on trunk nets, $fixed_diodes of them against their pin's cell"
+puts "grt: $trunk_diodes diodes at the inputs on trunk nets, $fixed_diodes of them against their gate"
 
 # The stage keeps a congested route for inspection, and detailed routing refuses it.
 # The router writes its congestion report only when some gcell overflows.
