@@ -10,9 +10,12 @@ clocks, clk at 115 MHz for the streams and apb_pclk at 50 MHz for the register
 file, and is closed under the long-life rules described below.
 
 Sign-off passed on the fifth pass, the run of record (runs/fifth_pass.rst), and
-release 1.0 is made from it. One of the project's own checks is open, the clock
+release 1.0 is made from it. One of the project's own checks is open on it, the clock
 trunk's layers and the tree slew at one gate after the ECO rounds, and it is listed
-under Open items. The figures in this document name the run that produced them.
+under Open items. The sixth pass (runs/sixth_pass.rst) closed that check in the
+flow but failed sign-off on one Metal2 spacing, so it is not a release, and this
+document and its hand-off views describe release 1.0. The figures in this document
+name the run that produced them.
 
 Ports
 -----
@@ -476,8 +479,8 @@ the straps, keeping the TopMetal1 spacing to them.
 Open items
 ----------
 
-Sign-off has no open item. The project's own clock-tree check has one, which stands
-in signoff/pending:
+On release 1.0 sign-off has no open item, and the project's own clock-tree check
+has one:
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +497,8 @@ in signoff/pending:
 The chip sees neither directly: sign-off's clock checks, including the 150 ps at
 typical on every register clock pin (128.6 ps worst), pass, and the Liberty views
 carry the tree's delays as built.
+
+The sixth pass's flow closes both (clk_trunk_street keeps its routed 17.28 um of
+Metal3 at its pins, 851.88 um of Metal4 and 416.58 um of Metal5; 0.295 ns of tree
+slew at slow), but its whole run failed sign-off on one Metal2 spacing miss, which
+signoff/pending now lists, and it is not released (runs/sixth_pass.rst).

@@ -314,8 +314,16 @@ leaves about ten times the ECO's drift to every budget.
 In the fifth pass the routed tree met these targets (0.490 ns, 2.408 ns and
 0.277 ns), but the ECO rounds routed twelve to fourteen double-width clock nets again
 and moved skew by +0.094 ns and slew by +0.084 ns, past the tree slew budget at lane
-S's root gate. Keeping the ECO's router off the clock nets is still open
-(runs/fifth_pass.rst).
+S's root gate (runs/fifth_pass.rst).
+
+In the sixth pass the ECO rounds hold every routed clock net out of their router and
+compare the clock wires at the end of each round, and the trunk gets antenna diodes
+at its input pins before global routing. The routed tree, on the flow's extraction,
+read 0.540 ns of skew, 2.464 ns of insertion and 0.296 ns of slew: the slew and
+insertion targets were met, the skew target of 0.50 ns was missed by 0.040 ns and
+the 0.6 ns budget held. After both ECO rounds, on sign-off's extraction, it read
+0.538 ns, 2.462 ns and 0.295 ns, within 0.002 ns of the routed tree
+(runs/sixth_pass.rst).
 
 Floorplan
 ---------

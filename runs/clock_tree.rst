@@ -152,3 +152,13 @@ fourteen of the double-width nets, which took back most of the gain
 The fifth pass is commit b6878ba. Holding the clock wires out of the ECO's router was
 tried and stopped the router with DRT-0218; runs/fifth_pass.rst has the details.
 
+
+In the sixth pass (flow at commit af406c3) the ECO rounds hold every routed clock net
+out of their router and compare the clock wires at the end of each round, and the
+trunk gets antenna diodes at its input pins before global routing. All 41 nets with
+a non-default rule kept their routed wires, and the own check passed at every corner
+and mode after the rounds: 0.538 ns of skew, 2.462 ns of insertion and 0.295 ns of
+slew at slow, within 0.002 ns of the routed tree; clk_trunk_street kept 17.28 um of
+Metal3 at its pins, 851.88 um of Metal4 and 416.58 um of Metal5. The hold left one
+Metal2 spacing miss against a router patch that it did not carry, so that run is not a
+release (runs/sixth_pass.rst).

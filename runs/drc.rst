@@ -25,3 +25,7 @@ fails, so the row was removed. No waiver is used.
 
 The second pass's layouts are judged by the whole sign-off runs recorded in
 runs/second_pass.rst.
+
+The sixth pass's whole run (runs/sixth_pass.rst) has two M2.b markers at one spot,
+(1343.04, 552.93) um: a signal wire 0.125 um from a Metal2 patch of a leaf clock net
+that the ECO's clock-wire hold did not carry. They stand in signoff/pending.

@@ -53,3 +53,7 @@ any wire in its view, with antenna diodes at its far end. In the fifth pass each
 estimates the nets that it changes and buffers every net still over a limit on the
 extracted parasitics beside its driver (repair_long_nets), and sign-off finds no pin
 over any limit (runs/fifth_pass.rst).
+
+In the sixth pass the rounds buffer every routed signal net over 90% of the data
+slew limit, not only those over it, and sign-off's worst data pin is 0.673 ns against
+0.75 ns, where the fifth pass had 0.720 ns (runs/sixth_pass.rst).

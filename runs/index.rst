@@ -135,3 +135,21 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 980,798 um2 standard cells, 52.2% with macros
      - fifth_pass.rst, clock_tree.rst, setup_hold.rst, electrical.rst
+   * - sixth pass, attempts 1 to 5 in one build folder (clock-wire hold, trunk diodes)
+     - first ECO round (1 to 4), global route (5)
+     - +0.272 (attempt 1), +0.188 (attempt 3), flow, first round
+     - 0
+     - -0.153 (attempt 1), +0.021 (attempt 3), fast, flow
+     - 0 (2 in attempt 5)
+     - 0 router violations (attempts 1 to 4)
+     - not recorded
+     - sixth_pass.rst
+   * - sixth pass, commit af406c3, whole sign-off run (not a release)
+     - second ECO round and a whole sign-off run
+     - +0.170 sign-off (flow +0.170)
+     - 0
+     - +0.046 fast, func and shift
+     - 0
+     - 2 M2.b markers at one spot, extra rules included (sign-off FAIL: routing, drc)
+     - 978,731 um2 standard cells, 52.1% with macros
+     - sixth_pass.rst

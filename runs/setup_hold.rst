@@ -66,3 +66,9 @@ In the fifth pass each round repairs hold to 0.05 ns and setup to 0.10 ns, with 
 0.10 ns setup guard on hold repair, and times the nets that it changes on placement
 estimates; the margins come from the fourth pass's measured drift between a round's
 view and its routed result (runs/fifth_pass.rst).
+
+In the sixth pass, with the clock nets held, each round's extracted result came
+within 0.022 ns of setup and 0.004 ns of hold of its own view (first round +0.148
+and +0.050 ns in view, +0.170 and +0.049 ns extracted), where the fifth pass's first
+round had parted by 0.273 ns of hold from its clock re-routes. Sign-off: setup
++0.170 ns, hold +0.046 ns at fast (runs/sixth_pass.rst).

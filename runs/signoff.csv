@@ -4,16 +4,16 @@ rainy_avg,bench_idle_to_ns,26024.1
 rainy_avg,bench_load_from_ns,10038
 rainy_avg,bench_load_to_ns,36749
 rainy_avg,bench_rx_msps,57.504
-rainy_avg,cell_area_um2,980798
+rainy_avg,cell_area_um2,978731
 rainy_avg,core_area_um2,4.18225e+06
 rainy_avg,die_area_um2,4.27316e+06
-rainy_avg,excepted_endpoints,12350
+rainy_avg,excepted_endpoints,12352
 rainy_avg,exceptions,23
-rainy_avg,hold_slack_ns,0.049292
+rainy_avg,hold_slack_ns,0.045957
 rainy_avg,max_delays_ns,8.695
 rainy_avg,period_ns,8.695
-rainy_avg,power_mw,78.4834
-rainy_avg,setup_slack_ns,0.280635
+rainy_avg,power_mw,78.4261
+rainy_avg,setup_slack_ns,0.170211
 rainy_avg,synth_cells,91309
-rainy_avg,timed_endpoints,42717
-rainy_avg,wire_length_um,3.16254e+06
+rainy_avg,timed_endpoints,42718
+rainy_avg,wire_length_um,3.15627e+06
