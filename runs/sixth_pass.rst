@@ -536,8 +536,30 @@ installed OpenROAD does not return a RECT record's box (dbWireDecoder getRect ta
 reference arguments that Tcl cannot pass; tried), so the patches would have to come
 from the Python binding or from the net's DEF. A second way is to hold only the 41
 nets with a non-default rule and leave the leaf nets to the router as ordinary nets.
-A trial of that second way was started on a copy of this build after sign-off.
-Neither is in the flow of record, and no whole run has tried them.
+A trial of that second way ran after sign-off (Trial, below). Neither is in the flow
+of record, and no whole run has tried them.
+
+Trial: only the rule nets held
+------------------------------
+
+A copy of this build's stages up to the final stage (from the run of record's build
+folder, made at 12 threads) ran both ECO rounds at 8 threads with flow/eco.tcl
+changed at its two routes: each holds only the 41 nets with a non-default rule
+(``hold_clock_wires 1``), counts every leaf clock net as left to the router, and
+reruns pin_access. Every other file was as in commit 3b61654. The leaf nets are
+then ordinary routed nets to the router, patches included. Results:
+
+- First round: the 41 rule nets unchanged, 11 leaf nets changed (the comparison
+  counts the leaf nets once for each route, hence its "3812 left to the router"),
+  0 open, 0 narrow; setup +0.170 ns, hold +0.049 ns at fast, extracted.
+- Second round: 0 clock nets changed; setup +0.170 ns, hold +0.130 ns at slow and
+  +0.046 ns at fast, extracted.
+- ``signoff run --only routing`` on the result, with its own output folder:
+  ``PASS  routing      6 of 6 items passed, 164 s``.
+
+Its DRC, timing and the other checks were not run, and it is not a whole run from an
+empty folder, so it stands only as the next step's evidence: a whole run with the
+rule nets alone held, or with the patches held as well.
 
 Where each item stands
 ----------------------
