@@ -557,8 +557,23 @@ then ordinary routed nets to the router, patches included. Results:
 - ``signoff run --only routing`` on the result, with its own output folder:
   ``PASS  routing      6 of 6 items passed, 164 s``.
 
-Its DRC, timing and the other checks were not run, and it is not a whole run from an
-empty folder, so it stands only as the next step's evidence: a whole run with the
+- A whole ``signoff run`` on the trial's GDS and database afterwards, with its own
+  output folder (not ``--record``)::
+
+      PASS  routing      6 of 6 items passed, 350 s
+      PASS  drc          3 of 3 items passed, 2233 s
+      FAIL  record       19 of 20 items passed, 0 s
+              fail excepted_endpoints: 12352, recorded as 12350 (within 0.02)
+      SIGNOFF FAIL rainy_avg (not signed off): 28 passed; failed: record; not
+      applicable: lock, frozen, rebuilt, levels, faults
+
+  Record compared the trial with the runs/signoff.csv of its checkout, which was
+  still release 1.0's; lock was not applicable where the copy lay. Setup +0.170 ns,
+  hold +0.046 ns, power 78.4 mW.
+
+The own checks were not run on the trial, and it is not a whole run from an empty
+folder (its stages up to the final stage are copies, made at 12 threads, and its ECO
+rounds ran at 8), so it stands only as the next step's evidence: a whole run with the
 rule nets alone held, or with the patches held as well.
 
 Where each item stands

@@ -106,7 +106,7 @@ no data pin ends above 0.70 ns (0.673 ns). Open:
 
 | Item | Figure | Cause |
 |---|---|---|
-| routing and DRC, sixth pass (sign-off) | 2 Metal2 spacing markers (routing) and 2 M2.b markers (DRC) at (1343.04, 552.93) um | the hold builds a held clock net from its wire's segments and vias, without the router's patches; net9779 was routed 0.125 um from a Metal2 patch of clknet_3_1__leaf__084037_, where 0.21 um is needed. Holding the patches as well, or holding only the 41 nets with a non-default rule, is the next step; a trial of the second on this build passed sign-off's routing check (runs/sixth_pass.rst) |
+| routing and DRC, sixth pass (sign-off) | 2 Metal2 spacing markers (routing) and 2 M2.b markers (DRC) at (1343.04, 552.93) um | the hold builds a held clock net from its wire's segments and vias, without the router's patches; net9779 was routed 0.125 um from a Metal2 patch of clknet_3_1__leaf__084037_, where 0.21 um is needed. Holding the patches as well, or holding only the 41 nets with a non-default rule, is the next step; a trial of the second on this build passed every sign-off check but the record, which it was compared against release 1.0's (runs/sixth_pass.rst) |
 | release 1.0's own clock-tree check | 191.8 um of Metal2 and 40.3 um of Metal3 on clk_trunk_street, 0.361 ns of slew at u_cg_lane_s.u_cell/CLK | the fifth pass's ECO rounds routed clock nets again; closed in the sixth pass's flow, not in a release |
 | routed tree's skew target | 0.540 ns against the plan's 0.50 ns (budget 0.6 ns met) | the sixth pass's route with the trunk diodes; not traced |
 | units held to regions | no fences; ratio unit's registers 64.3% in the west region | the installed placer diverges with regions (GPL-0304); doc/plan.rst, Unit placement |
