@@ -5,8 +5,16 @@
 # adjacent tracks then shows up as a spacing violation of the net with itself, and the
 # router's repair iterations rip the net up and route it again at the default width,
 # on lower layers or left open, dont_touch or not. So while the router runs, every
-# routed clock net is a special net without pins whose special wires are its own
-# shapes, and afterwards it gets its pins, guides and wire back.
+# routed clock net with a non-default rule is a special net without pins whose special
+# wires are its own shapes, and afterwards it gets its pins, guides and wire back.
+#
+# The special wires are built from the wire's segments and vias (the path iterator),
+# which leaves out the router's patches. The sixth pass also held the leaf nets with
+# the default rule, and the router then routed a data net 0.125 um from the Metal2
+# patch of a held leaf net, where 0.21 um is needed (the one miss of its sign-off run).
+# So the leaf nets are ordinary routed nets to the router, patches included, and the
+# round may re-route them; a trial on that pass's build with only the rule nets held
+# passed sign-off's routing and DRC checks. A rule net's patches are left out as well.
 
 proc clock_wire_shapes {net} {
   set shapes {}
@@ -75,7 +83,6 @@ proc special_boxes {x1 y1 x2 y2} {
 set ::recorded_clock_wires [dict create]
 set ::recorded_cells [dict create]
 set ::held_clock_wires [dict create]
-set ::routed_clock_nets {}
 proc record_clock_wires {file} {
   set ::recorded_clock_wires [clock_wire_record]
   write_clock_wire_record $::recorded_clock_wires $file
@@ -157,12 +164,14 @@ proc over_new_pins {shapes grid} {
 }
 
 # Hold
-# A clock net without a wire, or whose wire does not reach every pin, is left to the
-# router with the changed nets, as is a leaf net that runs over a pin of a new or
-# moved cell. A net with a non-default rule is held in any case, because the router
-# would route it again at default width. The pins come off a held net because the
-# router crashes in its pin access on a special net's instance pins, and its guides
-# are set aside because the router stops on a special net's guides (DRT-0218).
+# Only the nets with a non-default rule are held: the 9 trunk nets and the long nets
+# at double width. A rule net without a wire, or whose wire does not reach every pin,
+# is left to the router, and the comparison at the end of the round then stops the
+# stage. A rule net that runs over a pin of a new or moved cell is held all the same,
+# and named in the log, since the router would route it again at default width. The
+# pins come off a held net because the router crashes in its pin access on a special
+# net's instance pins, and its guides are set aside because the router stops on a
+# special net's guides (DRT-0218).
 #
 # The router reads the database at its first run in a session and keeps that view,
 # also for the antenna repair, while pin_access always reads it again. So pin_access
@@ -172,37 +181,25 @@ proc over_new_pins {shapes grid} {
 #
 # The antenna repair destroys the wire of every net that it gives a diode, and it did
 # so to a routed long clock net with no violation of its own in the sixth pass. So
-# around the antenna repair the nets with a non-default rule are held as well
-# (rule_only), without pin_access, since the next route holds again and reruns it.
-proc hold_clock_wires {{rule_only 0}} {
+# the rule nets are held around the antenna repair as well, without pin_access
+# (access 0), since the next route holds again and reruns it.
+proc hold_clock_wires {{access 1}} {
   set block [ord::get_db_block]
   set open [open_clock_nets]
   set grid [new_pin_grid]
-  set free {}
-  set unwired {}
-  set trunk_over_pins {}
+  set left {}
+  set over_pins {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-      continue
-    }
-    if {$rule_only && [$net getNonDefaultRule] eq "NULL"} {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     if {[$net getWire] eq "NULL" || [$net getName] in $open} {
-      if {[$net getWire] eq "NULL"} {
-        lappend unwired [$net getName]
-      }
-      lappend ::routed_clock_nets [$net getName]
+      lappend left [$net getName]
       continue
     }
     set shapes [clock_wire_shapes $net]
     if {[over_new_pins $shapes $grid]} {
-      if {[$net getNonDefaultRule] eq "NULL"} {
-        lappend free [$net getName]
-        lappend ::routed_clock_nets [$net getName]
-        continue
-      }
-      lappend trunk_over_pins [$net getName]
+      lappend over_pins [$net getName]
     }
 
     set wire [$net getWire]
@@ -236,14 +233,12 @@ proc hold_clock_wires {{rule_only 0}} {
     $net setSpecial
     dict set ::held_clock_wires [$net getName] [list $wire $guides $iterms $untouchable]
   }
-  set ::routed_clock_nets [lsort -unique $::routed_clock_nets]
-  puts "clock wires: [dict size $::held_clock_wires] clock nets held, [llength $open] open ones,\
- [llength $unwired] without wires and [llength $free] over new pins left to the router:\
- [concat $open $unwired $free]"
-  if {[llength $trunk_over_pins] > 0} {
-    puts "clock wires: held over new pins all the same, for their non-default rule: $trunk_over_pins"
+  puts "clock wires: [dict size $::held_clock_wires] clock nets with a non-default rule held,\
+ [llength $left] without wire or open left to the router: $left"
+  if {[llength $over_pins] > 0} {
+    puts "clock wires: held over pins of new or moved cells: $over_pins"
   }
-  if {!$rule_only} {
+  if {$access} {
     pin_access
   }
 }
@@ -385,30 +380,34 @@ proc layer_lengths {lines} {
   return $result
 }
 
-# Every clock net recorded at the start must have the same wires at the end, but a
-# net with the default rule that the round left to the router (freed) because it lost
-# its wire, was open or ran over a new pin. A net with a non-default rule may not
-# change for any reason. Every clock net must join all of its pins,
-# and no wire of a clock net may be narrower than its rule on its layer. The nets with a
-# non-default rule get their length on each layer before and after. The lines go to
-# the log and to the report file; the stage stops on any miss.
-proc compare_clock_wires {recorded freed report_file} {
+# A net with a non-default rule that was recorded at the start must have the same
+# wires at the end, and each one's length on each layer is listed before and after.
+# The leaf nets with the default rule are not held, so the router may re-route them;
+# each changed one is listed once. Every recorded clock net must still have a wire,
+# every clock net must join all of its pins, and no wire of a clock net may be
+# narrower than its rule on its layer. The lines go to the log and to the report file;
+# the stage stops on any miss.
+proc compare_clock_wires {recorded report_file} {
   set block [ord::get_db_block]
   set current [clock_wire_record]
   set lines {}
   set changed {}
-  set changed_freed {}
+  set leaf_changed {}
   set gone {}
+  set rule_nets 0
   dict for {name entry} $recorded {
     lassign $entry rule shapes
+    if {$rule ne "default"} {
+      incr rule_nets
+    }
     if {![dict exists $current $name]} {
       lappend gone $name
       continue
     }
     set now [lindex [dict get $current $name] 1]
     if {$now ne $shapes} {
-      if {$name in $freed && $rule eq "default"} {
-        lappend changed_freed $name
+      if {$rule eq "default"} {
+        lappend leaf_changed $name
       } else {
         lappend changed $name
       }
@@ -432,10 +431,10 @@ proc compare_clock_wires {recorded freed report_file} {
   }
   set open [open_clock_nets]
   lappend lines "clock wires: [dict size $recorded] clock nets routed at the start,\
- [llength $freed] left to the router ([llength $changed_freed] of them changed: $changed_freed),\
- [llength $changed] others changed, [llength $gone] without wires, [llength $open] open,\
- [llength $narrow] narrower than their rule"
-  foreach kind {changed gone open narrow} {
+ $rule_nets of them with a non-default rule; [llength $changed] nets with a non-default rule\
+ changed, [llength $leaf_changed] leaf nets with the default rule changed,\
+ [llength $gone] without wires, [llength $open] open, [llength $narrow] narrower than their rule"
+  foreach kind {changed gone open narrow leaf_changed} {
     foreach item [set $kind] {
       lappend lines "clock wires: $kind $item"
     }

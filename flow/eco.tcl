@@ -233,7 +233,8 @@ global_route -end_incremental -congestion_report_file $reports/${eco_to}_congest
 # Detailed route, then antenna rounds
 # Rerouted nets can break the antenna rule again, so diodes are added and the router
 # runs again, up to three times. Only the diodes move in legalization. The routed
-# clock nets are held out of each route and keep their wires (clock_wires.tcl).
+# clock nets with a non-default rule are held out of each route and the antenna
+# repair, and keep their wires (clock_wires.tcl).
 hold_clock_wires
 detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
 release_clock_wires
@@ -257,7 +258,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend clock_nets $net
     }
   }
-  hold_clock_wires 1
+  hold_clock_wires 0
   repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
   release_clock_wires 0
   foreach net $clock_nets {
@@ -278,10 +279,10 @@ for {set round 1} {$round <= 3} {incr round} {
 check_antennas -report_file $reports/${eco_to}_antenna.rpt
 
 # Clock wires
-# Every clock net that was held in the routes must have the wires recorded at the
-# start of the round, and every clock net must join all of its pins at its rule's
-# width.
-compare_clock_wires $::recorded_clock_wires $::routed_clock_nets $reports/${eco_to}_clock_wires.rpt
+# Every clock net with a non-default rule must have the wires recorded at the start
+# of the round, and every clock net must have a wire that joins all of its pins at its
+# rule's width. Changed leaf nets are listed.
+compare_clock_wires $::recorded_clock_wires $reports/${eco_to}_clock_wires.rpt
 
 # Fill and supplies
 filler_placement $::plain_fill_cells

@@ -34,7 +34,7 @@ foreach {layer adjustment} $::layer_adjustments {
 # takes is not used. A buffer's diode, and a gate's with both sides taken, is placed
 # at its pin and legalized with every other cell locked. Fixing the buffers' diodes
 # as well moved more neighbours and left 2 or 3 gcells over capacity in global
-# routing (three trials), where this left none.
+# routing (five trials), where this left none.
 proc boxes_overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2

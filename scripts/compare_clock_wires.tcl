@@ -2,8 +2,9 @@
 # The ECO rounds compare their clock nets' wires in the session that routes them
 # (flow/clock_wires.tcl). This script makes the same comparison between two saved
 # databases, in two sessions: the first records the clock wires of the earlier
-# database, the second compares the later one with that record. No net counts as
-# left to the router, so every change is a miss.
+# database, the second compares the later one with that record. A changed net with a
+# non-default rule, a clock net without wire, an open one or a narrow wire is a miss;
+# changed leaf nets with the default rule are listed.
 # Run: make compare-clock-wires CLOCK_WIRES_BEFORE=final CLOCK_WIRES_AFTER=eco
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow backend.tcl]
@@ -21,7 +22,7 @@ if {$step eq "record"} {
   puts "compare_clock_wires: clock wires of $database recorded in $record_file"
 } elseif {$step eq "compare"} {
   puts "compare_clock_wires: $database against $record_file"
-  compare_clock_wires [read_clock_wire_record $record_file] {} $::env(CLOCK_WIRES_REPORT)
+  compare_clock_wires [read_clock_wire_record $record_file] $::env(CLOCK_WIRES_REPORT)
   puts "compare_clock_wires: PASS"
 } else {
   error "compare_clock_wires: CLOCK_WIRES_STEP is record or compare, not $step"
