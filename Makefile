@@ -173,6 +173,22 @@ compare-clock-wires:
 	  CLOCK_WIRES_REPORT=$(OUT)/reports/$(CLOCK_WIRES_AFTER)_vs_$(CLOCK_WIRES_BEFORE)_clock_wires.rpt \
 	  $(PIN) $(OPENROAD) -no_init -exit scripts/compare_clock_wires.tcl
 
+# Worst setup paths of a later stage against an earlier one, with the cells that the
+# later stage added, resized or moved on them (scripts/setup_paths.tcl); no build
+# prerequisites, the two databases and their slow SPEFs must exist
+SETUP_PATHS_EARLIER ?= final
+SETUP_PATHS_LATER ?= eco2
+SETUP_PATHS_COUNT ?= 20
+.PHONY: setup-paths
+setup-paths:
+	SETUP_PATHS_STEP=later SETUP_PATHS_STAGE=$(SETUP_PATHS_LATER) SETUP_PATHS_COUNT=$(SETUP_PATHS_COUNT) \
+	  SETUP_PATHS_DIR=$(OUT)/reports/setup_paths_$(SETUP_PATHS_LATER)_vs_$(SETUP_PATHS_EARLIER) \
+	  $(PIN) $(OPENROAD) -no_init -exit scripts/setup_paths.tcl
+	SETUP_PATHS_STEP=earlier SETUP_PATHS_STAGE=$(SETUP_PATHS_EARLIER) \
+	  SETUP_PATHS_DIR=$(OUT)/reports/setup_paths_$(SETUP_PATHS_LATER)_vs_$(SETUP_PATHS_EARLIER) \
+	  $(PIN) $(OPENROAD) -no_init -exit scripts/setup_paths.tcl
+	cat $(OUT)/reports/setup_paths_$(SETUP_PATHS_LATER)_vs_$(SETUP_PATHS_EARLIER)/table.txt
+
 # Floorplan targets on the legal placement
 check-floorplan: $(OUT)/repair.odb
 	FLOORPLAN_DB=$(OUT)/repair.odb $(PIN) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
