@@ -5,10 +5,10 @@
 # for each of them, the endpoint, slack, data arrival, capture clock delay, clock skew
 # and the cells on the launch clock and data paths to later_paths.txt, and every cell's
 # master, place, and number of input pins driven and antenna diodes among them to
-# later_cells.txt. The second (SETUP_PATHS_STEP=earlier) reads the earlier stage, gives the same endpoints'
-# slack there and writes a table (table.txt): for each path its slack, data arrival,
-# capture clock delay and skew before and after, and the cells on it that the later
-# stage added, resized or moved.
+# later_cells.txt. The second (SETUP_PATHS_STEP=earlier) reads the earlier stage,
+# writes the same paths there in full to earlier.rpt, and writes a table (table.txt):
+# for each path its endpoint's slack, data arrival, capture clock delay and skew before
+# and after, and the cells on it that the later stage added, resized or moved.
 # Run: make setup-paths SETUP_PATHS_EARLIER=final SETUP_PATHS_LATER=eco2
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow backend.tcl]
@@ -114,6 +114,7 @@ if {$step eq "later"} {
   if {[llength $paths] == 0} {
     error "setup_paths: no paths in $dir/later_paths.txt"
   }
+  file delete $dir/earlier.rpt
   set out [open $dir/table.txt w]
   puts $out "# slack, data arrival, capture clock delay and skew (ns) at $stage -> later stage"
   set added_total 0
@@ -124,6 +125,11 @@ if {$step eq "later"} {
       error "setup_paths: endpoint $end has [llength $path_ends] paths at $stage"
     }
     lassign [end_figures [lindex $path_ends 0]] slack0 arrival0 clock0 skew0
+    # After the figures, since a report frees the path ends
+    # The same path as at the later stage, from its startpoint
+    set from [expr {[string first / $start] >= 0 ? [get_pins $start] : [get_ports $start]}]
+    report_checks -from $from -to [get_pins $end] -path_delay max -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 3 >> $dir/earlier.rpt
     set notes {}
     foreach cell $cells {
       lassign [dict get $later $cell] master x y loads diodes
