@@ -9,11 +9,11 @@ rainy_avg,core_area_um2,4.18225e+06
 rainy_avg,die_area_um2,4.27316e+06
 rainy_avg,excepted_endpoints,12352
 rainy_avg,exceptions,23
-rainy_avg,hold_slack_ns,0.045957
+rainy_avg,hold_slack_ns,0.045952
 rainy_avg,max_delays_ns,8.695
 rainy_avg,period_ns,8.695
-rainy_avg,power_mw,78.4261
-rainy_avg,setup_slack_ns,0.170211
+rainy_avg,power_mw,78.4255
+rainy_avg,setup_slack_ns,0.16967
 rainy_avg,synth_cells,91309
 rainy_avg,timed_endpoints,42718
-rainy_avg,wire_length_um,3.15627e+06
+rainy_avg,wire_length_um,3.1563e+06
