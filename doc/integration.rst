@@ -2,19 +2,18 @@ Rainy-AVG chip integration
 ==========================
 
 Rainy-AVG is placed on the receiver ASIC as one flat hard block, ``rainy_avg``,
-2472.96 um wide and 1659.42 um high. It holds the eight 512x64 SRAMs and all of its
+2523.36 um wide and 1693.44 um high. It holds the eight 512x64 SRAMs and all of its
 logic. Signals are routed on Metal1 to Metal5, the power grid uses Metal1, Metal5
 and TopMetal1, and the TopMetal1 straps are the block's supply pins. Nothing is
 drawn on TopMetal2, which is left to the chip. The block runs on two asynchronous
 clocks, clk at 115 MHz for the streams and apb_pclk at 50 MHz for the register
 file, and is closed under the long-life rules described below.
 
-Sign-off passed on the fifth pass, the run of record (runs/fifth_pass.rst), and
-release 1.0 is made from it. One of the project's own checks is open on it, the clock
-trunk's layers and the tree slew at one gate after the ECO rounds, and it is listed
-under Open items. The sixth pass (runs/sixth_pass.rst) closed that check in the
-flow but failed sign-off on one Metal2 spacing, so it is not a release, and this
-document and its hand-off views describe release 1.0. The figures in this document
+Sign-off passed on the seventh pass, the run of record (runs/seventh_pass.rst), and
+release 1.1 is made from it; every one of the project's own checks passes on it too.
+Release 1.1 replaces release 1.0 (the fifth pass, runs/fifth_pass.rst), whose own
+clock-tree check failed on the trunk's layers and the tree slew at one gate. This
+document and its hand-off views describe release 1.1. The figures in this document
 name the run that produced them.
 
 Ports
@@ -105,9 +104,9 @@ Clocks and resets
 clk and apb_pclk are asynchronous. Every crossing between them lies inside the
 block (the command and status handshakes and the reset-seen synchronizers), so the
 chip sees each functional port timed on one clock only. At the slow corner the
-block's tree takes at most 2.505 ns from the clk pin to the registers without
-derates, against a budget of 2.7 ns, and 2.758 ns with the long-life late derates
-(1.172 ns and 1.283 ns at fast; scripts/check_clock_tree.tcl on the fifth pass). The
+block's tree takes at most 2.461 ns from the clk pin to the registers without
+derates, against a budget of 2.7 ns, and 2.710 ns with the long-life late derates
+(1.179 ns and 1.291 ns at fast; scripts/check_clock_tree.tcl on the seventh pass). The
 budget is on the tree's own figures, without derates. The Liberty views count
 that delay into their arcs, so the chip balances its own tree against the views
 rather than against a separate latency figure.
@@ -211,7 +210,7 @@ build.
      - u_apb_regs.apb_prdata[24]
 
 A shift simulation through every chain (scripts/run_scan_shift.sh, on the netlist
-of the fifth pass) shifted each chain over its full length, and hold in shift is met
+of the seventh pass) shifted each chain over its full length, and hold in shift is met
 at every corner at sign-off.
 
 SRAM test pins
@@ -253,14 +252,14 @@ targets table.
      - Value
      - Run
    * - static IR drop inside the block, worst rail
-     - 0.24% (2.90 mV)
-     - sign-off ir, fifth pass (runs/fifth_pass.rst)
+     - 0.24% (2.89 mV)
+     - sign-off ir, seventh pass (runs/seventh_pass.rst)
    * - left for the chip's grid, pads to straps
      - 1.76% (21.1 mV)
      - from the figure above
    * - block power on the workload's steady accumulation, typical
-     - 78.5 mW (31.5 mW in the clock tree)
-     - sign-off power, fifth pass
+     - 78.4 mW (31.5 mW in the clock tree)
+     - sign-off power, seventh pass
 
 Long-life rules
 ---------------
@@ -277,8 +276,8 @@ builds it with scripts/make_platform.py, which copies the platform, halves every
 DCCURRENTDENSITY AVERAGE value in the copy of the technology LEF, and sets
 the SRAM Liberty's A_DOUT load limit to 0.064 pF in its three corners (the kit
 gives it in farads). The block's grid and signal wires were sized and checked
-against the halved limits, with the worst segment, on a VDD Metal1 rail, at 63% of
-the limit (scripts/check_current_density.py on the fifth pass). The chip must hold the
+against the halved limits, with the worst segment, on a VDD Metal1 rail, at 64% of
+the limit (scripts/check_current_density.py on the seventh pass). The chip must hold the
 wires that join the block, and its own grid, to the same halved limits.
 
 The Liberty views hold nominal delays. write_timing_model in the installed
@@ -291,7 +290,7 @@ setup and hold arcs at the block's inputs then lack the block's own variation
 between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
 much that is at the inputs (measured on the fourth pass's layout, not repeated on
-the fifth):
+the fifth or the seventh):
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +314,11 @@ netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 Figures of the release
 ----------------------
 
-These are the figures of release 1.0, all from the fifth pass (runs/fifth_pass.rst):
-the final database after the two ECO rounds, built by ``make signoff`` from commit
-b6878ba, and the sign-off run on it. ``make integration-reports`` writes the lines
-behind them into build/rainy_avg/reports/integration, and runs/integration/ keeps
-those of this pass.
+These are the figures of release 1.1, all from the seventh pass
+(runs/seventh_pass.rst): the final database after the two ECO rounds, built by
+``make signoff`` from commit c814166, and the whole sign-off run on it.
+``make integration-reports`` writes the lines behind them into
+build/rainy_avg/reports/integration, and runs/integration/ keeps those of this pass.
 
 .. list-table::
    :header-rows: 1
@@ -328,46 +327,48 @@ those of this pass.
      - Value
      - Excerpt
    * - setup, func, slow, with the long-life derates
-     - +0.281 ns, u_ratio_unit.stage6_reciprocal[4] to u_ratio_unit.low_low_q[27]
+     - +0.170 ns, u_ratio_unit.stage6_reciprocal[4] to u_ratio_unit.low_low_q[27]
      - timing.txt
    * - hold, func, slow and fast
-     - +0.173 ns (u_rx_gate.square_index[10] to join_index[0]), +0.049 ns
-       (u_lane2.e4_new_sum_i[3] to e5_word[3])
+     - +0.130 ns (u_readout.lane2_index[2] to u_lane2.request_readout_index[2]),
+       +0.046 ns (u_ratio_unit.ratio_i[3] to u_lane1.request_ratio_i[3])
      - timing.txt
    * - setup and hold, shift, slow and fast
-     - setup +2.847 and +6.462 ns, hold +0.173 and +0.049 ns
+     - setup +2.767 and +6.429 ns (rst_n, a path delay), hold +0.130 and +0.046 ns
      - timing.txt
    * - clock skew and insertion at slow, clk, no derates
-     - 0.584 ns, 2.505 ns (2.758 ns with the derates)
+     - 0.537 ns, 2.461 ns (2.710 ns with the derates)
      - clock_tree.txt
    * - clock skew and insertion at slow, apb_pclk, no derates
-     - 0.182 ns, 1.127 ns (1.237 ns with the derates)
+     - 0.178 ns, 1.119 ns (1.229 ns with the derates)
      - clock_tree.txt
    * - data transition at slow, both modes
-     - 0.720 ns worst, none over 0.75 ns
+     - 0.673 ns worst (_157891_/B), none over 0.75 ns
      - transition.txt
    * - clock transition at slow, every tree pin
-     - clk 0.361 ns at u_cg_lane_s.u_cell/CLK (over 0.35 ns), apb_pclk 0.184 ns
+     - clk 0.295 ns at clkbuf_7_92__f_clk_ratio_regs/A, apb_pclk 0.181 ns, limit
+       0.35 ns
      - transition.txt
    * - register clock pins at typical (sign-off)
-     - 128.6 ps worst, limit 150 ps
-     - runs/signoff.csv
+     - 131.1 ps worst, limit 150 ps
+     - sign-off clocks
    * - trunk layers
-     - clk_trunk_street has 191.8 um of Metal2 and 40.3 um of Metal3 at 0.2 um,
-       from the ECO's re-routes; the report lists every trunk net by layer
+     - clk_trunk_street has 17.28 um of Metal3 at its pins, 851.88 um of Metal4 and
+       416.58 um of Metal5, as routed before the ECO rounds; the report lists every
+       trunk net by layer
      - clock_layers.txt
    * - static IR drop
-     - VDD 0.241% (2.90 mV), VSS 0.154% (1.85 mV)
+     - VDD 0.241% (2.89 mV), VSS 0.155% (1.86 mV)
      - ir.txt
    * - DC current density, half the kit's limits
-     - worst 63% (VDD Metal1), 62% (VSS Metal1)
+     - worst 64% (VDD Metal1), 62% (VSS Metal1)
      - current_density.txt
    * - power, workload's steady window, typical
-     - 78.5 mW for the block (31.5 mW clock tree, 6.2 mW SRAMs)
+     - 78.4 mW for the block (31.5 mW clock tree, 6.2 mW SRAMs)
      - sign-off power
    * - idle over load power, standard cells, typical, func
-     - 6.827 mW idle (idle run) over 72.24 mW load (workload's steady window),
-       9.5%, limit 15%
+     - 6.802 mW idle (idle run) over 72.18 mW load (workload's steady window),
+       9.4%, limit 15%
      - scripts/check_power_ratio.py in ``make signoff``
 
 Hand-off views
@@ -375,7 +376,7 @@ Hand-off views
 
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
-alone, in one OpenROAD session for each step. The sizes are those of the fifth pass's build.
+alone, in one OpenROAD session for each step. The sizes are those of the seventh pass's build.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +386,7 @@ alone, in one OpenROAD session for each step. The sizes are those of the fifth p
      - Size
    * - rainy_avg.gds
      - the layout as sign-off judged it, a copy of eco2.gds
-     - 66.9 MB
+     - 66.8 MB
    * - rainy_avg.lef
      - abstract: outline, 280 signal pins, VDD and VSS on TopMetal1, obstructions
        on Metal1 to Metal5 over the whole outline
@@ -398,16 +399,16 @@ alone, in one OpenROAD session for each step. The sizes are those of the fifth p
      - 6.6 MB
    * - rainy_avg_func.sdc, rainy_avg_shift.sdc
      - the block's constraints for each mode, as read on the built tree
-     - 175 kB each
+     - 172 kB each
    * - rainy_avg_func_model.sdc
      - the func constraints that the Liberty views were written from
-     - 175 kB
+     - 171 kB
    * - rainy_avg_CORNER.lib
      - Liberty timing model, one for each corner
      - 197 kB each
    * - rainy_avg_CORNER.spef
      - parasitics, one for each corner
-     - 57.1 MB each
+     - 57.0 MB each
 
 .. list-table::
    :header-rows: 1
@@ -479,26 +480,8 @@ the straps, keeping the TopMetal1 spacing to them.
 Open items
 ----------
 
-On release 1.0 sign-off has no open item, and the project's own clock-tree check
-has one:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State
-   * - clock trunk on Metal4 and Metal5 only
-     - 191.8 um of Metal2 and 40.3 um of Metal3 at 0.2 um on clk_trunk_street,
-       where the ECO rounds routed it again after their router ripped it up
-   * - clock slew at every tree pin, slow
-     - 0.361 ns at u_cg_lane_s.u_cell/CLK against 0.35 ns, from the same re-route;
-       0.253 ns at fast
-
-The chip sees neither directly: sign-off's clock checks, including the 150 ps at
-typical on every register clock pin (128.6 ps worst), pass, and the Liberty views
-carry the tree's delays as built.
-
-The sixth pass's flow closes both (clk_trunk_street keeps its routed 17.28 um of
-Metal3 at its pins, 851.88 um of Metal4 and 416.58 um of Metal5; 0.295 ns of tree
-slew at slow), but its whole run failed sign-off on one Metal2 spacing miss, which
-signoff/pending now lists, and it is not released (runs/sixth_pass.rst).
+On release 1.1 sign-off has no open item and every own check passes. What is left for
+later work does not change the views' use at the chip: setup has +0.170 ns at slow
+with the derates (release 1.0 had +0.281 ns; runs/seventh_pass.rst, Why setup fell),
+the routed tree's skew is 0.540 ns against the plan's routed target of 0.50 ns
+(within its budget of 0.6 ns), and the clock tree takes 31.5 of the block's 78.4 mW.

@@ -325,6 +325,11 @@ the 0.6 ns budget held. After both ECO rounds, on sign-off's extraction, it read
 0.538 ns, 2.462 ns and 0.295 ns, within 0.002 ns of the routed tree
 (runs/sixth_pass.rst).
 
+In the seventh pass (release 1.1) the ECO rounds hold only the 41 clock nets with a
+non-default rule and leave the leaf nets to their router; the routed tree is the
+sixth pass's, and after both rounds it read 0.537 ns, 2.461 ns and 0.295 ns, within
+0.003 ns of it (runs/seventh_pass.rst).
+
 Floorplan
 ---------
 

@@ -162,3 +162,12 @@ slew at slow, within 0.002 ns of the routed tree; clk_trunk_street kept 17.28 um
 Metal3 at its pins, 851.88 um of Metal4 and 416.58 um of Metal5. The hold left one
 Metal2 spacing miss against a router patch that it did not carry, so that run is not a
 release (runs/sixth_pass.rst).
+
+In the seventh pass (release 1.1, flow at commit c814166) the rounds hold only the 41
+nets with a non-default rule, and the leaf nets are routed by the router with their
+patches. All 41 kept their wires (0 changed; 11 leaf nets re-routed in the first
+round, none in the second), and the own check passed at every corner and mode after
+the rounds: 0.537 ns of skew, 2.461 ns of insertion and 0.295 ns of slew at slow,
+within 0.003 ns of the routed tree (0.540, 2.464 and 0.296 ns); clk_trunk_street
+kept 17.28 um of Metal3 at its pins, 851.88 um of Metal4 and 416.58 um of Metal5.
+Sign-off passed, routing and DRC included (runs/seventh_pass.rst).

@@ -28,4 +28,10 @@ runs/second_pass.rst.
 
 The sixth pass's whole run (runs/sixth_pass.rst) has two M2.b markers at one spot,
 (1343.04, 552.93) um: a signal wire 0.125 um from a Metal2 patch of a leaf clock net
-that the ECO's clock-wire hold did not carry. They stand in signoff/pending.
+that the ECO's clock-wire hold did not carry. They stood in signoff/pending until the
+seventh pass.
+
+The seventh pass (release 1.1) holds only the nets with a non-default rule, and its
+whole run's DRC, the extra rules included, has 0 markers over 862 rules (2,560 s on 12
+threads in its first start). The routing and DRC rows left signoff/pending
+(runs/seventh_pass.rst).

@@ -57,3 +57,6 @@ over any limit (runs/fifth_pass.rst).
 In the sixth pass the rounds buffer every routed signal net over 90% of the data
 slew limit, not only those over it, and sign-off's worst data pin is 0.673 ns against
 0.75 ns, where the fifth pass had 0.720 ns (runs/sixth_pass.rst).
+
+The seventh pass (release 1.1) ends with the same worst data pin, _157891_/B at
+0.673 ns, and passes capacitance, fanout and antennas (runs/seventh_pass.rst).

@@ -153,3 +153,12 @@ area from the run's own report.
      - 2 M2.b markers at one spot, extra rules included (sign-off FAIL: routing, drc)
      - 978,731 um2 standard cells, 52.1% with macros
      - sixth_pass.rst
+   * - seventh pass, commit c814166, whole sign-off run of record and a release run (release 1.1)
+     - second ECO round, whole sign-off run and a release run
+     - +0.170 sign-off (flow +0.170)
+     - 0
+     - +0.046 fast, func and shift
+     - 0
+     - 0 markers, extra rules included
+     - 978,731 um2 standard cells, 52.1% with macros
+     - seventh_pass.rst

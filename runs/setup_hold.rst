@@ -72,3 +72,11 @@ within 0.022 ns of setup and 0.004 ns of hold of its own view (first round +0.14
 and +0.050 ns in view, +0.170 and +0.049 ns extracted), where the fifth pass's first
 round had parted by 0.273 ns of hold from its clock re-routes. Sign-off: setup
 +0.170 ns, hold +0.046 ns at fast (runs/sixth_pass.rst).
+
+In the seventh pass (release 1.1) each round again came within 0.022 ns of setup and
+0.004 ns of hold of its own view; sign-off: setup +0.170 ns, hold +0.046 ns at fast.
+The 0.111 ns of setup below release 1.0 traces to the same cause in both: the route's
+antenna diodes take a ratio unit net (net7062) to 12 pins against the fanout limit
+of 8, and the first round's repair splits it with a buf_2 in front of the critical
+loads, which costs the worst path 0.516 ns here and 0.403 ns in release 1.0; the
+rest comes from the routed stage (runs/seventh_pass.rst, Why setup fell).
