@@ -5,8 +5,8 @@ Seventh pass: the rule nets held alone, release 1.1
 folder as the locked limits, with its build folder a link to an empty folder under
 /var/cache, started at 17:38 from commit c814166. Against the sixth pass
 (runs/sixth_pass.rst, flow at commit af406c3) only the ECO rounds' clock-wire hold and
-comparison changed (flow/clock_wires.tcl, flow/eco.tcl), with a comment in
-flow/grt.tcl. The RTL, constraints, floorplan, placement, tree stage and the trunk's
+comparison changed (flow/clock_wires.tcl, flow/eco.tcl), and a comment in
+flow/grt.tcl now counts five trials with every trunk diode fixed, not three. The RTL, constraints, floorplan, placement, tree stage and the trunk's
 global-route diodes are those of af406c3. The build folder saw two starts:
 
 .. list-table::
