@@ -13,6 +13,7 @@ CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 SLOW = "slow_1p08V_125C"
 CLOCKS = ["clk", "apb_pclk"]
 RAILS = ["VDD", "VSS"]
+SPACING_LAYERS = ["Metal4", "Metal5"]
 
 
 class Missing(Exception):
@@ -223,6 +224,31 @@ def current_density_excerpt(log_path):
     return lines
 
 
+def spacing_excerpt(lines, log_path):
+    """Spacing of the rule nets by layer, with the closest pairs, checked against the full list."""
+    excerpt = []
+    for layer in SPACING_LAYERS:
+        figure_line = [line for line in lines if line.startswith(f"spacing {layer}: ")]
+        match = len(figure_line) == 1 and re.search(
+            r"(\d+) pairs closer than the rule, (\d+) closer than the LEF's spacing table", figure_line[0])
+        if not match:
+            raise Missing(f"no spacing figure for {layer} in {log_path}")
+        close = [line for line in lines if line.startswith(f"close {layer} ")]
+        unread = [line for line in close if not re.search(r"closer than (the rule|the LEF|the rule and the LEF)$", line)]
+        if unread:
+            raise Missing(f"unread line in {log_path}: {unread[0]}")
+        under_rule = [line for line in close if re.search(r"closer than the rule( and the LEF)?$", line)]
+        under_lef = [line for line in close if re.search(r"closer than (the rule and )?the LEF$", line)]
+        if (len(under_rule), len(under_lef)) != (int(match.group(1)), int(match.group(2))):
+            raise Missing(f"{log_path} lists {len(under_rule)} pairs closer than the rule and {len(under_lef)} "
+                          f"closer than the LEF on {layer}, its figure says '{match.group(0)}'")
+        excerpt.append(figure_line[0])
+        excerpt.extend(close[:3])
+        if len(close) > 3:
+            excerpt.append(f"{len(close) - 3} more close pairs on {layer} in {log_path.name}")
+    return excerpt
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
@@ -256,7 +282,7 @@ def main():
             raise Missing(stopped[0][len("FAIL clock_layers: "):])
         if not any(line.startswith("clock_layers: ") for line in lines) or not table:
             raise Missing(f"scripts/report_clock_layers.tcl did not finish, see {layers_log}")
-        return header(database, None, None, args.allow_other_db), [lines[0]] + table
+        return header(database, None, None, args.allow_other_db), [lines[0]] + table + spacing_excerpt(lines, layers_log)
 
     def transition():
         report = read_run(args.timing_run, ["electrical"])
