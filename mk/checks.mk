@@ -46,6 +46,20 @@ scan-shift:
 xprop:
 	scripts/run_xprop.sh $(CHECKS_NETLIST)
 
+# Worst paths from the inputs at slow in func, with the derates and without, for the
+# integration notes
+INPUT_SLACK_DB ?= $(CHECKS_DB)
+INPUT_SLACK_SPEF ?= $(CHECKS_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
+INPUT_SLACK_SDC ?= constraints/rainy_avg_func.sdc
+INPUT_SLACK_PLATFORM ?= $(PLATFORM_DIR)
+INPUT_SLACK_DIR ?= build/checks
+
+.PHONY: input-slack
+input-slack:
+	INPUT_SLACK_DB=$(INPUT_SLACK_DB) INPUT_SLACK_SPEF=$(INPUT_SLACK_SPEF) INPUT_SLACK_SDC=$(INPUT_SLACK_SDC) \
+	  INPUT_SLACK_DIR=$(INPUT_SLACK_DIR) INPUT_SLACK_THREADS=$(CHECKS_THREADS) PLATFORM_DIR=$(INPUT_SLACK_PLATFORM) \
+	  openroad -no_init -no_splash -exit scripts/input_slack.tcl
+
 # Every check runs, and the target fails if any did
 own-checks:
 	@failed=""; \
