@@ -261,6 +261,42 @@ if {[info exists ::env(CLOCK_MODE)]} {
     result [expr {$late <= $max_insertion && [llength $unclocked] == 0 ? "PASS" : "FAIL"}] "insertion $where $clock" \
       [format "%.3f ns from the port to %s, limit %.2f" $late $last $max_insertion]
     set latest_pin($clock) $last
+
+    # SRAM clocks against their capture registers
+    # A macro's A_CLK must not arrive after any of the registers that capture its DOUT.
+    if {[llength [dict get $tree macros]] == 0} {
+      continue
+    }
+    set late_macros {}
+    set least 1e9
+    set least_macro ""
+    foreach name [dict get $tree macros] {
+      set bank [regsub {u_sram/A_CLK$} [string map {\\ {}} $name] ""]
+      set macro_arrival [get_property [get_pins $name] arrival_max_rise]
+      set earliest 1e9
+      set captures 0
+      foreach register [dict get $tree registers] {
+        if {[string match "${bank}capture_word*" [string map {\\ {}} $register]]} {
+          set earliest [expr {min($earliest, [get_property [get_pins $register] arrival_max_rise])}]
+          incr captures
+        }
+      }
+      if {$captures == 0} {
+        lappend late_macros "$name (no capture registers found)"
+        continue
+      }
+      set margin [expr {$earliest - $macro_arrival}]
+      if {$margin < $least} {
+        set least $margin
+        set least_macro "$name ($captures capture registers)"
+      }
+      if {$margin < 0} {
+        lappend late_macros [format "%s %.3f ns after the earliest of %d" $name [expr {-$margin}] $captures]
+      }
+    }
+    result [expr {[llength $late_macros] ? "FAIL" : "PASS"}] "sram_clock $where $clock" \
+      [format "least lead of A_CLK over its capture registers %.3f ns at %s%s" $least $least_macro \
+        [expr {[llength $late_macros] ? "; [llength $late_macros] late: [some $late_macros]" : ""}]]
   }
 
   # Stages to the latest sink
