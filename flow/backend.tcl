@@ -6,15 +6,24 @@ set ::fast_libs [list \
   $::platform_dir/lib/${::sram_master}_fast_1p32V_m55C.lib]
 
 # Clock tree
+# The trunk, the root gates' first buffers, the branch heads and the first-level
+# repeaters drive long double-width wires.
 set ::clock_buffer sg13g2_buf_16
-# A buf_4 leaf with eight registers and 60 um of wire gave up to 684 ps of slew at
-# typical against 150 ps, so leaves are buf_8 or larger and clusters smaller.
-set ::clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_cluster_size 8
-set ::clock_cluster_diameter 40
-set ::clock_buffer_distance 300
+# Each tree driver is the smallest of these whose load, its pins and a star of wire to
+# them at the mean of Metal4 and Metal5 (pF per um), stays within the figure beside it,
+# where its slew at slow is about 0.17 ns before wire resistance. Eight register clock
+# pins (23 fF) and a 40 um cluster make a buf_4 leaf. Above the leaves a driver is at
+# least a buf_8, which is 0.05 ns faster than a buf_4 at the same load: every register
+# below pays a level's delay, and its power is shared by 8 leaves or more.
+set ::clock_leaf_loads {sg13g2_buf_4 0.10 sg13g2_buf_8 0.20 sg13g2_buf_16 0.40}
+set ::clock_level_loads {sg13g2_buf_8 0.20 sg13g2_buf_16 0.40}
+set ::clock_wire_capacitance 0.00012
+set ::clock_tree_buffer sg13g2_buf_8
+# Balance stages, about 0.10 ns each at slow
+set ::clock_delay_buffer sg13g2_buf_2
+set ::clock_stage_delay 0.10
 set ::clock_slew_target 0.23
-set ::clock_stage_delay 0.11
 set ::root_gates {
   u_cg_ratio.u_cell west
   u_cg_lane_n.u_cell channel_n

@@ -119,12 +119,12 @@ proc clock_branch {iterm first_level} {
 }
 
 # Mean and spread of the clock latency at the slow corner, by branch
-proc branch_latencies {first_level} {
+proc branch_latencies {first_level {clock_name clk}} {
   set sums {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max 1e9 -corner slow] {
     set clock [$path_end target_clk]
-    if {$clock eq "NULL" || [get_name $clock] ne "clk"} {
+    if {$clock eq "NULL" || [get_name $clock] ne $clock_name} {
       continue
     }
     set inst [sta::sta_to_db_inst [[[$path_end vertex] pin] instance]]
@@ -181,8 +181,7 @@ set root_right [place_clock_cell $root [to_micron [[$block getCoreArea] xMin]] \
 
 # Always-on branch
 # The front registers get a buffer of their own beside the root, so that the trunk net
-# holds only the root gates. With registers on it, the tree builder balances them
-# against its estimate of the gated trees by strings of delay buffers (20 in series).
+# holds only the root gates and the trunk repeaters.
 set front [odb::dbNet_create $block clk_front]
 $front setSigType CLOCK
 foreach iterm [$trunk getITerms] {
@@ -245,6 +244,20 @@ foreach {gate_name entry} $::root_gates {
   puts [format "cts: %-20s at (%.1f, %.1f) drives [$gated getName]_buf" $gate_name $x $y]
 }
 
+# Fine-grain gates
+# Each gate moves to the centre of its registers, since the placer left it near the
+# root gate that clocked it. This comes before the front branch is split by region,
+# so that a gate goes with its registers' side.
+set fine_gates {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [$gate getName] in [dict keys $::root_gates]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  place_clock_cell $gate {*}[load_centre $gated] PLACED
+  lappend fine_gates $gate
+}
+
 # Always-on branch of the east region
 # The crossings and the register side of the front branch sit in the east region, so
 # they take a front buffer of their own at the east end of the trunk.
@@ -262,43 +275,24 @@ set front_east_buffer [odb::dbInst_create $block [$db findMaster $::clock_buffer
 lassign [dict get $entries east] x y
 place_clock_cell $front_east_buffer [expr {$x + 30}] $y
 
-# Fine-grain gates
-# Each gate moves to the centre of its registers, since the placer left it near the
-# root gate that clocked it. There it drives only the root buffer of its own tree, so
-# it needs no buffer of its own. One beside each gate put every gated register a
-# stage later and raised the latest subtree's mean from 2.06 to 2.28 ns at placement.
+# Tree nets: the first level, each fine-grain gate's net and the apb_pclk port
 set first_level {clk_front clk_front_east clk_ratio clk_lane_n clk_lane_s clk_out}
 set tree_nets [lmap name $first_level {$block findNet $name}]
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [$gate getName] in [dict keys $::root_gates]} {
-    continue
-  }
-  set gated [[$gate findITerm GCLK] getNet]
-  place_clock_cell $gate {*}[load_centre $gated] PLACED
-  lappend tree_nets $gated
+foreach gate $fine_gates {
+  lappend tree_nets [[$gate findITerm GCLK] getNet]
 }
 lappend tree_nets [[$block findBTerm apb_pclk] getNet]
 
-# SRAM clock pins
-# The tree builder would give the macros a tree of their own, clocked apart from their
-# capture registers. The pins are taken off before the tree and hung on the capture
-# registers' branch after it.
-set sram_clocks {}
-dict for {key inst} $srams {
-  set pin [$inst findITerm A_CLK]
-  dict set sram_clocks $key [[$pin getNet] getName]
-  $pin disconnect
-}
-
 # Registers and gates apart below the first level
-# The first buffer level of each branch drives one buffer for the registers and one
-# for each group of up to 8 fine-grain gates. The tree is built under the register
-# buffer only, so each gate is clocked two stages below the root gate rather than at
-# a leaf, which keeps its registers close to their neighbours in time.
+# The first buffer level of each branch, and the apb_pclk port, drives one buffer for
+# the registers and one for each group of up to 8 fine-grain gates. The tree is built
+# under the register buffer only, so each gate is clocked two stages below the root
+# gate rather than at a leaf, which keeps its registers close to their neighbours in
+# time.
 set register_nets {}
 foreach net $tree_nets {
   set name [$net getName]
-  if {$name ni $first_level} {
+  if {$name ni $first_level && $name ne "apb_pclk"} {
     continue
   }
   set gates {}
@@ -372,151 +366,322 @@ foreach name $first_level {
 }
 
 # Tree
-# The Liberty fanout limit of 8 binds the clock nets too. The trunk and the gate
-# groups are left out of the tree builder, which would buffer the trunk again.
-set_corner_rc Metal5
-clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
-  -sink_clustering_max_diameter $::clock_cluster_diameter \
-  -distance_between_buffers $::clock_buffer_distance \
-  -repair_clock_nets -apply_ndr none -clk_nets [lmap net $tree_nets {$net getName}]
-repair_clock_nets
-
-# SRAM clocks on the capture registers' branch
-# A leaf buffer drives at most 8 pins, so a macro cannot share one leaf with all 64
-# registers. Its A_CLK goes on the leaf of its own registers that has a free pin and
-# lies nearest, or else on the net that drives those leaves, which is earlier.
-dict for {key inst} $srams {
-  lassign $key lane bank
-  set pin [$inst findITerm A_CLK]
-  set pin_box [$pin getBBox]
-  set leaves {}
-  foreach flop [$block getInsts] {
-    if {[string match "u_lane$lane.u_bank$bank.capture_word*" [$flop getName]]} {
-      dict incr leaves [[$flop findITerm CLK] getNet]
-    }
+# Each tree net gets an 8-ary tree of its own. Its loads are halved by position, along
+# the longer side of their box, until no group holds more than 8, with the groups as
+# equal as the count allows. Each group gets a driver at its centre, and the drivers
+# are grouped again in the same way until the tree net drives 8 or fewer. Every load
+# of a tree thus sits the same number of stages below its root, and no net needs a
+# dummy load or a repeater to balance it.
+proc pin_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set best ""
-  set best_distance 1e12
-  dict for {leaf count} $leaves {
-    if {[load_count $leaf] >= $::clock_cluster_size} {
-      continue
-    }
-    set driver_box [[[driver_of $leaf] getInst] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    set parents {}
-    dict for {leaf count} $leaves {
-      dict incr parents [[[[driver_of $leaf] getInst] findITerm A] getNet]
-    }
-    foreach {parent count} [lsort -stride 2 -index 1 -integer -decreasing $parents] {
-      if {[load_count $parent] < $::clock_cluster_size} {
-        set best $parent
-        break
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no free clock pin near [$inst getName]"
-  }
-  $pin connect $best
-  puts "cts: [$inst getName] A_CLK on [$best getName] ([load_count $best] loads)"
+  return [list $x $y]
 }
 
-# Wide clock nets
-# The tree builder can leave a tree's root driving more than 8 pins (16 on one gate's
-# net). Such loads are split by position into groups of up to 8, each behind a buffer.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq ""} {
-    continue
+proc split_groups {nodes size} {
+  set count [llength $nodes]
+  if {$count <= $size} {
+    return [list $nodes]
   }
-  set loads {}
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $nodes]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_groups [lrange $sorted $first end] $size]]
+}
+
+proc pin_capacitance {iterm} {
+  set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  return [get_property [lindex [get_lib_pins $name] 0] capacitance]
+}
+
+# Load of a group driven from its centre: its pins and a star of wire to them
+proc group_load {group} {
+  lassign [group_centre $group] x y
+  set wire 0
+  set pins 0.0
+  foreach node $group {
+    lassign $node iterm node_x node_y
+    incr wire [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    set pins [expr {$pins + [pin_capacitance $iterm]}]
+  }
+  return [expr {$pins + [to_micron $wire] * $::clock_wire_capacitance}]
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach node $group {
+    incr sum_x [lindex $node 1]
+    incr sum_y [lindex $node 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# Driver of a group
+# The smallest buffer whose load is within the limit set for it. A group too wide for
+# the largest buffer is halved again, so a driver never works past its limit.
+proc driver_master {load limits} {
+  foreach {master limit} $limits {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return ""
+}
+
+proc fit_groups {groups} {
+  set fitted {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [driver_master [group_load $group] $::clock_level_loads] eq ""} {
+      set fitted [concat $fitted [fit_groups [split_groups $group [expr {([llength $group] + 1) / 2}]]]]
+    } else {
+      lappend fitted $group
+    }
+  }
+  return $fitted
+}
+
+# A driver for one group, hung on the given net; the result is the driver's input as
+# a node of the level above.
+proc add_driver {net group name level} {
+  set block [ord::get_db_block]
+  set load [group_load $group]
+  set limits [expr {$level == 0 ? $::clock_leaf_loads : $::clock_level_loads}]
+  set master [driver_master $load $limits]
+  if {$master eq ""} {
+    set master [lindex $limits end-1]
+    puts [format "cts: %s drives %.3f pF, over the limit of %s" $name $load $master]
+  }
+  set child_net [odb::dbNet_create $block $name]
+  $child_net setSigType CLOCK
+  foreach node $group {
+    [lindex $node 0] disconnect
+    [lindex $node 0] connect $child_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
+  [$buffer findITerm X] connect $child_net
+  [$buffer findITerm A] connect $net
+  lassign [group_centre $group] x y
+  place_clock_cell $buffer [to_micron $x] [to_micron $y] PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Subtree of one SRAM
+# A macro's A_CLK must never arrive after its capture registers, and with 8 loads a
+# driver it cannot share one leaf with all 64 of them. The capture registers get 8
+# leaves of their own, the leaves go in two groups, and A_CLK hangs on the first
+# group's net, one leaf stage ahead of every capture register. The subtree enters its
+# register tree three levels up, where the other registers' drivers of the same depth
+# are.
+proc sram_subtree {net sram} {
+  set prefix [string map {. _ / _} [$sram getName]]_clock
+  set clock_pin [$sram findITerm A_CLK]
+  set bank [string map {/ .} [string range [$sram getName] 0 end-7]]
+  set captures {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads [list $iterm [[[$iterm getInst] getBBox] xMin]]
+    if {[string match "$bank.capture_word*" [[$iterm getInst] getName]]} {
+      lappend captures [list $iterm {*}[pin_position $iterm]]
     }
   }
-  if {[llength $loads] <= $::clock_cluster_size} {
-    continue
+  if {[llength $captures] == 0 || [llength $captures] > ($::clock_cluster_size - 1) * $::clock_cluster_size ** 2} {
+    error "cts: [$sram getName] has [llength $captures] capture registers on [$net getName]"
   }
-  set loads [lsort -integer -index 1 $loads]
-  for {set group 0} {$group * $::clock_cluster_size < [llength $loads]} {incr group} {
-    set first [expr {$group * $::clock_cluster_size}]
-    set part [odb::dbNet_create $block [$net getName]_part_$group]
-    $part setSigType CLOCK
-    foreach load [lrange $loads $first [expr {$first + $::clock_cluster_size - 1}]] {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $part
+  set leaves {}
+  set index 0
+  foreach group [split_groups $captures $::clock_cluster_size] {
+    lappend leaves [add_driver $net $group ${prefix}_l0_$index 0]
+    incr index
+  }
+  set groups [split_groups $leaves [expr {$::clock_cluster_size - 1}]]
+  lset groups 0 end+1 [list $clock_pin {*}[pin_position $clock_pin]]
+  if {[llength $groups] == 1} {
+    return [list [add_driver $net [lindex $groups 0] ${prefix}_l1_0 1] 2]
+  }
+  set nodes {}
+  set index 0
+  foreach group $groups {
+    lappend nodes [add_driver $net $group ${prefix}_l1_$index 1]
+    incr index
+  }
+  return [list [add_driver $net $nodes ${prefix}_l2_0 2] 3]
+}
+
+# Levels of one tree net
+# Each node carries the number of driver levels already below it. A level groups only
+# the nodes with that many levels below, and the levels go on until 8 or fewer nodes
+# remain, all of the same depth.
+proc build_tree {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set done {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master && [[[$inst findITerm A_CLK] getNet] getName] eq $name} {
+      lappend done {*}[sram_subtree $net $inst]
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $::clock_buffer] [$net getName]_part_${group}_buf]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $part
-    place_clock_cell $buffer {*}[load_centre $part] PLACED
   }
-  puts "cts: [$net getName] had [llength $loads] loads, now $group groups"
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [lsearch -exact -index 0 [dict keys $done] $iterm] < 0} {
+      lappend nodes [list $iterm {*}[pin_position $iterm] 0]
+    }
+  }
+  foreach {node depth} $done {
+    lappend nodes [list {*}$node $depth]
+  }
+
+  # A fine-grain gate has drive 1, so it drives one buffer beside it, which drives the
+  # top of its tree.
+  set driver [driver_of $net]
+  set driver [expr {$driver eq "" ? "" : [$driver getInst]}]
+  set top ""
+  if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1" && [llength $nodes] > 1} {
+    set top [odb::dbNet_create $block ${name}_top]
+    $top setSigType CLOCK
+    foreach node $nodes {
+      [lindex $node 0] disconnect
+      [lindex $node 0] connect $top
+    }
+    set top_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tree_buffer] ${name}_top_buf]
+    [$top_buffer findITerm A] connect $net
+    [$top_buffer findITerm X] connect $top
+    set box [$driver getBBox]
+    place_clock_cell $top_buffer [to_micron [$box xMax]] [to_micron [$box yMin]] PLACED
+    set net $top
+  }
+
+  set level 0
+  while {[llength $nodes] > $::clock_cluster_size
+         || [llength [lsort -unique [lmap node $nodes {lindex $node 3}]]] > 1} {
+    set ready {}
+    set waiting {}
+    foreach node $nodes {
+      if {[lindex $node 3] == $level} {
+        lappend ready $node
+      } else {
+        lappend waiting $node
+      }
+    }
+    set nodes $waiting
+    if {[llength $ready] == 0} {
+      incr level
+      continue
+    }
+    set index 0
+    foreach group [fit_groups [split_groups $ready $::clock_cluster_size]] {
+      lappend nodes [list {*}[add_driver $net $group ${name}_l${level}_$index $level] [expr {$level + 1}]]
+      incr index
+    }
+    incr level
+  }
+
+  # The top buffer takes the size that its nodes need.
+  if {$top ne ""} {
+    set master [driver_master [group_load $nodes] $::clock_level_loads]
+    if {$master eq ""} {
+      set master [lindex $::clock_level_loads end-1]
+      puts [format "cts: %s drives %.3f pF, over the limit of %s" ${name}_top_buf [group_load $nodes] $master]
+    }
+    $top_buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  return $level
+}
+
+set_corner_rc Metal5
+foreach net $tree_nets {
+  set loads [load_count $net]
+  set levels [build_tree $net]
+  puts "cts: [$net getName] $loads loads, $levels levels"
 }
 
 # Subtree balance
 # Below its first level each branch has a register tree and a tree under each
-# fine-grain gate, and the gates and their buffers make the gated registers later.
-# Buffers ahead of each earlier subtree, at the register buffer's output or at the
-# gate's clock input, bring its mean latency at the slow corner up to the latest
-# subtree's.
-proc delay_chain {driver_term load_terms stages name} {
+# fine-grain gate, and the gates, their buffers and the deeper trees of large groups
+# make some registers later. A chain of buf_2 ahead of each earlier subtree, at the
+# register buffer's input or at the gate's clock input, brings its mean latency at the
+# slow corner up to the latest subtree's, for clk and apb_pclk each. A buf_2 stage
+# drives one light input, and its own input is 2.6 fF against a buf_16's 17 fF.
+
+# Chain ahead of the subtree under a branch head or a fine-grain gate
+proc subtree_input {branch roots} {
   set block [ord::get_db_block]
-  set box [[$driver_term getInst] getBBox]
-  if {[llength $load_terms] == 1} {
-    set box [[[lindex $load_terms 0] getInst] getBBox]
+  if {$branch in $roots} {
+    return [[$block findInst ${branch}_regs_buf] findITerm A]
   }
-  set source_net [$driver_term getNet]
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  return [[$block findInst $branch] findITerm CLK]
+}
+
+proc add_stages {branch roots stages} {
+  set input [subtree_input $branch $roots]
+  set box [[$input getInst] getBBox]
+  set block [ord::get_db_block]
+  set name [string map {. _ / _} $branch]
+  set first 0
+  while {[$block findInst ${name}_delay_${first}_buf] ne "NULL"} {
+    incr first
+  }
+  set source_net [$input getNet]
+  for {set stage $first} {$stage < $first + $stages} {incr stage} {
     set feed [odb::dbNet_create $block ${name}_delay_$stage]
     $feed setSigType CLOCK
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] ${name}_delay_${stage}_buf]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] ${name}_delay_${stage}_buf]
     [$delay findITerm A] connect $source_net
     [$delay findITerm X] connect $feed
     place_clock_cell $delay [to_micron [$box xMin]] [to_micron [$box yMin]] PLACED
     set source_net $feed
   }
-  foreach term $load_terms {
-    $term disconnect
-    $term connect $source_net
+  $input disconnect
+  $input connect $source_net
+}
+
+# The first pass adds whole stages below each gap, since the last stage into a buf_16
+# head is slower (0.13 ns) than the others. The second pass times the tree again and
+# adds what is still missing to the nearest stage.
+set ::clock_tree_built 1
+read_sdc $::sdc_file
+foreach {clock_name roots} [list clk $first_level apb_pclk apb_pclk] {
+  foreach pass {first second} {
+    estimate_parasitics -placement
+    set latencies [branch_latencies $roots $clock_name]
+    if {$pass eq "first"} {
+      set target 0
+      dict for {branch values} $latencies {
+        set target [expr {max($target, [lindex $values 0])}]
+      }
+    }
+    dict for {branch values} $latencies {
+      set gap [expr {($target - [lindex $values 0]) / $::clock_stage_delay}]
+      set stages [expr {$pass eq "first" ? int(floor($gap)) : int(round($gap))}]
+      if {$stages > 0} {
+        add_stages $branch $roots $stages
+      }
+      puts [format "cts: %-6s %-32s mean %.3f ns (%.3f to %.3f, %d pins), target %.3f ns, %s pass, %d stages added" \
+        $clock_name $branch {*}[lrange $values 0 3] $target $pass $stages]
+    }
+  }
+}
+estimate_parasitics -placement
+foreach {clock_name roots} [list clk $first_level apb_pclk apb_pclk] {
+  dict for {branch values} [branch_latencies $roots $clock_name] {
+    puts [format "cts: %-6s %-32s mean %.3f ns (%.3f to %.3f, %d pins) after balance" $clock_name $branch {*}$values]
   }
 }
 
-set ::clock_tree_built 1
-read_sdc $::sdc_file
-estimate_parasitics -placement
-set latencies [branch_latencies $first_level]
-set target 0
-dict for {branch values} $latencies {
-  set target [expr {max($target, [lindex $values 0])}]
-}
-dict for {branch values} $latencies {
-  set stages [expr {int(round(($target - [lindex $values 0]) / $::clock_stage_delay))}]
-  if {$stages > 0} {
-    if {$branch in $first_level} {
-      set head [$block findInst ${branch}_regs_buf]
-      set output [$head findITerm X]
-      set net [$output getNet]
-      set loads [lmap term [$net getITerms] {expr {[$term getIoType] eq "INPUT" ? $term : [continue]}}]
-      delay_chain $output $loads $stages ${branch}_regs
-    } else {
-      set clock_pin [[$block findInst $branch] findITerm CLK]
-      delay_chain [driver_of [$clock_pin getNet]] [list $clock_pin] $stages [string map {. _ / _} $branch]
-    }
+# Fanout
+# The tree's construction keeps every clock net within the Liberty fanout of 8, and a
+# net over it stops the stage here.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [load_count $net] > $::clock_cluster_size} {
+    error "cts: clock net [$net getName] has [load_count $net] loads"
   }
-  puts [format "cts: %-32s mean %.3f ns (%.3f to %.3f, %d pins), %d stages added" \
-    $branch {*}[lrange $values 0 3] $stages]
-}
-estimate_parasitics -placement
-dict for {branch values} [branch_latencies $first_level] {
-  puts [format "cts: %-32s mean %.3f ns (%.3f to %.3f, %d pins) after balance" $branch {*}$values]
 }
 
 # Trunk rule, double width and spacing on Metal4 and Metal5
@@ -534,17 +699,20 @@ foreach {gate_name entry} $::root_gates {
     set net [[[[driver_of $net] getInst] findITerm A] getNet]
   }
 }
+# The apb_pclk port net is that clock's trunk, from the port to its register head and
+# gate-group buffer.
+lappend trunk_nets [[$block findBTerm apb_pclk] getNet]
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
 puts "cts: trunk rule on [llength $trunk_nets] nets: [lmap net $trunk_nets {$net getName}]"
 
 # Long tree nets at double width
-# The ratio unit's registers spread over most of the west region, so the tree builder
-# left branch nets of up to 1,070 um. The farthest loads on them were the latest
-# registers, the tree's worst slew (0.350 ns at slow) and a register clock pin at
-# 159 ps at typical. Every other clock net with a load more than 400 um from its
-# driver gets the trunk's width and spacing, which about halves its wire resistance.
+# The ratio unit's registers spread over most of the west region and the lane
+# registers along a whole channel, so the upper levels of their trees reach several
+# hundred um. The farthest loads on such nets are the latest registers and the worst
+# tree slew. Every other clock net with a load more than 400 um from its driver gets
+# the trunk's width and spacing, which about halves its wire resistance.
 create_ndr -name clock_long -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
 set long_nets {}
 foreach net [$block getNets] {
