@@ -94,3 +94,28 @@ integration-reports:
 	  --layout-run $(INTEGRATION_LAYOUT_RUN) --clock-layers $(INTEGRATION_LOGS)/clock_layers.log \
 	  --clock-tree $(INTEGRATION_LOGS)/clock_tree.log --current-density $(INTEGRATION_LOGS)/current_density.log \
 	  $(if $(filter yes,$(INTEGRATION_ALLOW_OTHER_DB)),--allow-other-db) --out $(INTEGRATION_DIR)
+
+# Clock network power at typical by tree level, on a sign-off run's layout, typical
+# extraction and workload activity. An empty CLOCK_POWER_SPEF estimates the wires from
+# placement instead. The run's instance powers are compared only when the database,
+# extraction and activity are all the run's own.
+CLOCK_POWER_RUN ?= $(CHECKS_SIGNOFF_RUN)
+CLOCK_POWER_DB ?= $(CLOCK_POWER_RUN)/layout/final.odb
+CLOCK_POWER_SPEF ?= $(CLOCK_POWER_RUN)/parasitics/typ_1p20V_25C.spef
+CLOCK_POWER_ACTIVITY ?= $(CLOCK_POWER_RUN)/activity/activity.tcl
+CLOCK_POWER_PORTS ?= $(CLOCK_POWER_RUN)/power/ports.sdc
+CLOCK_POWER_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CLOCK_POWER_RUN)/power/macro0.lib
+CLOCK_POWER_PLATFORM ?= $(PLATFORM_DIR)
+CLOCK_POWER_INSTANCES ?= $(if $(and $(filter $(CLOCK_POWER_RUN)/layout/final.odb,$(CLOCK_POWER_DB)), \
+  $(filter $(CLOCK_POWER_RUN)/parasitics/typ_1p20V_25C.spef,$(CLOCK_POWER_SPEF)), \
+  $(filter $(CLOCK_POWER_RUN)/activity/activity.tcl,$(CLOCK_POWER_ACTIVITY))),$(CLOCK_POWER_RUN)/power/instances.tsv)
+CLOCK_POWER_OUT ?= build/rainy_avg/reports/clock_power
+
+.PHONY: clock-power
+clock-power:
+	CLOCK_POWER_DB=$(CLOCK_POWER_DB) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) \
+	  CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) CLOCK_POWER_PORTS=$(CLOCK_POWER_PORTS) \
+	  CLOCK_POWER_LIBS="$(CLOCK_POWER_LIBS)" CLOCK_POWER_PLATFORM=$(CLOCK_POWER_PLATFORM) \
+	  CLOCK_POWER_INSTANCES=$(CLOCK_POWER_INSTANCES) CLOCK_POWER_OUT=$(CLOCK_POWER_OUT) \
+	  CLOCK_POWER_THREADS=$(NUM_CORES) $(PIN) openroad -no_init -no_splash -exit scripts/clock_power.tcl
