@@ -26,16 +26,64 @@ set setup_margin 0.10
 # against the limit less 10% as well.
 set slew_margin 0.10
 
-# Data slew limit of the constraints
-proc design_slew_limit {} {
+# Design limit of the constraints (set_max_transition, set_max_fanout)
+proc design_limit {command} {
   set file [file join [file dirname $::sdc_file] rainy_avg_common.sdc]
   set in [open $file]
   set text [read $in]
   close $in
-  if {![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} $text -> limit]} {
-    error "design_slew_limit: no set_max_transition on the design in $file"
+  if {![regexp [format {\n%s ([0-9.]+) \[current_design\]} $command] $text -> limit]} {
+    error "design_limit: no $command on the design in $file"
   }
   return $limit
+}
+
+# Loads of a net as the timer counts them: cell inputs, the antenna diodes among
+# them apart, and output ports
+proc net_loads {net} {
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+      lappend diodes $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set ports 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr ports
+    }
+  }
+  return [list $loads $diodes $ports]
+}
+
+# Fanout split by setup slack
+# The given number of loads with the least slack stay on the driver, and the others
+# move to a buf_4 at their centre.
+proc split_fanout {net loads keep name net_name} {
+  set ranked {}
+  foreach iterm $loads {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend ranked [list [get_property $pin slack_max] $pin $iterm]
+  }
+  set moved [lrange [lsort -real -index 0 $ranked] $keep end]
+  set x 0
+  set y 0
+  foreach entry $moved {
+    lassign [[[lindex $entry 2] getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $moved]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap entry $moved {lindex $entry 1}] \
+    -location [list [to_micron [expr {$x / $count}]] [to_micron [expr {$y / $count}]]] \
+    -buffer_name $name -net_name $net_name
+  puts "split_fanout: [$net getName] keeps $keep loads, $count moved to $name"
 }
 
 # Pins of every signal net, with the place and master of each cell on it
@@ -146,9 +194,45 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+
+# Fanout without antenna diodes
+# The timer counts antenna diodes in fanout and sign-off does not. In the seventh pass
+# repair_design split net7062, over the limit only by the route's diodes, behind a
+# buf_2 that took its critical loads and 0.516 ns of setup. Such nets are held out of
+# repair_design, and a net with more real loads than the limit is first split by
+# slack. repair_long_nets still buffers a held net over the slew or capacitance limit.
+set fanout_limit [design_limit set_max_fanout]
+set held_nets {}
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  lassign [net_loads $net] loads diodes ports
+  set real [expr {[llength $loads] + $ports}]
+  if {$real + [llength $diodes] <= $fanout_limit} {
+    continue
+  }
+  if {$real > $fanout_limit} {
+    split_fanout $net $loads [expr {max(0, $fanout_limit - 1 - $ports)}] \
+      ${eco_to}_fanout_$split_nets ${eco_to}_fanout_net_$split_nets
+    incr split_nets
+  }
+  if {[llength $diodes] > 0} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    puts "$eco_to: [$net getName] held out of repair_design,\
+ [expr {min($real, $fanout_limit)}] loads and [llength $diodes] antenna diodes"
+  }
+}
+puts "$eco_to: $split_nets nets split by slack, [llength $held_nets] nets held out of repair_design"
+
 release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
-set slew_limit [design_slew_limit]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set slew_limit [design_limit set_max_transition]
 set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
 repair_long_nets $eco_to
 set_max_transition $slew_limit [current_design]
