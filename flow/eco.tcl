@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] clock_wires.tcl]
+source [file join [file dirname [info script]] trunk_access.tcl]
 
 set start [clock seconds]
 
@@ -132,6 +133,10 @@ read_corner_spefs $eco_from
 read_sdc $::sdc_file
 report_stage ${eco_to}_start
 set block [ord::get_db_block]
+
+# Trunk via stacks off their pins move onto them before the clock wires are recorded,
+# so that the round holds and compares the moved wires (trunk_access.tcl).
+fix_trunk_access $reports/${eco_to}
 record_clock_wires $reports/${eco_to}_clock_wires_start.txt
 
 # Open nets
