@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was raised later from the
-same documents. Each row gives the failing case, its severity, what was changed
+same documents. The clock tree rebuilt in the eighth pass had a review of its own.
+Each row gives the failing case, its severity, what was changed
 and what covers it. The plan in this repository carries every fix. No
 requirement was eased.
 
@@ -236,3 +237,95 @@ same cases before it was made.
      - bench runs ``test=short_profiles``, ``test=workload``, ``test=abort`` and
        the rest of the bench; the lanes' parity and hazard assertions; setup at
        sign-off once the layout is rebuilt
+
+Clock tree review
+-----------------
+
+The clock tree was rebuilt for power in the eighth pass, and the new tree went to a
+reviewer who had only the requirements, the plan and the tree stage's script.
+The figures in the failing cases are the reviewer's own, from the kit's Liberty and
+LEF tables and a copy of the grouping code. Each serious finding changed the tree
+before the whole run of the eighth pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An SRAM's A_CLK taken as an ordinary load of its lane's register tree
+       lands on one leaf with at most 7 of its 64 capture registers (the DOUT pins
+       span 763 um with a gap round A_CLK). Modelled on channel N, one A_CLK
+       arrived 127 ps after all 64 of its capture registers at slow, against the
+       plan's rule that it never arrives after them. Release 1.1 breaks the rule
+       too: u_lane2.u_bank1.u_sram/A_CLK is 0.161 ns after the earliest of its
+       capture registers at slow on sign-off's extraction.
+     - serious
+     - Each macro's capture registers get 8 leaves of their own in two groups of
+       4, and A_CLK hangs on the first group's net, one leaf stage ahead of every
+       capture register. The own clock-tree check now compares each A_CLK with
+       the earliest of its capture registers at every corner and mode.
+     - own check scripts/check_clock_tree.tcl, item sram_clock (fails on release
+       1.1's final database); eighth pass
+   * - C2
+     - The apb_pclk balance chain was put ahead of every load of the port net
+       but the gates, which after the split are the register head and the
+       gate-group buffer, so the gated subtrees moved with the registers and kept
+       their 0.21 ns lead.
+     - serious
+     - The chain goes ahead of the register head's input only, as on clk.
+     - own clock-tree check, skew of apb_pclk; eighth pass
+   * - C3
+     - The apb_pclk port net, that clock's path from its root to the first
+       buffer level, had no double-width rule on Metal4 and Metal5.
+     - serious
+     - The apb_pclk port net carries the trunk rule, from the east edge to the
+       register head and the gate-group buffer in the east region.
+     - the tree stage's list of rule nets and the clock-layer report; eighth pass
+   * - C4
+     - The buffer after each fine-grain gate was a fixed buf_8 and loads over
+       0.40 pF fell back silently to a buf_16. A gate with 64 registers over
+       600 x 400 um puts 281 fF on that buf_8 (0.234 ns at slow, past the 0.23 ns
+       build target), and over the ratio unit's span 514 fF (0.416 ns).
+     - serious
+     - The top buffer is sized by the load rule like every other driver, and a
+       group too wide for a buf_16 is halved again instead of overloading it.
+     - own clock-tree check, slew at every tree pin; eighth pass
+   * - C5
+     - The plan's per-level insertion budget summed to 2.90 ns before any
+       balance stage, against a total of 2.55 ns.
+     - minor
+     - The plan gives the latest register's levels as measured on the final
+       database against the routed target of 2.55 ns, in place of per-level
+       budgets that did not add up.
+     - the plan, Clock structure; own clock-tree check, insertion
+   * - C6
+     - A balance stage into a buf_16 head is 0.13 ns, not 0.10 ns, so a 1.0 ns gap
+       filled in one pass ended 66 ps late at slow. The chains also lengthen the
+       unshared clock path between branches, which the derates charge to setup
+       (about 0.17 ns for ten stages at slow).
+     - minor
+     - The balance runs in two passes: whole stages below each gap, then the
+       rest to the nearest stage after timing the tree again. The derate cost is
+       part of the setup margin, judged at sign-off.
+     - tree stage log, means after balance; sign-off setup
+   * - C7
+     - Always-on fine-grain gates were given to the west or east front buffer by
+       where the placer had left them, before they moved to their registers, so a
+       gate could end up 1.6 to 2.3 mm from its front buffer.
+     - minor
+     - The gates move to their registers before the front branch is split by
+       region.
+     - tree stage log; own clock-tree check
+   * - C8
+     - The plan's power floor left out the leaves' own internal power (at least
+       3.05 mW for 713 buf_4 leaves at typical), and its claim that a buf_16 leaf
+       gives no faster edge was wrong (25 against 52 ps at 41 fF at typical).
+     - minor
+     - The plan states the floor with the leaves' internal power and gives the
+       tree's power by level from the eighth pass.
+     - own report scripts/clock_power.tcl; runs/eighth_pass.rst

@@ -289,8 +289,10 @@ cells. A chip that uses the same global derates needs nothing more. Note that th
 setup and hold arcs at the block's inputs then lack the block's own variation
 between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
-much that is at the inputs (measured on the fourth pass's layout, not repeated on
-the fifth or the seventh):
+much that is at the inputs. ``make input-slack`` (scripts/input_slack.tcl) reads the
+final database and sign-off's slow SPEF with the func SDC, then takes every derate
+away and times the same constraints again. On release 1.1 (the seventh pass's final
+database and its release run's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +301,14 @@ the fifth or the seventh):
      - Slack with derates
      - Slack without
    * - setup, clk (res_tready to u_readout.fifo_count[3])
-     - 0.94 ns
-     - 1.53 ns
-   * - hold, clk (rx_a_tdata[13] to u_rx_gate.g_fifo[0].entry[13])
-     - 0.22 ns
-     - 0.55 ns
-   * - setup, apb_pclk (apb_paddr[10] to u_apb_regs.apb_prdata[8])
-     - 4.78 ns
-     - 5.36 ns
+     - +1.331 ns
+     - +1.895 ns
+   * - hold at slow, clk (res_tready to u_readout.readout_done)
+     - +0.386 ns
+     - +0.731 ns
+   * - setup, apb_pclk (apb_paddr[8] to u_apb_regs.apb_prdata[0])
+     - +4.803 ns
+     - +5.396 ns
 
 Final timing across the boundary should therefore time the block flat, with its
 netlist, SPEF and mode SDC, which carries the derates, as sign-off does.

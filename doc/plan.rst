@@ -211,28 +211,73 @@ drives the readout's gate (clk_out) and a second always-on buffer for the east r
 so the always-on branch, clk_front, comes in two parts. Each root gate is an
 sg13g2_slgcp_1 and drives only an sg13g2_buf_16 beside it, because a drive-1 gate
 cannot drive a trunk. The nets from the port to that first buffer level are the
-trunk. They carry a double-width, double-spacing rule on Metal4 and Metal5.
+trunk. They carry a double-width, double-spacing rule on Metal4 and Metal5, and so
+does the apb_pclk port net, which is that clock's path from its port to its first
+buffers.
 
-Below the first level each branch has one register tree and a tree under each of its
-fine-grain gates. A fine-grain gate is placed at the centre of its registers and
-drives only the root buffer of its own tree. The tree builder makes the leaves within
-the Liberty fanout of 8 from buf_8 and buf_16 cells. Each subtree's mean latency at
-the slow corner is then raised to the latest subtree's by buf_16 stages at its head.
+Below the first level each branch splits in two. A branch head, a buf_16 at the
+centre of the branch's registers, drives the register tree, and a gate-group buffer
+drives each group of up to 8 fine-grain gates. A fine-grain gate sits at the centre
+of its registers and drives one buffer beside it, which drives the top of its own
+tree. The apb_pclk port is split the same way. A branch head or gate-group buffer
+more than 300 um from its branch buffer gets a buf_16 halfway, because those
+first-level nets run up to about 1,000 um.
 
-Every clock wire from a branch buffer to a register or gate-group buffer more than
-300 um away gets a buf_16 halfway, because those first-level nets ran up to about
-1,000 um.
+Every tree below a branch head or a gate's buffer is 8-ary and is built by the tree
+stage itself (flow/cts.tcl). The loads are halved by position, along the longer side
+of their box, until no group holds more than 8, and the groups are kept as equal as
+the count allows. A driver goes at the centre of each group, and the drivers are
+grouped again in the same way until 8 or fewer remain. Each driver is the smallest
+buffer whose load (the group's pins plus a star of wire from the centre at
+0.12 fF/um, the mean of Metal4 and Metal5) stays within 0.10 pF for a buf_4,
+0.20 pF for a buf_8 and 0.40 pF for a buf_16. At those loads each gives about
+0.17 ns of slew at slow before wire resistance. Above the leaves a driver is at
+least a buf_8, which is 0.05 ns faster than a buf_4 at the same load. Every register
+below a level pays its delay, while its power is shared by 8 leaves or more. A group
+too wide for a buf_16 is halved again. All loads of one tree are the same number of
+stages below its root, so the tree needs no dummy loads and no balancing of its own.
 
-The ratio unit's registers cover most of the west region and reach into both
-channels (see Unit placement), so the tree builder leaves some nets below the first
-level long as well, up to 1,070 um in the fourth pass. Their far loads were the
-latest registers, the worst tree pin (0.337 ns at slow after routing) and the one
-register clock pin over 150 ps at typical (159 ps). Every clock net with a load more
-than 400 um from its driver therefore gets the trunk's double width and spacing on
-Metal4 and Metal5, which about halves its resistance without adding a stage. There
-are 32 such nets. On the same placement this took the routed skew from 0.591 to
-0.490 ns, the insertion delay from 2.499 to 2.408 ns and the worst tree slew from
-0.337 to 0.277 ns, and setup from +0.289 to +0.451 ns.
+An SRAM's A_CLK must never arrive after the 64 registers that capture its DOUT, and
+with 8 loads a driver it cannot share a leaf with all of them. Its capture registers
+therefore get 8 leaves of their own, in two groups of 4 leaves, and A_CLK hangs on the
+first group's net. A_CLK thus arrives one leaf stage ahead of every capture register
+(about 0.15 ns at slow), which the read path gains and the write path's setup to the
+macro pays. The macro's subtree joins its lane's register tree three levels up, and
+the lane's other registers get a one-load stage where needed to reach the same depth.
+
+The subtrees still differ in latency, because they differ in depth (1 to 3 levels
+below their root) and in how far they are from the port. A chain of buf_2 cells
+ahead of each earlier subtree, at its branch head's input or at its gate's clock
+input, brings its mean latency at the slow corner up to the latest subtree's. One
+buf_2 stage adds about 0.10 ns, or 0.13 ns into a buf_16 head, so the chains are
+built in two passes: whole stages below each gap first, then, after timing the tree
+again, the rest to the nearest stage. The chains lengthen the clock path that two
+branches do not share, and the derates charge that to setup (about 0.17 ns for ten
+stages at slow).
+
+Tree sizes
+~~~~~~~~~~
+
+clk has 5,694 register clock pins and 8 SRAM clock pins. A register's CLK pin is
+2.9 fF at typical and an A_CLK 3.8 fF, 17.0 pF together. Switching that at 115 MHz
+and 1.20 V takes C·V²·f = 2.8 mW, whatever the tree. At 8 loads a leaf the pins need
+at least 713 leaves. Their wire, at the 19 fF per leaf net that release 1.1 measured,
+adds 2.2 mW, and 713 buf_4 leaves take about 3.0 mW of internal power of their own,
+so no tree with buf_4 leaves at fanout 8 comes below about 8 mW.
+
+A leaf with its 8 pins (23 fF) and about 150 um of wire in its group (18 fF) has a
+load of about 41 fF. A buf_4 drives that with about 0.05 ns of slew at typical and
+0.09 ns at slow, which meets the 130 ps target at register clock pins. A buf_16 would
+give 0.025 ns at typical, faster than needed, for four times the internal power, and
+its 17 fF input is 4.6 times a buf_4's on the net above it.
+
+The trees hang under 69 roots (61 on clk), and groups that are not a multiple of 8
+leave part-filled leaves. The tree stage builds 757 leaf drivers (714 buf_4, and 40 buf_8 and 3 buf_16 where a group is wide), 163 drivers above them (149 buf_8 and 14 buf_16) and 331 buf_2 balance stages on clk, and 346 buf_2 stages with those of apb_pclk. The largest tree, the
+ratio unit's registers (1,687 pins), is 211 leaves, 27 and then 4 drivers under its
+branch head.
+
+Figures
+~~~~~~~
 
 Skew, insertion delay and tree slew are the tree's own figures: slow corner,
 propagated clocks, extracted parasitics, and no on-chip variation or end-of-life
@@ -240,53 +285,62 @@ derate. The derates are margins of the timing checks, where they already act on 
 launch and capture clock paths, so adding them to the tree's figures would count them
 twice. The own clock-tree check (scripts/check_clock_tree.tcl) reads the tree on this
 basis, and it prints the latest arrival with the SDC's derates as well, which
-doc/integration.rst gives the chip.
+doc/integration.rst gives the chip. It also compares each A_CLK with the earliest of
+its capture registers at every corner and mode.
 
-The budget below is per level for the latest branch, a lane, which is gated twice.
-The measured column is the own check's stage listing for the latest register on the
-final database of the fifth pass (u_lane2.e6_word[35], runs/fifth_pass.rst). Before
-the ECO rounds the latest register was a ratio unit register at 2.408 ns; the rounds'
-re-routes of the street trunk slowed lane S's root gate.
+The budgets are 0.6 ns of skew, 2.7 ns of insertion delay and 0.35 ns of slew at
+every tree pin at the slow corner. Sign-off holds register clock pins to 150 ps at
+the typical corner, which is about 0.23 ns at slow. A tree built exactly to the
+budgets fails after any later change: the tree stage's placement estimates read
+more skew and slew than the routed tree, and the ECO rounds move the routed tree by
+a few picoseconds. The routed tree is therefore built to 0.50 ns of skew, 2.55 ns of
+insertion delay and 0.30 ns of slew at every tree pin at slow, and register clock
+pins to 130 ps at typical, and the ECO rounds may move it by at most 0.02 ns.
+
+The latest register's clock path, level by level, against the routed target of
+2.55 ns, is the own check's stage listing on the final database of the eighth pass
+(runs/eighth_pass.rst, slow corner, func):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cells
-     - Budget
-     - Measured
+     - Arrival at its output
+     - Level's share
    * - port and root buffer
      - buf_16
-     - 0.25 ns
-     - 0.20 ns
+     - 0.199 ns
+     - 0.199 ns
    * - trunk to the street
      - two buf_16 repeaters, about 1.4 mm of double-width Metal5
-     - 0.45 ns
-     - 0.34 ns
+     - 0.547 ns
+     - 0.348 ns
    * - root gate and its first buffer
-     - slgcp_1 and buf_16
-     - 0.75 ns
-     - 0.66 ns
-   * - second level
-     - register or gate-group buffer, with a repeater beyond 300 um
-     - 0.40 ns
-     - 0.19 ns
+     - slgcp_1 and buf_16 (lane S)
+     - 0.971 ns
+     - 0.424 ns
    * - balance stages
-     - buf_16, about 0.10 ns each
-     - what the latest subtree leaves
-     - 0.38 ns (three)
-   * - fine-grain gate
-     - slgcp_1
-     - 0.35 ns
-     - 0.21 ns
+     - five buf_2
+     - 1.539 ns
+     - 0.568 ns
+   * - branch head
+     - buf_16
+     - 1.720 ns
+     - 0.181 ns
    * - tree below
-     - buf_16 levels from the tree builder, long nets at double width
-     - 0.80 ns
-     - 0.54 ns
-   * - total, latest register
+     - a macro's subtree, buf_8, buf_8 and a buf_4 leaf
+     - 2.428 ns
+     - 0.708 ns
+   * - latest register, u_lane2.u_bank1.capture_word[31]
      -
-     - 2.7 ns
-     - 2.505 ns
+     - 2.433 ns
+     - 0.117 ns below the target
+
+The balance brings each branch's mean to the latest subtree's mean at the tree stage,
+and the registers of one branch spread round that mean. In lane S the capture
+registers sit three levels below the branch head and are the branch's latest, so
+the latest register of the block carries balance stages of its own.
 
 The trunk's rule binds its wires between cells. Where a trunk wire reaches a pin, the
 via stack and the landing metal below Metal4 are part of the pin and not trunk wire,
@@ -296,39 +350,12 @@ net cannot meet them on Metal4, and inside a cell's outline the short stub adds 
 length that the rule is meant to control. The own clock-tree check judges exactly
 this.
 
-The budgets are 0.6 ns of skew, 2.7 ns of insertion delay and 0.35 ns of slew at
-every tree pin at the slow corner. Sign-off holds register clock pins to 150 ps at
-the typical corner, which is about 0.23 ns at slow, so the leaves are built to
-0.23 ns. A macro's A_CLK cannot share one leaf driver with all 64 of its capture
-registers under the fanout limit (65 pins), so each A_CLK sits on one of its
-capture registers' leaves, and must not arrive after them.
-
-A tree built exactly to the budgets fails after any later change. In the fourth pass
-the ECO rounds moved the routed tree by +0.009 ns of skew and +0.013 ns of slew, and
-the tree stage's placement estimates read 0.16 ns more skew and 0.55 ns more slew
-than the routed tree, so the routed database is what the targets are judged on. The
-routed tree is built to 0.50 ns of skew, 2.55 ns of insertion delay and 0.30 ns of
-slew at every tree pin at slow, and register clock pins to 130 ps at typical. That
-leaves about ten times the ECO's drift to every budget.
-
-In the fifth pass the routed tree met these targets (0.490 ns, 2.408 ns and
-0.277 ns), but the ECO rounds routed twelve to fourteen double-width clock nets again
-and moved skew by +0.094 ns and slew by +0.084 ns, past the tree slew budget at lane
-S's root gate (runs/fifth_pass.rst).
-
-In the sixth pass the ECO rounds hold every routed clock net out of their router and
-compare the clock wires at the end of each round, and the trunk gets antenna diodes
-at its input pins before global routing. The routed tree, on the flow's extraction,
-read 0.540 ns of skew, 2.464 ns of insertion and 0.296 ns of slew: the slew and
-insertion targets were met, the skew target of 0.50 ns was missed by 0.040 ns and
-the 0.6 ns budget held. After both ECO rounds, on sign-off's extraction, it read
-0.538 ns, 2.462 ns and 0.295 ns, within 0.002 ns of the routed tree
-(runs/sixth_pass.rst).
-
-In the seventh pass (release 1.1) the ECO rounds hold only the 41 clock nets with a
-non-default rule and leave the leaf nets to their router; the routed tree is the
-sixth pass's, and after both rounds it read 0.537 ns, 2.461 ns and 0.295 ns, within
-0.003 ns of it (runs/seventh_pass.rst).
+Clock nets other than the trunk with a load more than 400 um from their driver get
+the trunk's double width and spacing on Metal4 and Metal5 as well, which about
+halves their wire resistance without adding a stage. The ECO rounds hold every net
+with a non-default rule out of their router and compare the clock wires at the end
+of each round, so the trunk keeps its routed wires. The tree's history, pass by pass,
+is in runs/clock_tree.rst.
 
 Floorplan
 ---------

@@ -171,3 +171,118 @@ the rounds: 0.537 ns of skew, 2.461 ns of insertion and 0.295 ns of slew at slow
 within 0.003 ns of the routed tree (0.540, 2.464 and 0.296 ns); clk_trunk_street
 kept 17.28 um of Metal3 at its pins, 851.88 um of Metal4 and 416.58 um of Metal5.
 Sign-off passed, routing and DRC included (runs/seventh_pass.rst).
+
+Budget by level, fifth pass
+---------------------------
+
+The plan gave this budget per level for the latest branch, a lane, which is gated
+twice, until the tree was rebuilt in the eighth pass. The measured column is the own check's stage listing for the latest register on the
+final database of the fifth pass (u_lane2.e6_word[35], runs/fifth_pass.rst). Before
+the ECO rounds the latest register was a ratio unit register at 2.408 ns; the rounds'
+re-routes of the street trunk slowed lane S's root gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Budget
+     - Measured
+   * - port and root buffer
+     - buf_16
+     - 0.25 ns
+     - 0.20 ns
+   * - trunk to the street
+     - two buf_16 repeaters, about 1.4 mm of double-width Metal5
+     - 0.45 ns
+     - 0.34 ns
+   * - root gate and its first buffer
+     - slgcp_1 and buf_16
+     - 0.75 ns
+     - 0.66 ns
+   * - second level
+     - register or gate-group buffer, with a repeater beyond 300 um
+     - 0.40 ns
+     - 0.19 ns
+   * - balance stages
+     - buf_16, about 0.10 ns each
+     - what the latest subtree leaves
+     - 0.38 ns (three)
+   * - fine-grain gate
+     - slgcp_1
+     - 0.35 ns
+     - 0.21 ns
+   * - tree below
+     - buf_16 levels from the tree builder, long nets at double width
+     - 0.80 ns
+     - 0.54 ns
+   * - total, latest register
+     -
+     - 2.7 ns
+     - 2.505 ns
+
+Eighth pass: the tree rebuilt for power
+---------------------------------------
+
+Release 1.1's clock network took 31.5 of 78.4 mW at typical on the steady
+accumulation, with 1,924 buf_16 in its trees. scripts/clock_power.tcl split that by
+level on release 1.1's final database: 17.1 mW in 1,238 buf_16 leaf drivers,
+6.4 mW in 284 buf_16 levels of the tree builder, 5.1 mW in 267 buf_16 balance
+stages and 1.5 mW in 763 dummy loads. Internal power was 22.0 mW of the 31.3 mW on
+clk. The clock pins themselves take 2.8 mW.
+
+The tree stage now builds its own 8-ary trees (the plan, Clock structure): buf_4
+leaves, buf_8 or buf_16 above them by load, no dummy loads, and buf_2 balance chains
+ahead of the subtrees. Trials at the tree stage on release 1.1's placement, judged
+on the own clock-tree check's placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Skew
+     - Insertion
+     - Clock group of the power report
+   * - release 1.1's tree
+     - tree builder, buf_16 leaves
+     - 0.751 ns
+     - 2.883 ns
+     - 33.7 mW
+   * - t1
+     - tree builder with buf_4 leaves, buf_8 levels, no dummy loads
+     - 0.689 ns
+     - 2.854 ns
+     - 14.6 mW
+   * - t4
+     - own 8-ary trees sized by load
+     - 0.676 ns
+     - 2.924 ns
+     - 10.6 mW
+   * - t7
+     - review fixes (SRAM subtrees, apb_pclk split and trunk rule, top buffers
+       sized, two-pass balance) and buf_8 or larger above the leaves
+     - 0.493 ns
+     - 2.845 ns
+     - 10.6 mW
+
+The power report's clock group here takes every clock net at full rate, so it
+overstates a gated tree, and the estimates read more skew and insertion than the
+routed tree. Trial t1 kept the tree builder's binary levels (977 buf_8), which is what
+the own trees replace. Trial t4 showed the apb_pclk balance fault and the fixed-size
+top buffers that the review then found (doc/design_review.rst, C2 and C4), and the
+SRAM clock rule (C1) made the lane trees three levels deep.
+
+In the whole run of the eighth pass (runs/eighth_pass.rst) the routed tree, on the
+flow's extraction, read 0.343 ns of skew, 2.433 ns of insertion and 0.189 ns of slew
+at slow, every A_CLK at least 0.169 ns ahead of its capture registers, against
+0.540, 2.464 and 0.296 ns for release 1.1's routed tree. After both ECO rounds, on
+sign-off's extraction: 0.341 ns of skew, 2.433 ns of insertion, 0.190 ns of slew and a lead of 0.171 ns for every A_CLK, within 0.002 ns of the routed tree. The clock network took 9.671 mW at typical on
+the steady accumulation, against 31.477 mW.
+
+The routed tree first failed the trunk rule: the router had left 16.8 um of Metal3
+on clk_trunk between clk_front_buf/A and a via stack, where release 1.1 had climbed
+at the pin. The ECO rounds now move such a stack onto the pin (flow/trunk_access.tcl).
+Two double-width gate-group nets whose far loads are now a buf_2 chain stage broke
+the antenna rule, which the rounds cannot repair on held nets, so the detailed-route
+stage now repairs antennas before any wire is held.

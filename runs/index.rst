@@ -162,3 +162,30 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 978,731 um2 standard cells, 52.1% with macros
      - seventh_pass.rst
+   * - eighth pass, tree trials t1 to t7 on release 1.1's placement
+     - clock tree stage (placement estimates)
+     - not timed for setup
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
+   * - eighth pass, ECO fanout change on release 1.1's routed database
+     - second ECO round
+     - +0.453 flow (release 1.1 +0.170)
+     - 0
+     - +0.046 fast, flow
+     - 0
+     - 0 router violations
+     - not recorded
+     - eighth_pass.rst
+   * - eighth pass, commit 6c344c4, whole sign-off run (not a release)
+     - second ECO round and a whole sign-off run
+     - +0.309 sign-off (flow +0.309)
+     - 0
+     - +0.045 fast, func and shift
+     - 0
+     - 0 markers, extra rules included (sign-off FAIL: antenna)
+     - 907,033 um2 standard cells, 50.4% with macros
+     - eighth_pass.rst, clock_tree.rst

@@ -15,57 +15,63 @@ The picture is the final database of the seventh pass, release 1.1
 (`make layout-picture`). Logic cells are coloured by the unit whose registers they
 drive, and routing is hidden.
 
-**Release 1.1 passes sign-off.** The whole sign-off run of record of release 1.1
-(the seventh pass, runs/seventh_pass.rst, flow at commit c814166) built the block
-from an empty build folder with `make signoff`; a second start in the same folder,
-after the sixth pass's two rows left signoff/pending, redid only sign-off and the own
-checks, and ended in
+**Release 1.1 passes sign-off and stays the release.** Its whole sign-off run of
+record (the seventh pass, runs/seventh_pass.rst, flow at commit c814166) ended in
 
     SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults,
     record
 
-and the `--release` run on the same build ended in
+and its `--release` run on the same build in
 
     SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every one of the project's own checks passes on it, the clock-tree check included:
-its ECO rounds hold the 41 clock nets with a non-default rule (the trunk and the long
-nets) out of their router and compare the clock wires at the end of each round, so
-the trunk keeps its routed wires. Release 1.1 replaces release 1.0 (the fifth pass,
-runs/fifth_pass.rst), whose own clock-tree check failed where its rounds had routed
-trunk nets again.
+The eighth pass (runs/eighth_pass.rst, flow at commit 6c344c4) rebuilt the clock tree
+for power: the clock network takes 9.7 mW at typical on the steady accumulation
+instead of 31.5 mW, and the design 56.4 mW instead of 78.4 mW. Its whole sign-off
+run ended in
+
+    SIGNOFF FAIL rainy_avg (not signed off): 28 passed; failed: antenna; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+It failed only on antennas, on two double-width clock nets that the ECO rounds hold
+and so cannot repair, and is therefore not a release. The flow now repairs antennas
+at detailed routing, before any clock wire is held; that change has not yet been
+through a whole run.
 
 ## Targets and results
 
 The release 1.1 column is the seventh pass (runs/seventh_pass.rst, flow at commit
-c814166), the release 1.0 column the fifth pass (runs/fifth_pass.rst, flow at commit
-b6878ba), each from its whole sign-off run and the project's own checks on the same
-build. "Own check" is a project script that sign-off does not replace.
+c814166), and the eighth pass column its successor (runs/eighth_pass.rst, flow at
+commit 6c344c4), which is not a release. Each is from its whole sign-off run and the
+project's own checks on the same build. "Own check" is a project script that
+sign-off does not replace.
 
-| Target | Required | Release 1.1 (seventh pass) | Release 1.0 (fifth pass) | Run |
+| Target | Required | Release 1.1 (seventh pass) | Eighth pass (not a release) | Run |
 |---|---|---|---|---|
 | throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | 57.504 Msample/s | sign-off bench, workload run |
 | logic cells | at most 90,000 (plan about 45,000) | 44,999 | 44,999 | sign-off size |
 | die area | 4.15 to 4.35 mm2 | 4.273 mm2 (2523.36 x 1693.44 um) | 4.273 mm2 | sign-off placement |
-| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | +0.170 ns | +0.281 ns | sign-off slack |
-| hold, every corner, func and shift | slack >= 0 | +0.046 ns (fast) | +0.049 ns (fast) | sign-off slack |
-| flow against sign-off, same database | within 30 ps | within 1 ps (setup +0.170 ns, hold +0.130 ns slow and +0.046 ns fast in both) | within 1 ps (setup +0.281 ns, hold +0.173 ns slow and +0.049 ns fast in both) | runs/correlation.rst method, second ECO round |
-| max transition, data | 0.75 ns | met, worst 0.673 ns | met, worst 0.720 ns | sign-off electrical |
+| setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | +0.170 ns | +0.309 ns | sign-off slack |
+| hold, every corner, func and shift | slack >= 0 | +0.046 ns (fast) | +0.045 ns (fast) | sign-off slack |
+| flow against sign-off, same database | within 30 ps | within 1 ps (setup +0.170 ns, hold +0.130 ns slow and +0.046 ns fast in both) | within 1 ps (setup +0.309 ns, hold +0.150 ns slow and +0.045 ns fast in both) | runs/correlation.rst method, second ECO round |
+| max transition, data | 0.75 ns | met, worst 0.673 ns | met, worst 0.673 ns | sign-off electrical |
 | capacitance and fanout | Liberty, SDC, fanout 8 | met | met | sign-off electrical |
-| clock-pin slew at typical | 150 ps | 131.1 ps worst | 128.6 ps worst | sign-off clocks |
-| port skew | 3% of the period or 0.5 ns | 0.283 ns | 0.311 ns | sign-off clocks |
-| clock skew, insertion delay at slow, no derates | 0.6 ns, 2.7 ns | 0.537 ns, 2.461 ns (2.710 ns with the derates) | 0.584 ns, 2.505 ns (2.758 ns with the derates) | own check scripts/check_clock_tree.tcl |
-| clock slew at every tree pin, slow | 0.35 ns | 0.295 ns at clkbuf_7_92__f_clk_ratio_regs/A; 0.244 ns at fast | 0.361 ns at u_cg_lane_s.u_cell/CLK (failed); 0.253 ns at fast | own check scripts/check_clock_tree.tcl |
-| clock trunks on Metal4 and Metal5, double width | all trunk nets | pass; clk_trunk_street 17.28 um Metal3 at its pins, 851.88 um Metal4, 416.58 um Metal5, unchanged by the ECO rounds | failed: 191.8 um of Metal2 and 40.3 um of Metal3 at 0.2 um on clk_trunk_street, from the ECO's re-routes | own check scripts/check_clock_tree.tcl |
-| idle over full-load power, standard cells | at most 15% | 9.4% (6.802 mW idle over 72.18 mW) | 9.5% (6.827 mW idle over 72.24 mW) | own check scripts/check_power_ratio.py, both at typical in func |
-| power on the steady accumulation | reported | 78.4 mW (31.5 mW clock tree, 6.2 mW SRAMs) | 78.5 mW (31.5 mW clock tree, 6.2 mW SRAMs) | sign-off power |
-| static IR drop | 2% per rail | 0.24% (2.89 mV) | 0.24% (2.90 mV) | sign-off ir |
-| DC current density, half the LEF limits | every segment | worst 64% of the limit (VDD Metal1 rail) | worst 63% of the limit (VDD Metal1 rail) | own check scripts/check_current_density.py |
-| utilization | about 52% | 52.1% | 52.2% | sign-off placement |
-| floorplan: aspect, street, pin sides, layers | as planned | all pass; west region 625.92 um (70%), 280 pins on their sides, no signal above Metal5 | all pass | own check scripts/check_floorplan.tcl on eco2.odb |
+| clock-pin slew at typical | 150 ps | 131.1 ps worst | 105.6 ps worst | sign-off clocks |
+| port skew | 3% of the period or 0.5 ns | 0.283 ns | 0.182 ns | sign-off clocks |
+| clock skew, insertion delay at slow, no derates | 0.6 ns, 2.7 ns | 0.537 ns, 2.461 ns (2.710 ns with the derates) | 0.341 ns, 2.433 ns (2.689 ns with the derates) | own check scripts/check_clock_tree.tcl |
+| clock slew at every tree pin, slow | 0.35 ns | 0.295 ns at clkbuf_7_92__f_clk_ratio_regs/A; 0.244 ns at fast | 0.190 ns at u_lane2_u_bank3_u_sram_clock_l2_0_buf/A; 0.111 ns at fast | own check scripts/check_clock_tree.tcl |
+| SRAM clock no later than its capture registers | A_CLK first | failed: u_lane2.u_bank1.u_sram/A_CLK 0.161 ns after the earliest of its 64 (found later) | every A_CLK at least 0.171 ns ahead at slow, 0.071 ns at fast | own check scripts/check_clock_tree.tcl |
+| clock trunks on Metal4 and Metal5, double width | all trunk nets | pass; clk_trunk_street 17.28 um Metal3 at its pins | pass; clk_trunk's via stack moved onto its pin by the ECO rounds | own check scripts/check_clock_tree.tcl |
+| idle over full-load power, standard cells | at most 15% | 9.4% (6.802 mW idle over 72.18 mW) | 7.0% (3.535 mW idle over 50.14 mW) | own check scripts/check_power_ratio.py, both at typical in func |
+| power on the steady accumulation | reported | 78.4 mW (31.5 mW clock network, 6.2 mW SRAMs) | 56.4 mW (9.7 mW clock network, 6.2 mW SRAMs) | sign-off power; clock network by level from `make clock-power` |
+| static IR drop | 2% per rail | 0.24% (2.89 mV) | 0.15% (1.84 mV) | sign-off ir |
+| DC current density, half the LEF limits | every segment | worst 64% of the limit (VDD Metal1 rail) | worst 33% of the limit (VDD and VSS Metal1 rails) | own check scripts/check_current_density.py |
+| utilization | about 52% | 52.1% | 50.4% (the smaller tree) | sign-off placement |
+| floorplan: aspect, street, pin sides, layers | as planned | all pass | all pass; west region 625.92 um (70%), 280 pins on their sides, no signal above Metal5 | own check scripts/check_floorplan.tcl on eco2.odb |
 | nothing on TopMetal2 | no shape | no shape on TopMetal2 | no shape on TopMetal2 | own check scripts/check_gds_layers.py |
-| routing, antennas | no violation | none | none | sign-off routing and antenna |
-| DRC, extra rules included, no waiver | clean | clean, 0 markers | clean, 0 markers | sign-off drc, whole run |
+| routing | no violation | none | none | sign-off routing |
+| antennas | no violation | none | **failed**: clk_out_gates_0 and clk_front_gates_1 over the Metal4 ratio (286.75 and 259.00 against 200) | sign-off antenna |
+| DRC, extra rules included, no waiver | clean | clean, 0 markers | clean, 0 markers over 862 rules | sign-off drc, whole run |
 | LVS | clean | clean | clean | sign-off lvs |
 | equivalence, RTL against netlist | proved | proved | proved | sign-off equiv and rtl |
 | gate-level simulation | every run on both netlists | passed | passed | sign-off gatesim |
@@ -80,27 +86,29 @@ The RTL is frozen at commit 9037b68 (doc/plan.rst, RTL freeze). An RTL change af
 it needs a reason from a report, a review or a failing test, written in its run
 record.
 
-Seven passes have gone to GDS. The runs table (runs/index.rst) and one record a class
+Eight passes have gone to GDS. The runs table (runs/index.rst) and one record a class
 say what each changed and gained: timing correlation (runs/correlation.rst),
 outline and floorplan (runs/floorplan.rst), clock tree (runs/clock_tree.rst), setup
 and hold (runs/setup_hold.rst), electrical rules (runs/electrical.rst), DRC
 (runs/drc.rst) and function (runs/function.rst). The block is flat, so flat timing
 across a hierarchy does not apply.
 
-Closed in release 1.1 (runs/seventh_pass.rst): the 41 trunk and long clock nets keep
-their routed wires through both ECO rounds, and each round compares them and stops if
-one changed; the own clock-tree check passes at every corner and mode (0.537 ns skew,
-0.295 ns slew, 2.461 ns insertion at slow, within 0.003 ns of the routed tree); each
-round's extracted hold and setup are within 0.004 ns and 0.022 ns of its own view; no
-data pin ends above 0.70 ns (0.673 ns); routing and DRC are clean with the leaf clock
-nets routed by the router, patches included. signoff/pending is empty. Open, for
-later jobs:
+The eighth pass (runs/eighth_pass.rst) builds the clock tree in the tree stage as
+8-ary trees sized to their loads, with no dummy loads and buf_2 balance chains, and
+gives each SRAM's capture registers a subtree of their own with A_CLK one stage
+ahead. The clock network went from 31.5 to 9.7 mW at typical, and the routed tree
+from 0.537 to 0.341 ns of skew with 2.433 ns of insertion and 0.190 ns of slew at
+slow. The ECO rounds no longer split a net that only antenna diodes take over the
+fanout limit (net7062 and three others keep their drivers), and they move a trunk via
+stack that the router left off its pin. signoff/pending is empty. Open, for later
+jobs:
 
 | Item | Figure | Cause |
 |---|---|---|
-| setup margin | +0.170 ns (release 1.0 +0.281 ns) | the route's antenna diodes take net7062 in the ratio unit to 12 pins against the fanout limit of 8, and the first ECO round's repair splits it with a buf_2 in front of the critical loads (0.516 ns on the worst path); release 1.0 had the same split (runs/seventh_pass.rst, Why setup fell) |
-| routed tree's skew target | 0.540 ns against the plan's 0.50 ns (budget 0.6 ns met) | not traced |
-| clock tree size and power | 2,588 buffers and inverters for 5,702 clock pins; 31.5 of 78.4 mW | not traced beyond the balance stages on the always-on branches; the tree stage's estimates ignore the double width |
+| antennas on two double-width clock nets | clk_out_gates_0 and clk_front_gates_1, Metal4 ratio 286.75 and 259.00 against 200 (sign-off antenna fails) | their far loads are now a balance chain's buf_2, and the ECO rounds hold rule nets out of their antenna repair; flow/drt.tcl now repairs antennas before any wire is held, not yet through a whole run |
+| setup margin | +0.309 ns against the target of +0.35 ns; the first ECO round lost 0.144 ns | a hold delay cell (0.638 ns) after u_rx_gate.join_a[22]/Q, which also feeds setup-critical paths; hold repair keeps only 0.10 ns of setup |
+| utilization | 50.4% against release 1.1's 52.1% (target about 52%, met) | the cell area fell by 71,700 um2, nearly all of it in the tree; keeping the figure would need cells that serve no function |
+| SRAM subtree cell names | 88 cells named u_lane*_u_bank*_u_sram_clock_* | the floorplan check reads any name that starts with u_ as a unit, so it lists 105 units instead of 17; the figures of the real units are unchanged |
 | units held to regions | no fences; ratio unit's registers 64.3% in the west region | the installed placer diverges with regions (GPL-0304); doc/plan.rst, Unit placement |
 
 ## Release
@@ -115,6 +123,7 @@ same build (runs/seventh_pass.rst). Each release builds again from its own commi
 | 1.0 | b6878ba (flow), 4bf5912 (release run), ef395b3 (records) | SIGNOFF PASS rainy_avg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record | SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults | first release; own clock-tree check failed (trunk re-routed by the ECO rounds) |
 | none (sixth pass) | af406c3 (flow) | SIGNOFF FAIL rainy_avg (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, rebuilt, levels, faults, record | not run | every clock net held and compared in the ECO rounds, trunk diodes, 10% slew margin on routed nets; one Metal2 spacing miss from the hold |
 | 1.1 | c814166 (flow), 661254b (sign-off), 5383d8e (release run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults | only the 41 rule nets held, leaf clock nets routed with their patches; the comparison lists changed leaf nets; every own check passes |
+| none (eighth pass) | 6c344c4 (flow) | SIGNOFF FAIL rainy_avg (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record | not run | the tree built by the tree stage for power (9.7 mW against 31.5 mW), SRAM subtrees, ECO fanout without diodes, trunk via stacks moved onto their pins; two double-width clock nets over the antenna rule |
 
 Release 1.1 holds the hand-off views below, built by `make handoff` from the release
 build at slow, typical and fast, and the documents: the plan (doc/plan.rst), the
@@ -148,10 +157,12 @@ holds every result and can be a link to a cache folder.
 | `make cts`, `make grt`, `make drt`, `make final`, `make eco`, `make eco2`, `make gds` | the back end, each from the stage before; global routing puts antenna diodes at the trunk's input pins; the two ECO rounds repair electrical rules, setup and hold in both modes and antennas on the routed database, with the clock nets that carry a non-default rule held out of their router and every clock net compared at the end |
 | `make compare-clock-wires CLOCK_WIRES_BEFORE=final CLOCK_WIRES_AFTER=eco` | the ECO rounds' comparison of clock wires between two saved databases, in build/rainy_avg/reports |
 | `make setup-paths SETUP_PATHS_EARLIER=final SETUP_PATHS_LATER=eco2` | the 20 worst setup paths of the later database timed on the earlier one, with the cells added, resized or moved on them, in build/rainy_avg/reports |
-| `make signoff` | builds to GDS, runs the whole sign-off with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`); on 12 threads, from the seventh pass's stages: 34 minutes to the routed database, 29 and 12 for the ECO rounds, about 47 for sign-off (43 of them DRC) and 6 for the own checks |
+| `make signoff` | builds to GDS, runs the whole sign-off with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`); on 12 threads, from the eighth pass's stages: about 34 minutes to the routed database, 34 and 32 for the ECO rounds, about 50 for sign-off (most of it DRC) and 6 for the own checks |
 | `make layout-picture` | the README's picture, runs/layout.png, from the final database |
 | `make handoff` | the hand-off views below, in build/rainy_avg/handoff |
 | `make integration-reports` | short excerpts for chip integration (timing, trunk layers, transition, skew, IR, current density) from `CHECKS_DB` and a whole sign-off run, in build/rainy_avg/reports/integration |
+| `make clock-power` | the clock network's power at typical by tree level, with the floor of the clock pins, from a sign-off run's layout, typical extraction and workload activity (`CLOCK_POWER_RUN`), in build/rainy_avg/reports/clock_power |
+| `make input-slack` | the worst setup and hold paths from the inputs at slow in func, with the long-life derates and without, for the integration notes |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through `signoff` |
 
