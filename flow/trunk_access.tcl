@@ -81,24 +81,8 @@ proc encode_trunk_wire {net items} {
   $encoder end
 }
 
-# The own clock-tree check's rule: within the pin-access distance of a pin, or inside
-# the outline of a cell on the net
-proc point_near_pins {x y boxes {outlines {}}} {
-  foreach box $outlines {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
-    }
-  }
-  foreach box $boxes {
-    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
-    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
-    if {max($dx, $dy) <= $::trunk_pin_access} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# The own clock-tree check's rule: a piece within the pin-access distance of a pin, or
+# inside the outline of a cell on the net
 proc piece_at_pins {x1 y1 x2 y2 boxes outlines} {
   foreach box $outlines {
     if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
@@ -221,7 +205,7 @@ proc fix_trunk_access {report_prefix} {
     }
     foreach stack $stacks {
       lassign $stack stack_x stack_y
-      if {[point_near_pins $stack_x $stack_y $boxes $outlines]} {
+      if {[piece_at_pins $stack_x $stack_y $stack_x $stack_y $boxes $outlines]} {
         continue
       }
       # Metal3 run from the stack back to a Via2 beside a pin
@@ -260,7 +244,7 @@ proc fix_trunk_access {report_prefix} {
         }
         lappend run [lindex $next 0]
         set end [lindex $next 1]
-        if {[llength [item_at $items Metal2 Via2* {*}$end]] && [point_near_pins {*}$end $boxes]} {
+        if {[llength [item_at $items Metal2 Via2* {*}$end]] && [piece_at_pins {*}$end {*}$end $boxes {}]} {
           set access $end
         }
       }
