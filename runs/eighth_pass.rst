@@ -381,10 +381,12 @@ Own checks
    * - four-state run (scripts/run_xprop.sh)
      - pass on the RTL and on the netlist
 
-The floorplan check now counts 105 units instead of 17, because the SRAM subtrees'
-88 cells have names that begin with ``u_`` (``u_lane1_u_bank0_u_sram_clock_l0_0_buf`` and
-so on) and the check reads such a name as a unit. The real units' figures are the
-read as before (the ratio unit's registers 64.3% in the west region, as in release 1.1).
+The floorplan check counted 105 units instead of 17 in that run, because the SRAM
+subtrees' 88 cells have names that begin with ``u_``
+(``u_lane1_u_bank0_u_sram_clock_l0_0_buf`` and so on) and the check read such a name
+as a unit before it looked for clock cells. It now takes a clock buffer as part of the
+tree whatever its name, and on the same database it lists 17 units and 1,333 clock
+tree cells, every other figure as before.
 
 What failed or was not checked
 ------------------------------

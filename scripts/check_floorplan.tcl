@@ -452,11 +452,13 @@ set clock_tree 0
 foreach inst [concat $macros $cells] {
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
     incr antenna
+  } elseif {[dict exists $clock_cells $inst] && ![string match *lgcp* [[$inst getMaster] getName]]} {
+    # Tree buffers whose names begin with a unit's prefix (an SRAM's subtree) stay in
+    # the tree, while a clock gate goes with its unit.
+    incr clock_tree
   } elseif {[regexp {^(u_[^./]+)} [$inst getName] -> unit]} {
     regsub {_[0-9]+$} $unit {_*} unit
     dict set owner $inst $unit
-  } elseif {[dict exists $clock_cells $inst]} {
-    incr clock_tree
   } else {
     dict set unnamed $inst 1
   }

@@ -108,7 +108,6 @@ jobs:
 | antennas on two double-width clock nets | clk_out_gates_0 and clk_front_gates_1, Metal4 ratio 286.75 and 259.00 against 200 (sign-off antenna fails) | their far loads are now a balance chain's buf_2, and the ECO rounds hold rule nets out of their antenna repair; flow/drt.tcl now repairs antennas before any wire is held, not yet through a whole run |
 | setup margin | +0.309 ns against the target of +0.35 ns; the first ECO round lost 0.144 ns | a hold delay cell (0.638 ns) after u_rx_gate.join_a[22]/Q, which also feeds setup-critical paths; hold repair keeps only 0.10 ns of setup |
 | utilization | 50.4% against release 1.1's 52.1% (target about 52%, met) | the cell area fell by 71,700 um2, nearly all of it in the tree; keeping the figure would need cells that serve no function |
-| SRAM subtree cell names | 88 cells named u_lane*_u_bank*_u_sram_clock_* | the floorplan check reads any name that starts with u_ as a unit, so it lists 105 units instead of 17; the figures of the real units are unchanged |
 | units held to regions | no fences; ratio unit's registers 64.3% in the west region | the installed placer diverges with regions (GPL-0304); doc/plan.rst, Unit placement |
 
 ## Release
