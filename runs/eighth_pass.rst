@@ -386,7 +386,7 @@ subtrees' 88 cells have names that begin with ``u_``
 (``u_lane1_u_bank0_u_sram_clock_l0_0_buf`` and so on) and the check read such a name
 as a unit before it looked for clock cells. It now takes a clock buffer as part of the
 tree whatever its name, and on the same database it lists 17 units and 1,333 clock
-tree cells, every other figure as before.
+tree cells, and every item passes as before.
 
 What failed or was not checked
 ------------------------------
