@@ -274,8 +274,10 @@ own, before any wire is held, as the ECO rounds do for signal nets. A trial of t
 this pass's global route (3 threads, so its route differs in detail) left the same
 12 nets after its first route, clk_out_gates_0 and clk_front_gates_1 among them. After
 one round of diodes and routing only one signal net (net4786, ratio 302.68) was over
-the rule, and the two clock nets were clean. The trial's second round was still
-routing when this record was written.
+the rule, and the two clock nets were clean; after the second, no net was over it.
+The trial ended with 0 router violations and +0.452 ns of setup at slow and
++0.012 ns of hold at fast on the flow's extraction, against +0.453 and +0.011 ns for
+this pass's routed stage.
 This change has not been through a whole run.
 
 Smaller findings
@@ -392,7 +394,8 @@ What failed or was not checked
 ------------------------------
 
 - Sign-off's antenna check failed on two double-width clock nets, as above. The fix
-  in the detailed-route stage has had only the trial above, not a whole run.
+  in the detailed-route stage has had only the trial above (antennas 12, 1, then 0
+  nets), not a whole run.
 - Setup after both rounds is +0.309 ns against the target of +0.35 ns, and the first
   round lost 0.144 ns against the limit of 0.10 ns, from a hold delay cell (above).
 - No release run, hand-off views, integration excerpts or layout picture were made

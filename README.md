@@ -35,8 +35,9 @@ run ended in
 
 It failed only on antennas, on two double-width clock nets that the ECO rounds hold
 and so cannot repair, and is therefore not a release. The flow now repairs antennas
-at detailed routing, before any clock wire is held; that change has not yet been
-through a whole run.
+at detailed routing, before any clock wire is held. In a trial of that stage on the
+eighth pass's global route no net was left over the rule after two rounds, but the
+change has not yet been through a whole run.
 
 ## Targets and results
 
