@@ -17,12 +17,16 @@ set ::fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8}
 # Floorplan
 # Final cell area is taken as the synthesized area with scan flops plus cell_growth for
 # the clock tree and repair. The core holds that and the macros at target_utilization.
+# The eighth pass grew 758,476 um2 of synthesized and scan cells to 907,033 um2 in the
+# final layout, and 865,159 um2 of them were there once placement was repaired.
 set ::target_utilization 0.52
-set ::utilization_tolerance 0.03
-set ::cell_growth 0.28
-# Placement repair brings about 13 points of that growth, so about 5% is left for the
-# clock tree and hold repair once placement is repaired.
-set ::placed_cell_growth 0.05
+set ::cell_growth 0.196
+set ::placed_cell_growth 0.048
+# The final layout must land within a point of the target. A repaired placement is
+# judged with the growth still to come, which the hold repair can move, so it gets half
+# a point more.
+set ::utilization_tolerance 0.01
+set ::placed_utilization_tolerance 0.015
 set ::aspect_ratio 1.5
 # Margins are whole sites across and whole rows up, so that the core is not trimmed.
 set ::core_margin_x 10.08

@@ -78,12 +78,13 @@ foreach inst $macros {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set projected [expr {($cell_area * (1 + $growth) + $macro_area) / $core_area}]
+set tolerance [expr {$growth == 0 ? $::utilization_tolerance : $::placed_utilization_tolerance}]
 result utilization \
-  [expr {abs($projected - $target_utilization) <= $::utilization_tolerance \
+  [expr {abs($projected - $target_utilization) <= $tolerance \
     && $::target_utilization == $target_utilization}] \
-  [format "%.1f%% now, %.1f%% with %.0f%% cell growth, target %.0f%% +/- %.0f points" \
+  [format "%.2f%% now, %.2f%% with %.1f%% cell growth, target %.0f%% +/- %.1f points" \
     [expr {100 * $utilization}] [expr {100 * $projected}] [expr {100 * $growth}] \
-    [expr {100 * $target_utilization}] [expr {100 * $::utilization_tolerance}]]
+    [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
 
 # Aspect ratio
 set aspect [expr {double([$core dx]) / [$core dy]}]
