@@ -198,6 +198,70 @@ proc open_nets {} {
   return [lsort -unique $nets]
 }
 
+# Detailed route of a stage
+# With held set, the routed clock nets with a non-default rule keep their wires
+# through the route (clock_wires.tcl).
+proc route_stage {stage held} {
+  if {$held} {
+    hold_clock_wires
+  }
+  detailed_route -or_seed $::route_seed -output_drc $::out_dir/reports/${stage}_violations.rpt -verbose 1
+  if {$held} {
+    release_clock_wires
+  }
+}
+
+# Antenna rounds
+# Every net over the rule gets its diodes and the router runs again, up to three
+# times. Only the diodes move in legalization. Returns the nets left over the rule.
+proc antenna_rounds {stage held} {
+  set block [ord::get_db_block]
+  set report $::out_dir/reports/${stage}_antenna.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas -report_file $report]
+    puts "$stage: antenna round $round, $antenna_nets nets"
+    if {$antenna_nets == 0} {
+      break
+    }
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+      }
+    }
+
+    # A diode on a held clock net is fine, but the repair stops on a dont_touch net.
+    set clock_nets {}
+    if {$held} {
+      foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend clock_nets $net
+        }
+      }
+      hold_clock_wires 0
+    }
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
+    if {$held} {
+      release_clock_wires 0
+    }
+    foreach net $clock_nets {
+      $net setDoNotTouch 1
+    }
+
+    foreach inst $placed {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    route_stage $stage $held
+  }
+  return [check_antennas -report_file $report]
+}
+
 # Violations in the detailed router's report
 proc route_violations {file} {
   set count 0

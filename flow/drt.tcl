@@ -22,39 +22,14 @@ if {![grt::have_routes]} {
   error "drt: no global route in grt.odb"
 }
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
-detailed_route -or_seed $::route_seed -output_drc $reports/drt_violations.rpt -verbose 1
+route_stage drt 0
 
 # Antenna rounds
 # The ECO rounds hold the clock nets with a non-default rule, so they cannot give
 # those nets a diode. In the eighth pass two double-width nets into a balance chain's
-# buf_2 left the rounds over the Metal4 ratio (286.75 and 259.00 against 200). Every
-# net over the rule gets its diodes here, before any wire is held, and the router
-# runs again, up to three times. Only the diodes move in legalization.
-set block [ord::get_db_block]
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_nets [check_antennas -report_file $reports/drt_antenna.rpt]
-  puts "drt: antenna round $round, $antenna_nets nets"
-  if {$antenna_nets == 0} {
-    break
-  }
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-    }
-  }
-  repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  detailed_route -or_seed $::route_seed -output_drc $reports/drt_violations.rpt -verbose 1
-}
-check_antennas -report_file $reports/drt_antenna.rpt
+# buf_2 left the rounds over the Metal4 ratio (286.75 and 259.00 against 200), so every
+# net over the rule gets its diodes here, before any wire is held.
+set antenna_nets [antenna_rounds drt 0]
 
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage drt
@@ -66,4 +41,5 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   -fields {slew capacitance fanout} > $reports/drt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
   > $reports/drt_hold.rpt
-report_stage drt "router violations [route_violations $reports/drt_violations.rpt]"
+report_stage drt "router violations [route_violations $reports/drt_violations.rpt]" \
+  "antenna nets $antenna_nets"

@@ -18,9 +18,15 @@ file mkdir $reports
 # Margins
 # In the fourth pass the routed result came out below the round's own view by up to
 # 0.029 ns of hold and 0.060 ns of setup, so hold is repaired to 0.05 ns and setup to
-# 0.10 ns, and hold repair keeps 0.10 ns of setup.
+# 0.10 ns.
 set hold_margin 0.05
 set setup_margin 0.10
+# Hold repair takes the first driver on the path whose loads can bear a delay cell
+# within its setup margin. At 0.10 ns the eighth pass put a 0.64 ns delay cell on the
+# join register's Q, ahead of the squaring multiplier, to fix a scan input two levels
+# on, and setup fell from 0.453 to 0.309 ns. Hold repair therefore keeps the setup
+# target of 0.35 ns, and the delay lands on the scan input's own buffer.
+set hold_setup_margin 0.35
 # The fifth pass ended with a data pin at 0.720 ns of slew against 0.75 ns, at the far
 # load of a routed net with 0.21 pF of wire, which repair_design with its 10% margin
 # left as it was. The routed nets that repair_long_nets buffers are therefore judged
@@ -243,13 +249,13 @@ repair_long_nets $eco_to
 set_max_transition $slew_limit [current_design]
 hold_test_ports
 repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_utilization
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
   -max_utilization $::repair_utilization
 
 release_test_ports
 read_sdc $::shift_sdc_file
 report_stage ${eco_to}_shift_start
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
   -max_utilization $::repair_utilization
 unset_case_analysis [get_ports test_mode]
 read_sdc $::sdc_file
@@ -320,52 +326,11 @@ puts "$eco_to: $changed nets changed, $destroyed old wires destroyed"
 global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
 
 # Detailed route, then antenna rounds
-# Rerouted nets can break the antenna rule again, so diodes are added and the router
-# runs again, up to three times. Only the diodes move in legalization. The routed
-# clock nets with a non-default rule are held out of each route and the antenna
-# repair, and keep their wires (clock_wires.tcl).
-hold_clock_wires
-detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
-release_clock_wires
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_nets [check_antennas -report_file $reports/${eco_to}_antenna.rpt]
-  puts "$eco_to: antenna round $round, $antenna_nets nets"
-  if {$antenna_nets == 0} {
-    break
-  }
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-    }
-  }
-  # A diode on a clock net is fine, but the router's repair stops on a dont_touch net.
-  set clock_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      $net setDoNotTouch 0
-      lappend clock_nets $net
-    }
-  }
-  hold_clock_wires 0
-  repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
-  release_clock_wires 0
-  foreach net $clock_nets {
-    $net setDoNotTouch 1
-  }
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  hold_clock_wires
-  detailed_route -or_seed $::route_seed -output_drc $reports/${eco_to}_violations.rpt -verbose 1
-  release_clock_wires
-}
-check_antennas -report_file $reports/${eco_to}_antenna.rpt
+# Rerouted nets can break the antenna rule again. The routed clock nets with a
+# non-default rule are held out of each route and the antenna repair, and keep their
+# wires.
+route_stage $eco_to 1
+set antenna_nets [antenna_rounds $eco_to 1]
 
 # Clock wires
 # Every clock net with a non-default rule must have the wires recorded at the start
@@ -400,6 +365,7 @@ report_check_types -max_slew -violators > $reports/${eco_to}_slew_margin.rpt
 set_max_transition $slew_limit [current_design]
 set open_after [open_nets]
 report_stage $eco_to "open nets [llength $open_after] $open_after" "router violations [route_violations $reports/${eco_to}_violations.rpt]" \
+  "antenna nets $antenna_nets" \
   "cells added [expr {[cell_count] - $cells_before}]" \
   "nets changed $changed" \
   "run time [expr {[clock seconds] - $start}] s"
