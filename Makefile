@@ -114,8 +114,8 @@ $(eval $(call stage,drt,grt.odb,$(BACKEND)))
 $(eval $(call stage,final,drt.odb,$(BACKEND)))
 
 # Hold repair on the routed database, the last stage before sign-off
-$(eval $(call stage,eco,final.odb,$(BACKEND) flow/clock_wires.tcl,ECO_FROM ECO_TO))
-$(eval $(call stage,eco2,eco.odb,$(BACKEND) flow/eco.tcl flow/clock_wires.tcl))
+$(eval $(call stage,eco,final.odb,$(BACKEND) flow/clock_wires.tcl flow/trunk_access.tcl,ECO_FROM ECO_TO))
+$(eval $(call stage,eco2,eco.odb,$(BACKEND) flow/eco.tcl flow/clock_wires.tcl flow/trunk_access.tcl))
 
 # GDS from the final DEF
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so that file
