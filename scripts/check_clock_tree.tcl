@@ -28,9 +28,11 @@ set root_gates {u_cg_ratio u_cg_lane_n u_cg_lane_s u_cg_out}
 set trunk_layers {Metal4 Metal5}
 set trunk_width_factor 2.0
 # Wires of a trunk net off Metal4 and Metal5 are allowed only as the via stack and
-# landing metal at one of its pins: within this distance of the pin, or inside the
-# outline of the cell whose pin it reaches.
-set pin_access_um 3.0
+# landing metal at one of its pins, so each such piece must lie wholly within this
+# distance of one pin shape. The stack's cuts sit over the pin, and a landing that
+# encloses its 0.19 um cut and meets the kit's minimum area (0.144 um2, 0.72 um at
+# 0.20 um) reaches at most 0.575 um from the cut's centre.
+set pin_access_um 0.6
 
 set failures 0
 proc result {status name detail} {
@@ -428,42 +430,45 @@ if {[info exists trees(clk)]} {
   }
 }
 
-proc pin_boxes {net} {
-  set boxes {}
+# Pin shapes of a net in the block's coordinates, ports as their boxes
+proc pin_shapes {net} {
+  set shapes {}
   foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        switch $orient {
+          R0 {lappend shapes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]}
+          MX {lappend shapes [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]]}
+          MY {lappend shapes [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]]}
+          R180 {lappend shapes [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] \
+            [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]]}
+          default {error "pin_shapes: [$inst getName] has orientation $orient"}
+        }
+      }
+    }
   }
   foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
+    set box [$bterm getBBox]
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  return $boxes
+  return $shapes
 }
 
-proc cell_outlines {net} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [[$iterm getInst] getBBox]
+# Distance by which a shape reaches beyond the nearest pin shape that holds it
+proc pin_reach {shape pins} {
+  set reach 1e12
+  foreach pin $pins {
+    lassign $pin x1 y1 x2 y2
+    set beyond [expr {max(0, $x1 - [$shape xMin], [$shape xMax] - $x2, $y1 - [$shape yMin], [$shape yMax] - $y2)}]
+    set reach [expr {min($reach, $beyond)}]
   }
-  return $boxes
-}
-proc inside_cell {shape outlines} {
-  foreach box $outlines {
-    if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] \
-        && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc near_pin {shape boxes limit} {
-  foreach box $boxes {
-    set dx [expr {max(0, [$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax])}]
-    set dy [expr {max(0, [$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax])}]
-    if {max($dx, $dy) <= $limit} {
-      return 1
-    }
-  }
-  return 0
+  return $reach
 }
 
 proc minimum_width {layer} {
@@ -476,8 +481,7 @@ proc wire_problems {net} {
   if {$wire eq "NULL"} {
     return [list "[$net getName] has no wires"]
   }
-  set boxes [pin_boxes $net]
-  set outlines [cell_outlines $net]
+  set pins [pin_shapes $net]
   set limit [expr {round($::pin_access_um * $::dbu)}]
   set problems {}
   set paths [odb::dbWirePathItr]
@@ -495,12 +499,14 @@ proc wire_problems {net} {
       if {$layer in $::trunk_layers && $width >= [minimum_width $layer]} {
         continue
       }
-      if {[near_pin $shape $boxes $limit] || [inside_cell $shape $outlines]} {
+      set reach [pin_reach $shape $pins]
+      if {$reach <= $limit} {
         continue
       }
-      lappend problems [format "%s has %.2f um wide wire on %s at (%.1f, %.1f)" [$net getName] \
-        [expr {double($width) / $::dbu}] $layer [expr {double([$shape xMin]) / $::dbu}] \
-        [expr {double([$shape yMin]) / $::dbu}]]
+      lappend problems [format "%s has %.2f um of %s at %.2f um wide from (%.2f, %.2f), %.2f um beyond its nearest pin" \
+        [$net getName] [expr {double(max([$shape getDX], [$shape getDY])) / $::dbu}] $layer \
+        [expr {double($width) / $::dbu}] [expr {double([$shape xMin]) / $::dbu}] \
+        [expr {double([$shape yMin]) / $::dbu}] [expr {double($reach) / $::dbu}]]
     }
   }
   return $problems
@@ -536,10 +542,13 @@ set trunk_names {}
 foreach net $trunk {
   lappend trunk_names [$net getName]
 }
-set judged [expr {$routed ? "wires only on [join $trunk_layers { and }] away from pins and their cells, widths at least [join $widths { and }]" \
+set judged [expr {$routed ? "wires only on [join $trunk_layers { and }] more than $pin_access_um um from a pin shape, widths at least [join $widths { and }]" \
   : "non-default rule widths at least [join $widths { and }]"}]
 result [expr {[llength $trunk_problems] || [llength $trunk] == 0 ? "FAIL" : "PASS"}] trunk \
-  "[llength $trunk] nets ([some $trunk_names 6]), $judged[expr {[llength $trunk_problems] ? "; [some $trunk_problems 4]" : ""}]"
+  "[llength $trunk] nets ([some $trunk_names 6]), $judged[expr {[llength $trunk_problems] ? "; [llength $trunk_problems] problems: [some $trunk_problems 4]" : ""}]"
+foreach problem [lrange $trunk_problems 4 end] {
+  result NOTE trunk $problem
+}
 if {!$routed} {
   result NOTE trunk_layers "the trunk's layers are judged on its wires, once routed"
 }
