@@ -2,8 +2,10 @@
 # The detailed router can reach a trunk pin on Metal3 and climb to Metal4 and Metal5
 # some way off. In the eighth pass it left 16.8 um of Metal3 on clk_trunk from
 # clk_front_buf/A to a via stack at x = 50.4 um, where the trunk rule allows only the
-# via stack and landing metal at the pin. Such a stack moves onto the pin's own Via2,
-# and the Metal3 run from there becomes Metal5 at the rule's width on the same line.
+# via stack and landing metal at the pin. Every Metal3 run from a pin's Via2 to a via
+# stack that is not wholly pin access gets a stack on that Via2, and the run becomes
+# Metal5 at the rule's width on the same line. The old stack goes where nothing else
+# lands on it, and stays where it also serves a pin or other Metal3.
 # The net's routed text comes from a DEF of the same database, because the Tcl wire
 # decoder cannot read the router's patches, and the wire is encoded again from it.
 
@@ -81,22 +83,125 @@ proc encode_trunk_wire {net items} {
   $encoder end
 }
 
-# The own clock-tree check's rule: a piece within the pin-access distance of a pin, or
-# inside the outline of a cell on the net
-proc piece_at_pins {x1 y1 x2 y2 boxes outlines} {
-  foreach box $outlines {
-    if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
-      return 1
+# The own clock-tree check's rule: a piece off Metal4 and Metal5 is pin access when it
+# lies wholly within this distance of one pin shape (0.6 um, from the via stack's
+# minimum-area landing metal).
+set ::trunk_pin_access 600
+
+# Pin shapes of a net in the block's coordinates, ports as their boxes
+proc trunk_pin_shapes {net} {
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        switch $orient {
+          R0 {lappend shapes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]}
+          MX {lappend shapes [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]]}
+          MY {lappend shapes [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]]}
+          R180 {lappend shapes [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] \
+            [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]]}
+          default {error "trunk_access: [$inst getName] has orientation $orient"}
+        }
+      }
     }
   }
-  foreach box $boxes {
-    set dx [expr {max(0, [$box xMin] - $x2, $x1 - [$box xMax])}]
-    set dy [expr {max(0, [$box yMin] - $y2, $y1 - [$box yMax])}]
-    if {max($dx, $dy) <= $::trunk_pin_access} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $shapes
+}
+
+proc piece_at_pins {x1 y1 x2 y2 pins} {
+  foreach pin $pins {
+    lassign $pin pin_x1 pin_y1 pin_x2 pin_y2
+    if {max($pin_x1 - $x1, $x2 - $pin_x2, $pin_y1 - $y1, $y2 - $pin_y2) <= $::trunk_pin_access} {
       return 1
     }
   }
   return 0
+}
+
+# A wire segment of 0.20 um as a box
+proc segment_at_pins {item pins} {
+  lassign [dict get $item points] first second
+  return [piece_at_pins [expr {min([lindex $first 0], [lindex $second 0]) - 100}] \
+    [expr {min([lindex $first 1], [lindex $second 1]) - 100}] \
+    [expr {max([lindex $first 0], [lindex $second 0]) + 100}] \
+    [expr {max([lindex $first 1], [lindex $second 1]) + 100}] $pins]
+}
+
+proc is_segment {item layer} {
+  return [expr {[dict get $item layer] eq $layer && [dict get $item via] eq "" \
+    && [dict get $item rect] eq "" && [llength [dict get $item points]] == 2}]
+}
+
+# Segments on a layer with an end at a point
+proc segments_at {items layer x y} {
+  set found {}
+  set index 0
+  foreach item $items {
+    if {[is_segment $item $layer]} {
+      foreach point [dict get $item points] {
+        if {[lrange $point 0 1] eq [list $x $y]} {
+          lappend found $index
+          break
+        }
+      }
+    }
+    incr index
+  }
+  return $found
+}
+
+proc patches_at {items layer x y} {
+  set found {}
+  set index 0
+  foreach item $items {
+    if {[dict get $item layer] eq $layer && [dict get $item rect] ne "" \
+        && [lrange [lindex [dict get $item points] 0] 0 1] eq [list $x $y]} {
+      lappend found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+# Metal3 runs from a via stack to a pin's Via2, each as the end point and the
+# segments on the way
+proc runs_to_pins {items stack pins} {
+  set runs {}
+  set open [list [list $stack {}]]
+  while {[llength $open]} {
+    set open [lassign $open entry]
+    lassign $entry end run
+    if {[llength $run] >= 20} {
+      continue
+    }
+    foreach index [segments_at $items Metal3 {*}$end] {
+      if {$index in $run} {
+        continue
+      }
+      lassign [dict get [lindex $items $index] points] first second
+      set next [expr {[lrange $first 0 1] eq $end ? [lrange $second 0 1] : [lrange $first 0 1]}]
+      if {$next eq $stack} {
+        continue
+      }
+      set path [concat $run $index]
+      if {[llength [item_at $items Metal2 Via2* {*}$next]] && [piece_at_pins {*}$next {*}$next $pins]} {
+        lappend runs [list $next $path]
+      } else {
+        lappend open [list $next $path]
+      }
+    }
+  }
+  return $runs
 }
 
 proc item_at {items layer via_pattern x y} {
@@ -173,21 +278,14 @@ proc fix_trunk_access {report_prefix} {
   file delete $def_file
   set out [open ${report_prefix}_trunk_access.rpt w]
   set moved 0
+  set left 0
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"} {
       continue
     }
     set name [$net getName]
-    set boxes {}
-    set outlines {}
-    foreach iterm [$net getITerms] {
-      lappend boxes [$iterm getBBox]
-      lappend outlines [[$iterm getInst] getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
+    set pins [trunk_pin_shapes $net]
     set items [trunk_wire_items $text $name]
     set metal5_ext ""
     foreach item $items {
@@ -197,80 +295,64 @@ proc fix_trunk_access {report_prefix} {
       }
     }
     set changed 0
-    set stacks {}
-    foreach item $items {
-      if {[dict get $item layer] eq "Metal3" && [string match Via3* [dict get $item via]]} {
-        lappend stacks [lrange [lindex [dict get $item points] 0] 0 1]
-      }
-    }
-    foreach stack $stacks {
-      lassign $stack stack_x stack_y
-      if {[piece_at_pins $stack_x $stack_y $stack_x $stack_y $boxes $outlines]} {
-        continue
-      }
-      # Metal3 run from the stack back to a Via2 beside a pin
-      set segments {}
-      set index 0
+    set refused {}
+    set refusals {}
+
+    # One run at a time, since each move changes the items
+    for {set round 0} {$round < 20} {incr round} {
+      set found ""
       foreach item $items {
-        if {[dict get $item layer] eq "Metal3" && [dict get $item via] eq "" && [dict get $item rect] eq "" \
-            && [llength [dict get $item points]] == 2} {
-          lappend segments $index
+        if {[dict get $item layer] ne "Metal3" || ![string match Via3* [dict get $item via]]} {
+          continue
         }
-        incr index
-      }
-      set run {}
-      set end [list $stack_x $stack_y]
-      set access ""
-      for {set step 0} {$step < 20 && $access eq ""} {incr step} {
-        set next ""
-        foreach index $segments {
-          if {$index in $run} {
-            continue
+        set stack [lrange [lindex [dict get $item points] 0] 0 1]
+        set all_runs [runs_to_pins $items $stack $pins]
+        set runs {}
+        foreach run $all_runs {
+          if {[list $stack [lindex $run 0]] ni $refused} {
+            lappend runs $run
           }
-          lassign [dict get [lindex $items $index] points] first second
-          set first [lrange $first 0 1]
-          set second [lrange $second 0 1]
-          if {$first eq $end} {
-            set next [list $index $second]
-          } elseif {$second eq $end} {
-            set next [list $index $first]
+        }
+        set off_pin 0
+        foreach index [segments_at $items Metal3 {*}$stack] {
+          if {![segment_at_pins [lindex $items $index] $pins]} {
+            set off_pin 1
           }
-          if {$next ne ""} {
+        }
+        if {[llength $all_runs] == 0 && $off_pin} {
+          puts $out "$name: via stack at ([join $stack {, }]) has Metal3 off its pins, and no Metal3 run leads it to a pin's Via2"
+          error "trunk_access: $name has Metal3 off its pins at a via stack at ([join $stack {, }]) that cannot be moved"
+        }
+        # A run whose pieces all lie within the pin-access distance stays as it is.
+        foreach run $runs {
+          foreach index [lindex $run 1] {
+            if {![segment_at_pins [lindex $items $index] $pins]} {
+              set found [list $stack {*}$run]
+              break
+            }
+          }
+          if {$found ne ""} {
             break
           }
         }
-        if {$next eq ""} {
+        if {$found ne ""} {
           break
         }
-        lappend run [lindex $next 0]
-        set end [lindex $next 1]
-        if {[llength [item_at $items Metal2 Via2* {*}$end]] && [piece_at_pins {*}$end {*}$end $boxes {}]} {
-          set access $end
-        }
       }
-      # The run is left as it is where the own check takes each of its pieces for pin
-      # access (a piece within the distance of a pin or inside a cell on the net).
-      set off_pin 0
-      foreach index $run {
-        lassign [dict get [lindex $items $index] points] first second
-        set x1 [expr {min([lindex $first 0], [lindex $second 0]) - 100}]
-        set y1 [expr {min([lindex $first 1], [lindex $second 1]) - 100}]
-        set x2 [expr {max([lindex $first 0], [lindex $second 0]) + 100}]
-        set y2 [expr {max([lindex $first 1], [lindex $second 1]) + 100}]
-        if {![piece_at_pins $x1 $y1 $x2 $y2 $boxes $outlines]} {
-          set off_pin 1
-        }
+      if {$found eq ""} {
+        break
       }
-      if {!$off_pin && $access ne ""} {
-        continue
-      }
-      if {$access eq "" || $metal5_ext eq ""} {
-        puts $out "$name: via stack at ($stack_x, $stack_y) is off its pins, and no Metal3 run leads it to a pin's Via2"
-        error "trunk_access: $name has a via stack off its pins at ($stack_x, $stack_y) that cannot be moved"
-      }
+      lassign $found stack access run
+      lassign $stack stack_x stack_y
       lassign $access access_x access_y
+      if {$metal5_ext eq ""} {
+        set metal5_ext [expr {[[$rule getLayerRule [$tech findLayer Metal5]] getWidth] / 2}]
+      }
 
       # New shapes, checked against other nets before any change
+      # A run that would come too close to another net stays on Metal3 and is reported,
+      # and the own clock-tree check then fails on it.
+      set conflict ""
       set half [expr {[[$rule getLayerRule [$tech findLayer Metal5]] getWidth] / 2}]
       set spacing [[$rule getLayerRule [$tech findLayer Metal5]] getSpacing]
       foreach index $run {
@@ -281,32 +363,51 @@ proc fix_trunk_access {report_prefix} {
           [expr {max([lindex $first 1], [lindex $second 1]) + $half}]]
         set others [shapes_near Metal5 $box $spacing $name]
         if {[llength $others]} {
-          error "trunk_access: Metal5 for $name at $box would come within $spacing of $others"
+          set conflict "Metal5 at $box would come within $spacing of [join $others {, }]"
         }
       }
       set metal4_spacing [[$rule getLayerRule [$tech findLayer Metal4]] getSpacing]
       set pad [list [expr {$access_x - 600}] [expr {$access_y - 600}] [expr {$access_x + 600}] [expr {$access_y + 600}]]
       set others [shapes_near Metal4 $pad $metal4_spacing $name]
       if {[llength $others]} {
-        error "trunk_access: a Metal4 pad for $name at ($access_x, $access_y) would come within $metal4_spacing of $others"
+        set conflict "a Metal4 pad at the pin would come within $metal4_spacing of [join $others {, }]"
+      }
+      if {$conflict ne ""} {
+        lappend refused [list $stack $access]
+        lappend refusals [list [dict get [lindex $items [lindex $run 0]] points] \
+          [format "%s: Metal3 run from the pin's Via2 at (%.3f, %.3f) to the via stack at (%.3f, %.3f) left in place, %s" \
+            $name [to_micron $access_x] [to_micron $access_y] [to_micron $stack_x] [to_micron $stack_y] $conflict]]
+        continue
       }
 
-      # Items out: the Metal3 run, the stack and the patches on it
-      set dropped $run
-      foreach layer {Metal3 Metal4} pattern {Via3* Via4*} {
-        lappend dropped {*}[item_at $items $layer $pattern $stack_x $stack_y]
-      }
-      set patches {}
-      set index 0
-      foreach item $items {
-        if {[dict get $item rect] ne "" && [lrange [lindex [dict get $item points] 0] 0 1] eq [list $stack_x $stack_y]} {
-          lappend dropped $index
-          lappend patches $item
+      # What the stack keeps
+      # Its Via3 stays where the stack also lands on a pin's Via2 or other Metal3, and
+      # then its Via4 takes the new Metal5 down, as it does where Metal4 wire arrives.
+      set via3_items [item_at $items Metal3 Via3* $stack_x $stack_y]
+      set via4_items [item_at $items Metal4 Via4* $stack_x $stack_y]
+      set via3 [dict get [lindex $items [lindex $via3_items 0]] via]
+      set via4 [expr {[llength $via4_items] ? [dict get [lindex $items [lindex $via4_items 0]] via] : "Via4_YX"}]
+      set other_metal3 0
+      foreach index [segments_at $items Metal3 $stack_x $stack_y] {
+        if {$index ni $run} {
+          set other_metal3 1
         }
-        incr index
       }
-      set via3 [dict get [lindex $items [lindex [item_at $items Metal3 Via3* $stack_x $stack_y] 0]] via]
-      set via4 [dict get [lindex $items [lindex [item_at $items Metal4 Via4* $stack_x $stack_y] 0]] via]
+      set keep_via3 [expr {$other_metal3 || [llength [item_at $items Metal2 Via2* $stack_x $stack_y]]}]
+      set keep_via4 [expr {$keep_via3 || [llength [segments_at $items Metal4 $stack_x $stack_y]]}]
+      set dropped $run
+      set patches {}
+      foreach layer {Metal3 Metal4} keep [list $keep_via3 $keep_via4] via_items [list $via3_items $via4_items] {
+        foreach index [patches_at $items $layer $stack_x $stack_y] {
+          lappend patches [lindex $items $index]
+          if {!$keep} {
+            lappend dropped $index
+          }
+        }
+        if {!$keep} {
+          lappend dropped {*}$via_items
+        }
+      }
       set kept {}
       set index 0
       foreach item $items {
@@ -315,14 +416,44 @@ proc fix_trunk_access {report_prefix} {
         }
         incr index
       }
-
-      # Items in: the stack on the pin's Via2, its patches, and the run on Metal5
-      lappend kept [dict create layer Metal3 taper 0 points [list [list $access_x $access_y ""]] via $via3 rect ""]
-      lappend kept [dict create layer Metal4 taper 0 points [list [list $access_x $access_y ""]] via $via4 rect ""]
-      foreach patch $patches {
-        dict set patch points [list [list $access_x $access_y ""]]
-        lappend kept $patch
+      if {$keep_via4 && [llength $via4_items] == 0} {
+        lappend kept [dict create layer Metal4 taper 0 points [list [list $stack_x $stack_y ""]] via $via4 rect ""]
       }
+
+      # Stack on the pin's Via2
+      # A pin that already carries a stack keeps it as it is.
+      foreach layer {Metal3 Metal4} via [list $via3 $via4] {
+        if {[llength [item_at $kept $layer [string map {Metal Via} $layer]* $access_x $access_y]] == 0} {
+          lappend kept [dict create layer $layer taper 0 points [list [list $access_x $access_y ""]] via $via rect ""]
+        }
+      }
+
+      # Minimum-area patches
+      # Metal3 and Metal4 between stacked cuts with no wire of their own need a patch,
+      # at both ends of the run, shaped as the router's.
+      foreach point [list $access $stack] {
+        foreach layer {Metal3 Metal4} {
+          set cuts [llength [item_at $kept Metal3 Via3* {*}$point]]
+          if {$layer eq "Metal4"} {
+            incr cuts [llength [item_at $kept Metal4 Via4* {*}$point]]
+          }
+          if {$cuts == 0 || [llength [segments_at $kept $layer {*}$point]] \
+              || [llength [patches_at $kept $layer {*}$point]]} {
+            continue
+          }
+          set patch [dict create layer $layer taper 1 points {} via "" \
+            rect [expr {$layer eq "Metal3" ? {-570 -100 0 100} : {-100 -570 100 0}}]]
+          foreach item $patches {
+            if {[dict get $item layer] eq $layer} {
+              set patch $item
+            }
+          }
+          dict set patch points [list [list {*}$point ""]]
+          lappend kept $patch
+        }
+      }
+
+      # Run on Metal5
       set length 0
       foreach index $run {
         lassign [dict get [lindex $items $index] points] first second
@@ -334,14 +465,29 @@ proc fix_trunk_access {report_prefix} {
       set items $kept
       set changed 1
       incr moved
-      puts $out [format "%s: via stack moved from (%.3f, %.3f) to the pin's Via2 at (%.3f, %.3f), %.2f um of Metal3 now Metal5" \
-        $name [to_micron $stack_x] [to_micron $stack_y] [to_micron $access_x] [to_micron $access_y] [to_micron $length]]
+      puts $out [format "%s: %.2f um of Metal3 from the pin's Via2 at (%.3f, %.3f) to the via stack at (%.3f, %.3f) now Metal5, with a stack on the pin%s" \
+        $name [to_micron $length] [to_micron $access_x] [to_micron $access_y] [to_micron $stack_x] [to_micron $stack_y] \
+        [expr {$keep_via3 ? ", the old stack kept" : ", the old stack removed"}]]
     }
     if {$changed} {
       encode_trunk_wire $net $items
     }
+
+    # Refused runs that no move from their other end has taken
+    set reported {}
+    foreach refusal $refusals {
+      lassign $refusal points line
+      foreach item $items {
+        if {[is_segment $item Metal3] && [dict get $item points] eq $points && $points ni $reported} {
+          lappend reported $points
+          puts $out $line
+          incr left
+          break
+        }
+      }
+    }
   }
-  puts $out "trunk access: $moved via stacks moved"
+  puts $out "trunk access: $moved Metal3 runs moved, $left left in place"
   close $out
   puts [exec cat ${report_prefix}_trunk_access.rpt]
   return $moved
