@@ -16,17 +16,18 @@ set reports $::out_dir/reports
 file mkdir $reports
 
 # Margins
-# In the fourth pass the routed result came out below the round's own view by up to
-# 0.029 ns of hold and 0.060 ns of setup, so hold is repaired to 0.05 ns and setup to
-# 0.10 ns.
+# The rounds aim at 0.35 ns of setup at slow. In the fourth pass the routed result
+# came out below the round's own view by up to 0.029 ns of hold and 0.060 ns of
+# setup, so hold is repaired to 0.05 ns and setup to 0.41 ns.
 set hold_margin 0.05
-set setup_margin 0.10
+set setup_target 0.35
+set setup_margin 0.41
 # Hold repair takes the first driver on the path whose loads can bear a delay cell
 # within its setup margin. At 0.10 ns the eighth pass put a 0.64 ns delay cell on the
 # join register's Q, ahead of the squaring multiplier, to fix a scan input two levels
 # on, and setup fell from 0.453 to 0.309 ns. Hold repair therefore keeps the setup
-# target of 0.35 ns, and the delay lands on the scan input's own buffer.
-set hold_setup_margin 0.35
+# target, and the delay lands on the scan input's own buffer.
+set hold_setup_margin $setup_target
 # The fifth pass ended with a data pin at 0.720 ns of slew against 0.75 ns, at the far
 # load of a routed net with 0.21 pF of wire, which repair_design with its 10% margin
 # left as it was. The routed nets that repair_long_nets buffers are therefore judged
