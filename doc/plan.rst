@@ -342,13 +342,22 @@ and the registers of one branch spread round that mean. In lane S the capture
 registers sit three levels below the branch head and are the branch's latest, so
 the latest register of the block carries balance stages of its own.
 
-The trunk's rule binds its wires between cells. Where a trunk wire reaches a pin, the
-via stack and the landing metal below Metal4 are part of the pin and not trunk wire,
-provided they lie inside the outline of the cell whose pin they reach or within 3 um
-of the pin. The cells' pins are on Metal1 and the clk port is on Metal3, so a trunk
-net cannot meet them on Metal4, and inside a cell's outline the short stub adds no
-length that the rule is meant to control. The own clock-tree check judges exactly
-this.
+The trunk's rule binds its wires between cells. Where a trunk wire reaches a pin,
+only the via stack and its landing metal count as part of the pin, so every trunk
+piece off Metal4 and Metal5 must lie wholly within 0.6 um of one pin shape. The
+figure comes from the kit's stack. A Via2, Via3 or Via4 cut is 0.19 um square with
+0.05 um of end enclosure, so a plain landing is 0.29 by 0.20 um and reaches 0.145 um
+from the cut's centre. A landing between two stacked cuts has no wire of its own and
+must still meet the minimum area of 0.144 um2, which takes 0.72 um of metal at
+0.20 um width. While it encloses its cut, such a landing reaches at most
+0.72 - 0.145 = 0.575 um from the centre, and the router's patches reach 0.57 um. The
+cells' pins are on Metal1 and the clk port is on Metal3, so a trunk net cannot meet
+them on Metal4. A Metal3 run from a pin to a stack some way off, a link between two
+pins on Metal2 or Metal3, and a Metal2 offset from Via1 to Via2 are therefore all
+trunk wire, and the own clock-tree check fails on each of them. Each ECO round moves
+a Metal3 run that ends in a stack onto Metal5 at the rule's width, over a new stack
+at its pin, where no other net's wire is in the way. Links between two pins and the
+offsets at Metal1 pins are not moved yet.
 
 Clock nets other than the trunk with a load more than 400 um from their driver get
 the trunk's double width and spacing on Metal4 and Metal5 as well, which about
@@ -400,11 +409,13 @@ size is therefore about 45,000 logic cells at DIV_BITS 16, and the sign-off limi
 cells is twice that, because the mapper's buffers, which the floorplan stage removes,
 about double the synthesized count.
 
-The first full pass used 18% for growth and came out at 53.5% on the final layout
-(runs/first_full_pass.rst): its 749,300 um2 of synthesized and scan cells grew 26% to
-about 947,000 um2. We take 28%, so the final layout lands at or just below 52%. With
-the lane request registers in (synthesis of the commit that adds them), the figures
-are:
+The growth allowance comes from the last full pass. The first full pass used 18% and
+came out at 53.5% on the final layout (runs/first_full_pass.rst), so the allowance
+went to 28%. The eighth pass (runs/eighth_pass.rst) rebuilt the clock tree for power,
+and its 758,476 um2 of synthesized and scan cells grew to 865,159 um2 once placement
+was repaired and to 907,033 um2 in the final layout, that is 19.6% in all and 4.8%
+after placement. At 28% its outline came out at 50.4%, so we now take 19.6%. The
+figures are:
 
 .. list-table::
    :header-rows: 1
@@ -415,32 +426,45 @@ are:
      - 673,100 um2
    * - scan twins (49.0 to 63.5 um2 a flop)
      - +85,400 um2
-   * - clock tree and repair, 28%
-     - +212,400 um2, so 970,800 um2 projected
+   * - clock tree and repair, 19.6%
+     - +148,700 um2, so 907,100 um2 projected
    * - eight SRAMs
      - 1,200,800 um2
    * - core at 52%
-     - 4.18 mm2, 2503.20 x 1670.76 um
+     - 4.05 mm2, 2466.24 x 1644.30 um
    * - die with the margins
-     - 4.27 mm2, 2523.36 x 1693.44 um
+     - 4.14 mm2, 2486.40 x 1666.98 um
 
-The die lies inside the specification's window of 4.15 to 4.35 mm2, which is the
-outline that 52% gives for about 2.17 mm2 of cells and macros.
+The die lies inside the specification's window of 4.05 to 4.30 mm2, which is the
+outline that 52% gives for 2.06 to 2.19 mm2 of cells and macros.
 
-The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 894 um for the west
+The floorplan check holds the final layout to 52% within one point. In CI it judges
+the repaired placement, with the 4.8% still to come added to its cells, and allows
+half a point more there. One point of utilization is about 40,500 um2 of cells, or
+4.7% of a repaired placement's cells, so the final layout keeps within its point for
+a growth after placement from about 0.1% to 9.5%. The eighth pass measured 4.8% with
+the present tree, and release 1.1 measured 13.1% with the old one.
+
+The quads take 2 x 784.48 + 40 = 1609 um of width, which leaves 857 um for the west
 and east regions together. They are not equal, because the units differ in size: in
 the second pass the west units (input gate and ratio unit) took about 430,000 um2 of
 repaired cells and the east units (readout, register file, crossings and engine
-control) about 120,000 um2. With equal regions of 447 um the ratio unit spilled into
-both channels and the east region, which stretched its clock tree across the die and
-gave -0.813 ns of placed setup. The west region therefore takes 70% of the spare
-width, 625.92 um, and the east region 268.16 um, and the same netlist then placed at
--0.200 ns. The street, 40.16 um on the site grid, is no longer on the core's centre
-line. The four macro rows take 765.4 um of height. The spine is planned at 30 um and
-comes to 31.68 um on the row grid, and each channel is 436.14 um. The south quad sits
-on the south edge and the north quad ends less than a row below the north edge. Every
-macro has a 4 um halo with a hard blockage and cut rows, so capture registers can sit
+control) about 120,000 um2. With equal regions the ratio unit spilled into both
+channels and the east region, which stretched its clock tree across the die and gave
+-0.813 ns of placed setup. The west region therefore takes 70% of the spare width,
+600.00 um, and the east region 257.12 um. The street, 40.16 um on the site grid, is
+not on the core's centre line. The four macro rows take 765.4 um of height. The spine
+comes to 35.46 um on the row grid and each channel to 421.02 um. The south quad sits
+on the south edge and the north quad ends 1.44 um below the north edge. Every macro
+has a 4 um halo with a hard blockage and cut rows, so capture registers can sit
 beside the pin edges.
+
+In the release 1.1 outline the west region was 625.92 um wide and the ratio unit had
+64.3% of its registers there. In the smaller outline the placer draws more of the
+unit towards lane 1's logic in channel N (see the ninth pass's record). A trial with
+the west region kept at 625.44 um (73% of the spare width) placed only 43.8% of
+them inside, so the region's width is not what holds the unit, and the share stays
+at 70%.
 
 The spine has a hard blockage from the macro stage on, because logic placed there
 straddles a macro row and routes around it. The street stays open, and a 20 um gap

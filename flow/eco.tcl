@@ -248,25 +248,37 @@ set slew_limit [design_limit set_max_transition]
 set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
 repair_long_nets $eco_to
 set_max_transition $slew_limit [current_design]
-hold_test_ports
-repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_utilization
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
-  -max_utilization $::repair_utilization
+# On the routed database setup repair only sizes cells and swaps pins. Buffer removal
+# would take out the hold delay cells of the earlier stages, and new buffers bring
+# new wires and rebuffer chains. Sizing can make a hold path faster again, so hold is
+# repaired in both modes after each setup repair.
+set sizing_only {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+proc repair_hold_both_modes {stage hold_margin setup_margin} {
+  hold_test_ports
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_utilization $::repair_utilization
+  release_test_ports
+  read_sdc $::shift_sdc_file
+  report_stage ${stage}_shift_start
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_utilization $::repair_utilization
+  unset_case_analysis [get_ports test_mode]
+  read_sdc $::sdc_file
+}
 
-release_test_ports
-read_sdc $::shift_sdc_file
-report_stage ${eco_to}_shift_start
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+hold_test_ports
+repair_timing -setup -setup_margin $setup_margin {*}$sizing_only \
   -max_utilization $::repair_utilization
-unset_case_analysis [get_ports test_mode]
-read_sdc $::sdc_file
-repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_utilization
+repair_hold_both_modes $eco_to $hold_margin $hold_setup_margin
+repair_timing -setup -setup_margin $setup_target {*}$sizing_only \
+  -max_utilization $::repair_utilization
+repair_hold_both_modes ${eco_to}_second $hold_margin $hold_setup_margin
 report_stage ${eco_to}_view
 
 # Endpoints left by the repair
 # repair_timing -hold gives up on a few endpoints (RSZ-0064) even where setup has
 # nanoseconds to spare. Each such pin gets a delay cell of its own if its setup slack
-# exceeds 1 ns.
+# covers the setup target and the cell's delay at slow (about 0.71 ns with the derates).
 set leftover {}
 foreach corner {slow fast} {
   foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
@@ -277,7 +289,7 @@ foreach corner {slow fast} {
 set delay_cells 0
 foreach name [lsort -unique $leftover] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin slack_max] < 1.0} {
+  if {$pin eq "" || [get_property $pin slack_max] < $setup_target + 0.75} {
     puts "$eco_to: hold endpoint $name left as it is"
     continue
   }
