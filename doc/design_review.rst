@@ -329,3 +329,78 @@ before the whole run of the eighth pass.
      - The plan states the floor with the leaves' internal power and gives the
        tree's power by level from the eighth pass.
      - own report scripts/clock_power.tcl; runs/eighth_pass.rst
+
+Outline and hold repair review
+------------------------------
+
+The outline sized from the eighth pass's growth and the ECO rounds' new repair
+margins went to a reviewer who had the requirements, the plan, the changes and the
+trial figures at placement and global route. The reviewer's figures come from its
+own timing and floorplan sessions on the eighth pass's databases. The rows marked
+changed were fixed before the ninth pass reached its ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With setup repaired to 0.41 ns, the round's last setup repair would act
+       after hold repair. Its first move removes buffers, the paths that it works
+       on carry hold delay cells, and shift hold was not repaired again after it.
+     - serious
+     - Changed. On the routed database setup repair only sizes cells and swaps
+       pins, and hold is repaired in func and shift after each setup repair.
+     - ninth pass, ECO round logs and sign-off hold in both modes
+   * - O2
+     - In the smaller outline the placer puts 31% of the ratio unit's cells in
+       channel N (8.7% in the eighth pass), and only 40.9% of its registers lie
+       in the west region (64.3%). Global-route setup after repair fell from
+       -0.289 to -0.453 ns. A trial with the west region at its old width gave
+       43.8%, so the width is not the lever.
+     - serious
+     - Not changed in this pass. Moving the unit's registers into the west region
+       after global placement, as is done for the lanes, needs its own trial at
+       global route.
+     - floorplan check, unit_share; ninth pass record, worst global-route paths
+   * - O3
+     - Setup repair on a routed database adds buffers and rebuffer chains, each a
+       new net for the router, and the 0.06 ns allowance between the round's view
+       and the extracted result comes from the fourth pass only.
+     - minor
+     - Changed with O1 (sizing and pin swaps only). The allowance is compared with
+       this pass's view and extraction in its record.
+     - ninth pass record, per-round table
+   * - O4
+     - The leftover step's threshold of 1 ns setup slack is below the setup
+       target plus the delay cell's derated delay (about 0.71 ns), and the step
+       runs in func only and inserts one cell without timing again.
+     - minor
+     - The threshold is now the target plus 0.75 ns. The step still runs in func
+       only.
+     - ECO round logs, leftover lines
+   * - O5
+     - Half of the hold delay cells (288 of 603 in the eighth pass) drive a scan
+       input on a hop between flops under different clock gates, whose subtrees
+       are balanced at slow and differ by 0.2 ns or more at fast.
+     - minor
+     - Not changed. Ordering each chain band by clock gate is left for a later
+       pass.
+     - eighth and ninth pass records, hold cell counts
+   * - O6
+     - The placed-stage window of 1.5 points is wider than the final one, though
+       the growth still to come after placement is only about one point.
+     - minor
+     - Not changed in this pass, because the tolerances sit in the flow settings
+       that every stage hashes. The final check at one point is the binding one.
+     - floorplan check on the final database
+   * - O7
+     - The plan's Core size section and the unit table still gave the old outline.
+     - minor
+     - Core size rewritten from the eighth pass's growth, and the unit table
+       replaced with the ninth pass's figures.
+     - the plan, Core size and Unit placement

@@ -366,10 +366,33 @@ proc fix_trunk_access {report_prefix} {
           set conflict "Metal5 at $box would come within $spacing of [join $others {, }]"
         }
       }
+      # A branch that joins the run between its ends, such as a trunk diode's Via2,
+      # would lose its connection once the Metal3 is gone.
+      set index 0
+      foreach item $items {
+        if {$index ni $run && ([dict get $item layer] eq "Metal3" \
+            || ([dict get $item layer] eq "Metal2" && [string match Via2* [dict get $item via]]))} {
+          foreach point [dict get $item points] {
+            set point [lrange $point 0 1]
+            if {$point eq $stack || $point eq $access} {
+              continue
+            }
+            lassign $point x y
+            foreach segment $run {
+              lassign [dict get [lindex $items $segment] points] first second
+              if {$x >= min([lindex $first 0], [lindex $second 0]) && $x <= max([lindex $first 0], [lindex $second 0]) \
+                  && $y >= min([lindex $first 1], [lindex $second 1]) && $y <= max([lindex $first 1], [lindex $second 1])} {
+                set conflict [format "a branch joins the run at (%.3f, %.3f)" [to_micron $x] [to_micron $y]]
+              }
+            }
+          }
+        }
+        incr index
+      }
       set metal4_spacing [[$rule getLayerRule [$tech findLayer Metal4]] getSpacing]
       set pad [list [expr {$access_x - 600}] [expr {$access_y - 600}] [expr {$access_x + 600}] [expr {$access_y + 600}]]
       set others [shapes_near Metal4 $pad $metal4_spacing $name]
-      if {[llength $others]} {
+      if {[llength $others] && $conflict eq ""} {
         set conflict "a Metal4 pad at the pin would come within $metal4_spacing of [join $others {, }]"
       }
       if {$conflict ne ""} {
