@@ -200,6 +200,105 @@ foreach name $reopened {
   $iterm connect $net
 }
 
+# Register clock pins over the tree's slew limit
+# The tree stage can group registers from both channels into one leaf. In the ninth
+# pass clk_ratio_regs_l0_155 drove six registers in channel N and two in channel S,
+# 470 um away across the macro rows, whose clock pins came to 0.45 ns of slew at slow
+# and 376 ps at typical. Such registers move to a buf_4 of their own at their centre,
+# driven from the leaf driver's input net where that net has room. Their nets lose
+# their wires and are routed again in the round, with the rule nets among them
+# dropped from the record of clock wires that the round keeps.
+set clock_pin_slew_limit 0.35
+set far_pins [dict create]
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+      dict lappend far_pins [$net getName] $iterm
+    }
+  }
+}
+set leaf_nets {}
+set leaf_count 0
+dict for {name iterms} $far_pins {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set parent [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
+  set parent_loads 0
+  if {$parent ne "NULL"} {
+    foreach iterm [$parent getITerms] {
+      incr parent_loads [$iterm isInputSignal]
+    }
+  }
+  if {$parent eq "NULL" || $parent_loads >= 8} {
+    puts "$eco_to: [llength $iterms] clock pins over $clock_pin_slew_limit ns on $name left, no room above its driver"
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $net setDoNotTouch 0
+  $parent setDoNotTouch 0
+  insert_buffer -buffer_cell sg13g2_buf_4 \
+    -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
+    -location [list [to_micron [expr {$x / [llength $iterms]}]] [to_micron [expr {$y / [llength $iterms]}]]] \
+    -buffer_name ${eco_to}_clock_leaf_$leaf_count -net_name ${eco_to}_clock_leaf_net_$leaf_count
+  # insert_buffer may add a number to the names, so the new leaf is found from its loads.
+  set leaf_net [[lindex $iterms 0] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $parent
+  $leaf_net setSigType CLOCK
+  lappend leaf_nets $name [$parent getName] [$leaf_net getName]
+  puts "$eco_to: [llength $iterms] clock pins on $name moved to [$leaf getName] on [$parent getName]"
+  incr leaf_count
+}
+
+# A tree buffer's input over the limit sits at the far end of a long clock net, whose
+# driver then goes up to a buf_16.
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= $clock_pin_slew_limit} {
+      continue
+    }
+    foreach driver_term [$net getITerms] {
+      set driver [$driver_term getInst]
+      if {[$driver_term isOutputSignal] && [[$driver getMaster] getName] in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+        puts "$eco_to: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, [$driver getName] from [[$driver getMaster] getName] to sg13g2_buf_16"
+        $net setDoNotTouch 0
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        lappend leaf_nets [$net getName] [[[$driver findITerm A] getNet] getName]
+      }
+    }
+  }
+}
+foreach name [lsort -unique $leaf_nets] {
+  dict unset ::recorded_clock_wires $name
+}
+
 # Clock nets are left to the tree stage.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
