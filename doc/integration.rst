@@ -2,19 +2,55 @@ Rainy-AVG chip integration
 ==========================
 
 Rainy-AVG is placed on the receiver ASIC as one flat hard block, ``rainy_avg``,
-2523.36 um wide and 1693.44 um high. It holds the eight 512x64 SRAMs and all of its
-logic. Signals are routed on Metal1 to Metal5, the power grid uses Metal1, Metal5
-and TopMetal1, and the TopMetal1 straps are the block's supply pins. Nothing is
-drawn on TopMetal2, which is left to the chip. The block runs on two asynchronous
-clocks, clk at 115 MHz for the streams and apb_pclk at 50 MHz for the register
-file, and is closed under the long-life rules described below.
+2486.40 um wide and 1666.98 um high (4.145 mm2), with a core of 2466.24 x
+1644.30 um. It holds the eight 512x64 SRAMs and all of its logic. Signals are
+routed on Metal1 to Metal5, the power grid uses Metal1, Metal5 and TopMetal1, and
+the TopMetal1 straps are the block's supply pins. Nothing is drawn on TopMetal2,
+which is left to the chip. The block runs on two asynchronous clocks, clk at
+115 MHz for the streams and apb_pclk at 50 MHz for the register file, and is closed
+under the long-life rules described below.
 
-Sign-off passed on the seventh pass, the run of record (runs/seventh_pass.rst), and
-release 1.1 is made from it; every one of the project's own checks passes on it too.
-Release 1.1 replaces release 1.0 (the fifth pass, runs/fifth_pass.rst), whose own
-clock-tree check failed on the trunk's layers and the tree slew at one gate. This
-document and its hand-off views describe release 1.1. The figures in this document
-name the run that produced them.
+This document describes release 1.2, made from the ninth pass. Its final database
+is the ninth pass's eco2.odb after the two ECO rounds, built with the flow at commit
+e7b80cb, and its run of record is the whole sign-off run on that database. The
+timing, parasitics, power and IR parts of that run are complete. Its DRC was still
+running when this document was written, so the run has no report and no verdict
+yet, and the project's own clock-tree check fails on the trunk's layers (see Open
+items). Release 1.2 replaces release 1.1 (the seventh pass, runs/seventh_pass.rst).
+The eighth pass rebuilt the clock tree for power and was not released. The figures
+in this document name the run that produced them, and those that were not taken
+again on the ninth pass are marked as release 1.1's.
+
+The outline and the pins changed from release 1.1. The block is 36.96 um narrower
+and 26.46 um lower than release 1.1's 2523.36 x 1693.44 um (4.273 mm2), with the
+same core margins of 10.08 um on the west and east and 11.34 um on the south and
+north. The flow places each pin next to its logic, so nearly every pin moved. We
+measured the moves between the final databases of the two releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Move from release 1.1
+   * - east, Metal3
+     - 150
+     - 36.96 um west with the edge, and up to 596.4 um along it (143.0 um on
+       average, 148 pins moved)
+   * - west, Metal3
+     - 110
+     - up to 674.1 um along the edge (336.3 um on average, 109 pins moved),
+       clk from y = 846.00 um to y = 832.77 um
+   * - south, Metal2
+     - 20
+     - 26.4 um west, every pin
+   * - supply straps, TopMetal1
+     - 24 VDD, 24 VSS
+     - one pair fewer than release 1.1's 25, and the first strap 74.88 um
+       further east
+
+A chip floorplan or pin plan made for release 1.1 has to be redone against the
+positions below.
 
 Ports
 -----
@@ -22,7 +58,8 @@ Ports
 Every signal pin is a 0.72 x 0.20 um rectangle at the edge of the outline (clk is
 1.0 x 0.4 um). Pins on the west and east edges are on Metal3, and those on the south
 edge are on Metal2. Positions are the pin centres, measured from the block's lower
-left corner in the hand-off LEF.
+left corner in the ninth pass's final database, which the hand-off LEF is written
+from.
 
 .. list-table::
    :header-rows: 1
@@ -36,44 +73,44 @@ left corner in the hand-off LEF.
    * - receivers
      - rx_a_*, rx_b1_*, rx_b2_* (105 in, 3 tready out)
      - west, Metal3
-     - y 814 to 1656
+     - y 587.6 to 1664.9
      - clk
      - 3.5 ns / 3.5 ns
    * - engine clock and reset
      - clk, rst_n
      - west, Metal3
-     - y 829.0, 365.0
+     - y 832.77, 247.38
      - clk
      - rst_n: 8.695 ns to its synchronizer
    * - result stream
      - res_tdata[63:0], res_tlast, res_tvalid out, res_tready in
      - east, Metal3
-     - y 430 to 724
+     - y 484.7 to 623.3
      - clk
      - 3.9 ns / 3.9 ns
    * - APB
      - apb_paddr[11:0], apb_psel, apb_penable, apb_pwrite, apb_pwdata[31:0] in,
        apb_prdata[31:0], apb_pready, apb_pslverr out
      - east, Metal3
-     - y 1.7 to 726
+     - y 1.7 to 417.5
      - apb_pclk
      - 10 ns / 10 ns
    * - APB clock and reset
      - apb_pclk, apb_presetn
      - east, Metal3
-     - y 371.3, 369.2
+     - y 251.58, 249.48
      - apb_pclk
      - apb_presetn: 8.695 ns to its synchronizer
    * - test inputs
      - scan_en, test_mode, scan_in[8:0]
      - south, Metal2
-     - x 407.5 to 431.5
+     - x 585.1 to 609.1
      - clk, and apb_pclk for scan_in[8]
      - 10 ns
    * - test outputs
      - scan_out[8:0]
      - south, Metal2
-     - x 2041.9 to 2061.1
+     - x 2219.5 to 2238.7
      - clk, and apb_pclk for scan_out[8]
      - 10 ns
    * - supplies
@@ -104,10 +141,11 @@ Clocks and resets
 clk and apb_pclk are asynchronous. Every crossing between them lies inside the
 block (the command and status handshakes and the reset-seen synchronizers), so the
 chip sees each functional port timed on one clock only. At the slow corner the
-block's tree takes at most 2.461 ns from the clk pin to the registers without
-derates, against a budget of 2.7 ns, and 2.710 ns with the long-life late derates
-(1.179 ns and 1.291 ns at fast; scripts/check_clock_tree.tcl on the seventh pass). The
-budget is on the tree's own figures, without derates. The Liberty views count
+block's tree takes at most 2.479 ns from the clk pin to the registers without
+derates, against a budget of 2.7 ns, and 2.730 ns with the long-life late derates
+(1.139 ns and 1.248 ns at fast; scripts/check_clock_tree.tcl on the ninth pass's
+final database with its sign-off run's extraction). The budget is on the tree's
+own figures, without derates. The Liberty views count
 that delay into their arcs, so the chip balances its own tree against the views
 rather than against a separate latency figure.
 
@@ -155,15 +193,17 @@ A tester must observe the following:
   reset clears every register of its domain at once.
 * All nine chains shift on the rising edge of their clock. Chains 0 to 7 are on clk
   and chain 8 on apb_pclk, so no chain crosses a domain.
-* 695 shift cycles load the longest chain. The shorter chains are padded at the
+* 712 shift cycles load the longest chain. The shorter chains are padded at the
   front of their patterns.
 
 The chains are stitched by position after placement (flow/chains.tcl). The clk
 registers are sorted from south to north and cut into eight bands of equal count,
 one band a chain, and each band is followed in a snake through strips 15.12 um
 high. A chain is never allowed to end on a synchronizer's first stage. The
-lengths and last registers below are from the chains stage's log of the current
-build.
+lengths and last registers below were traced on the ninth pass's final database,
+from each scan_out gate back to its scan_in gate through the registers' SCD pins
+and the buffers that repair added on the way. They agree with the chains stage's
+log of that build.
 
 .. list-table::
    :header-rows: 1
@@ -174,44 +214,45 @@ build.
      - Last register
    * - 0
      - clk
-     - 694
-     - u_ratio_unit.stage3_newton_high[6]
+     - 711
+     - u_cfg_sync.staged_floor[22]
    * - 1
      - clk
-     - 694
-     - u_engine_ctrl.cnt_align[10]
+     - 712
+     - u_readout.res_tdata[41]
    * - 2
      - clk
-     - 694
-     - u_readout.fifo_entry[111]
+     - 712
+     - u_rx_gate.g_fifo[0].entry[83]
    * - 3
      - clk
-     - 694
-     - u_rx_gate.search_window[0]
+     - 712
+     - u_readout.res_tdata[2]
    * - 4
      - clk
-     - 694
-     - u_rx_gate.square_b1[11]
+     - 711
+     - u_rx_gate.g_fifo[1].entry[22]
    * - 5
      - clk
-     - 694
-     - u_lane1.e4_difference_i[25]
+     - 712
+     - u_lane1.e3_word[62]
    * - 6
      - clk
-     - 694
-     - u_lane1.e4_negated_q[22]
+     - 712
+     - u_lane1.e3_ratio_q[14]
    * - 7
      - clk
-     - 695
-     - u_lane1.u_bank0.capture_word[12]
+     - 712
+     - u_lane1.u_bank1.capture_word[63]
    * - 8
      - apb_pclk
      - 187
-     - u_apb_regs.apb_prdata[24]
+     - u_apb_regs.apb_prdata[21]
 
-A shift simulation through every chain (scripts/run_scan_shift.sh, on the netlist
-of the seventh pass) shifted each chain over its full length, and hold in shift is met
-at every corner at sign-off.
+A shift simulation through every chain (scripts/run_scan_shift.sh, on the ninth
+pass's final netlist eco2.v) shifted each chain over its full length and found all
+5,881 scan registers on the chains. Hold in shift is met at both corners in the
+ninth pass's sign-off timing (+0.123 ns at slow and +0.050 ns at fast).
 
 SRAM test pins
 --------------
@@ -226,12 +267,13 @@ function (every word is cleared after reset and read back in a readout).
 Power
 -----
 
-VDD and VSS are 25 straps each on TopMetal1, 2.2 um wide, running north to south
-from y = 10.7 um to y = 1648.7 um. They come in VDD and VSS pairs 2.0 um apart at a
-100.8 um pitch, with one pair on the core's centre line. The first VSS strap starts
-at x = 22.58 um and the last VDD strap ends at x = 2448.18 um. The chip's grid must
-meet every strap from TopMetal2, with TopVia2 at each crossing, so that the straps
-are held at the supply along their length.
+VDD and VSS are 24 straps each on TopMetal1, 2.2 um wide, running north to south
+from y = 10.7 um to y = 1656.3 um. They come in VDD and VSS pairs 2.0 um apart at a
+100.8 um pitch. The first VSS strap starts at x = 99.94 um and the last VDD strap
+ends at x = 2424.74 um, so the westmost 99.9 um and the eastmost 61.7 um of the
+block have no strap. These are the pin shapes of the ninth pass's final database.
+The chip's grid must meet every strap from TopMetal2, with TopVia2 at each
+crossing, so that the straps are held at the supply along their length.
 
 TopMetal2 is free over the whole block. The chip's straps there must keep the
 kit's TopMetal2 rules among themselves, and in particular TM2.bR of the kit's
@@ -252,14 +294,15 @@ targets table.
      - Value
      - Run
    * - static IR drop inside the block, worst rail
-     - 0.24% (2.89 mV)
-     - sign-off ir, seventh pass (runs/seventh_pass.rst)
+     - 0.25% (3.04 mV, VDD)
+     - sign-off ir, ninth pass (ir/VDD.log of the run)
    * - left for the chip's grid, pads to straps
-     - 1.76% (21.1 mV)
+     - 1.75% (21.0 mV)
      - from the figure above
    * - block power on the workload's steady accumulation, typical
-     - 78.4 mW (31.5 mW in the clock tree)
-     - sign-off power, seventh pass
+     - 56.6 mW (9.7 mW in the clock network, 6.2 mW in the SRAMs)
+     - sign-off power, ninth pass (power/instances.tsv of the run, and
+       scripts/clock_power.tcl for the clock network)
 
 Long-life rules
 ---------------
@@ -276,9 +319,10 @@ builds it with scripts/make_platform.py, which copies the platform, halves every
 DCCURRENTDENSITY AVERAGE value in the copy of the technology LEF, and sets
 the SRAM Liberty's A_DOUT load limit to 0.064 pF in its three corners (the kit
 gives it in farads). The block's grid and signal wires were sized and checked
-against the halved limits, with the worst segment, on a VDD Metal1 rail, at 64% of
-the limit (scripts/check_current_density.py on the seventh pass). The chip must hold the
-wires that join the block, and its own grid, to the same halved limits.
+against the halved limits, with the worst segment, on a VDD Metal1 rail, at 55% of
+the limit (scripts/check_current_density.py on the ninth pass's final database and
+its sign-off run's IR currents). The chip must hold the wires that join the block,
+and its own grid, to the same halved limits.
 
 The Liberty views hold nominal delays. write_timing_model in the installed
 OpenROAD does not apply set_timing_derate: at the fast corner a model written
@@ -291,8 +335,8 @@ between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
 much that is at the inputs. ``make input-slack`` (scripts/input_slack.tcl) reads the
 final database and sign-off's slow SPEF with the func SDC, then takes every derate
-away and times the same constraints again. On release 1.1 (the seventh pass's final
-database and its release run's extraction):
+away and times the same constraints again. On release 1.2 (the ninth pass's final
+database and its sign-off run's slow extraction):
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +345,19 @@ database and its release run's extraction):
      - Slack with derates
      - Slack without
    * - setup, clk (res_tready to u_readout.fifo_count[3])
-     - +1.331 ns
-     - +1.895 ns
-   * - hold at slow, clk (res_tready to u_readout.readout_done)
-     - +0.386 ns
-     - +0.731 ns
-   * - setup, apb_pclk (apb_paddr[8] to u_apb_regs.apb_prdata[0])
-     - +4.803 ns
-     - +5.396 ns
+     - +0.567 ns
+     - +1.222 ns
+   * - hold at slow, clk (rx_b2_tvalid to u_rx_gate.g_fifo[2].write_pointer[0])
+     - +0.339 ns
+     - +0.724 ns
+   * - setup, apb_pclk (apb_paddr[8] to u_apb_regs.apb_prdata[3])
+     - +4.828 ns
+     - +5.402 ns
+
+The setup path from res_tready is the same as on release 1.1, but its slack with the
+derates fell from +1.331 ns to +0.567 ns, and the derates take 0.655 ns of it
+against 0.564 ns. We have not traced the cause. The path still meets its 3.9 ns
+budget.
 
 Final timing across the boundary should therefore time the block flat, with its
 netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
@@ -316,9 +365,9 @@ netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 Figures of the release
 ----------------------
 
-These are the figures of release 1.1, all from the seventh pass
-(runs/seventh_pass.rst): the final database after the two ECO rounds, built by
-``make signoff`` from commit c814166, and the whole sign-off run on it.
+These are the figures of release 1.2, from the ninth pass: the final database
+after the two ECO rounds, built by ``make signoff`` from commit e7b80cb, and the
+whole sign-off run on it. Two rows are still release 1.1's and say so.
 ``make integration-reports`` writes the lines behind them into
 build/rainy_avg/reports/integration, and runs/integration/ keeps those of this pass.
 
@@ -329,48 +378,50 @@ build/rainy_avg/reports/integration, and runs/integration/ keeps those of this p
      - Value
      - Excerpt
    * - setup, func, slow, with the long-life derates
-     - +0.170 ns, u_ratio_unit.stage6_reciprocal[4] to u_ratio_unit.low_low_q[27]
+     - +0.390 ns, u_lane1.e2_word[60] to u_lane1.e3_threshold[24]
      - timing.txt
    * - hold, func, slow and fast
-     - +0.130 ns (u_readout.lane2_index[2] to u_lane2.request_readout_index[2]),
-       +0.046 ns (u_ratio_unit.ratio_i[3] to u_lane1.request_ratio_i[3])
+     - +0.123 ns (u_rx_gate.g_fifo[1].write_pointer[0] to
+       u_rx_gate.g_fifo[1].entry[43]), +0.050 ns (u_rx_gate.g_fifo[1].entry[91] to
+       u_rx_gate.g_fifo[1].entry[125])
      - timing.txt
    * - setup and hold, shift, slow and fast
-     - setup +2.767 and +6.429 ns (rst_n, a path delay), hold +0.130 and +0.046 ns
+     - setup +2.905 and +6.506 ns (rst_n, a path delay), hold +0.123 and +0.050 ns
      - timing.txt
    * - clock skew and insertion at slow, clk, no derates
-     - 0.537 ns, 2.461 ns (2.710 ns with the derates)
+     - 0.494 ns, 2.479 ns (2.730 ns with the derates)
      - clock_tree.txt
    * - clock skew and insertion at slow, apb_pclk, no derates
-     - 0.178 ns, 1.119 ns (1.229 ns with the derates)
+     - 0.154 ns, 1.030 ns (1.134 ns with the derates)
      - clock_tree.txt
    * - data transition at slow, both modes
-     - 0.673 ns worst (_157891_/B), none over 0.75 ns
+     - 0.671 ns worst (_158579_/B), none over 0.75 ns
      - transition.txt
    * - clock transition at slow, every tree pin
-     - clk 0.295 ns at clkbuf_7_92__f_clk_ratio_regs/A, apb_pclk 0.181 ns, limit
-       0.35 ns
+     - clk 0.344 ns at clk_ratio_regs_l0_155_buf/A, apb_pclk 0.169 ns at
+       apb_pclk_gates_0_buf/A, limit 0.35 ns
      - transition.txt
    * - register clock pins at typical (sign-off)
-     - 131.1 ps worst, limit 150 ps
+     - release 1.1's, 131.1 ps worst against 150 ps (seventh pass); not read on the
+       ninth pass, whose run had no report yet
      - sign-off clocks
    * - trunk layers
-     - clk_trunk_street has 17.28 um of Metal3 at its pins, 851.88 um of Metal4 and
-       416.58 um of Metal5, as routed before the ECO rounds; the report lists every
+     - clk_trunk_street has 2.94 um of Metal2, 6.72 um of Metal3, 839.16 um of
+       Metal4 and 425.22 um of Metal5 in the final database; the report lists every
        trunk net by layer
      - clock_layers.txt
    * - static IR drop
-     - VDD 0.241% (2.89 mV), VSS 0.155% (1.86 mV)
+     - VDD 0.25% (3.04 mV), VSS 0.12% (1.47 mV)
      - ir.txt
    * - DC current density, half the kit's limits
-     - worst 64% (VDD Metal1), 62% (VSS Metal1)
+     - worst 55% (VDD Metal1), 54% (VSS Metal1)
      - current_density.txt
    * - power, workload's steady window, typical
-     - 78.4 mW for the block (31.5 mW clock tree, 6.2 mW SRAMs)
-     - sign-off power
+     - 56.6 mW for the block (9.7 mW clock network, 6.2 mW SRAMs)
+     - sign-off power, and scripts/clock_power.tcl on the run
    * - idle over load power, standard cells, typical, func
-     - 6.802 mW idle (idle run) over 72.18 mW load (workload's steady window),
-       9.4%, limit 15%
+     - release 1.1's, 6.802 mW idle over 72.18 mW load, 9.4%, limit 15% (seventh
+       pass); the ninth pass's idle run was not complete
      - scripts/check_power_ratio.py in ``make signoff``
 
 Hand-off views
@@ -378,7 +429,9 @@ Hand-off views
 
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
-alone, in one OpenROAD session for each step. The sizes are those of the seventh pass's build.
+alone, in one OpenROAD session for each step. ``make handoff`` has not been run on
+the ninth pass's build, so the sizes below are those of release 1.1's views (the
+seventh pass's build). The ninth pass's eco2.gds is 65.0 MB and its eco2.v 6.4 MB.
 
 .. list-table::
    :header-rows: 1
@@ -472,18 +525,27 @@ At the fast corner the flat path in the block's own timing, without derates and
 into 1 fF, arrives at 1.196 ns rising and 1.192 ns falling, within 5 ps of the
 view.
 
-The LEF was checked after it was written: it has 280 signal pins, each a single
-rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 south on
+Release 1.1's LEF was checked after it was written: it has 280 signal pins, each a
+single rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 south on
 Metal2), VDD and VSS with 25 TopMetal1 rectangles each, obstructions on Metal1 to
-Metal5 only, and no TopMetal2. TopMetal1 carries only the straps, which the LEF
+Metal5 only, and no TopMetal2. The ninth pass's final database has the same 280
+signal pins on the same edges and layers, and 24 TopMetal1 straps for each supply.
+Its LEF has not been written or checked yet. TopMetal1 carries only the straps, which the LEF
 gives as pins, so it has no obstruction. A chip router may use the gaps between
 the straps, keeping the TopMetal1 spacing to them.
 
 Open items
 ----------
 
-On release 1.1 sign-off has no open item and every own check passes. What is left for
-later work does not change the views' use at the chip: setup has +0.170 ns at slow
-with the derates (release 1.0 had +0.281 ns; runs/seventh_pass.rst, Why setup fell),
-the routed tree's skew is 0.540 ns against the plan's routed target of 0.50 ns
-(within its budget of 0.6 ns), and the clock tree takes 31.5 of the block's 78.4 mW.
+Release 1.2 has two open items. The sign-off run's DRC had not finished when this
+document was written, so the run has no verdict yet. The project's own clock-tree
+check passes every item but the trunk's layers. It finds 30 pieces of trunk wire
+off Metal4 and Metal5 more than 0.6 um from a pin, Metal3 links between two pins
+and Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk
+and 14.50 um on clk at the port. The pieces are in sign-off's extraction, so the
+clock figures above include them.
+
+The other figures need no action from the chip. Setup has +0.390 ns at slow with
+the derates, against release 1.1's +0.170 ns. The routed tree's skew is 0.494 ns,
+within the plan's routed target of 0.50 ns. The clock network takes 9.7 of the
+block's 56.6 mW, against 31.5 of 78.4 mW on release 1.1.
