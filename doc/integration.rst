@@ -12,11 +12,9 @@ under the long-life rules described below.
 
 This document describes release 1.2, made from the ninth pass. Its final database
 is the ninth pass's eco2.odb after the two ECO rounds, built with the flow at commit
-e7b80cb, and its run of record is the whole sign-off run on that database. The
-timing, parasitics, power and IR parts of that run are complete. Its DRC was still
-running when this document was written, so the run has no report and no verdict
-yet, and the project's own clock-tree check fails on the trunk's layers (see Open
-items). Release 1.2 replaces release 1.1 (the seventh pass, runs/seventh_pass.rst).
+e7b80cb, and its run of record is the whole sign-off run on that database, which
+judged that database and gave the verdict PASS with every check run. The project's
+own clock-tree check fails on the trunk's layers (see Open items). Release 1.2 replaces release 1.1 (the seventh pass, runs/seventh_pass.rst).
 The eighth pass rebuilt the clock tree for power and was not released. The figures
 in this document name the run that produced them, and those that were not taken
 again on the ninth pass are marked as release 1.1's.
@@ -145,9 +143,9 @@ block's tree takes at most 2.479 ns from the clk pin to the registers without
 derates, against a budget of 2.7 ns, and 2.730 ns with the long-life late derates
 (1.139 ns and 1.248 ns at fast; scripts/check_clock_tree.tcl on the ninth pass's
 final database with its sign-off run's extraction). The budget is on the tree's
-own figures, without derates. The Liberty views count
-that delay into their arcs, so the chip balances its own tree against the views
-rather than against a separate latency figure.
+own figures, without derates. The Liberty views count that delay into their arcs,
+so the chip balances its own tree against the views rather than against a separate
+latency figure.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no timing relation between a
@@ -367,7 +365,7 @@ Figures of the release
 
 These are the figures of release 1.2, from the ninth pass: the final database
 after the two ECO rounds, built by ``make signoff`` from commit e7b80cb, and the
-whole sign-off run on it. Two rows are still release 1.1's and say so.
+whole sign-off run on it. One row is still release 1.1's and says so.
 ``make integration-reports`` writes the lines behind them into
 build/rainy_avg/reports/integration, and runs/integration/ keeps those of this pass.
 
@@ -402,8 +400,7 @@ build/rainy_avg/reports/integration, and runs/integration/ keeps those of this p
        apb_pclk_gates_0_buf/A, limit 0.35 ns
      - transition.txt
    * - register clock pins at typical (sign-off)
-     - release 1.1's, 131.1 ps worst against 150 ps (seventh pass); not read on the
-       ninth pass, whose run had no report yet
+     - 106.6 ps worst, limit 150 ps
      - sign-off clocks
    * - trunk layers
      - clk_trunk_street has 2.94 um of Metal2, 6.72 um of Metal3, 839.16 um of
@@ -411,7 +408,7 @@ build/rainy_avg/reports/integration, and runs/integration/ keeps those of this p
        trunk net by layer
      - clock_layers.txt
    * - static IR drop
-     - VDD 0.25% (3.04 mV), VSS 0.12% (1.47 mV)
+     - VDD 0.253% (3.04 mV), VSS 0.123% (1.47 mV)
      - ir.txt
    * - DC current density, half the kit's limits
      - worst 55% (VDD Metal1), 54% (VSS Metal1)
@@ -537,9 +534,9 @@ the straps, keeping the TopMetal1 spacing to them.
 Open items
 ----------
 
-Release 1.2 has two open items. The sign-off run's DRC had not finished when this
-document was written, so the run has no verdict yet. The project's own clock-tree
-check passes every item but the trunk's layers. It finds 30 pieces of trunk wire
+On release 1.2 sign-off has no open item. The project's own clock-tree check
+passes every item but the trunk's layers. Of the other own checks only the current
+density and the scan shift were run on this release, and both pass. It finds 30 pieces of trunk wire
 off Metal4 and Metal5 more than 0.6 um from a pin, Metal3 links between two pins
 and Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk
 and 14.50 um on clk at the port. The pieces are in sign-off's extraction, so the
