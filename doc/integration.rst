@@ -535,12 +535,12 @@ Open items
 ----------
 
 On release 1.2 sign-off has no open item. The project's own clock-tree check
-passes every item but the trunk's layers. Of the other own checks only the current
-density and the scan shift were run on this release, and both pass. It finds 30 pieces of trunk wire
-off Metal4 and Metal5 more than 0.6 um from a pin, Metal3 links between two pins
-and Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk
-and 14.50 um on clk at the port. The pieces are in sign-off's extraction, so the
-clock figures above include them.
+passes every item but the trunk's layers. It finds 30 pieces of trunk wire off
+Metal4 and Metal5 more than 0.6 um from a pin, Metal3 links between two pins and
+Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk and
+14.50 um on clk at the port. The pieces are in sign-off's extraction, so the clock
+figures above include them. Of the other own checks only the current density and
+the scan shift were run on this release, and both pass.
 
 The other figures need no action from the chip. Setup has +0.390 ns at slow with
 the derates, against release 1.1's +0.170 ns. The routed tree's skew is 0.494 ns,
