@@ -17,7 +17,7 @@ judged that database and gave the verdict PASS with every check run. The project
 own clock-tree check fails on the trunk's layers (see Open items). Release 1.2 replaces release 1.1 (the seventh pass, runs/seventh_pass.rst).
 The eighth pass rebuilt the clock tree for power and was not released. The figures
 in this document name the run that produced them, and those that were not taken
-again on the ninth pass are marked as release 1.1's.
+again on the ninth pass name the earlier pass that made them.
 
 The outline and the pins changed from release 1.1. The block is 36.96 um narrower
 and 26.46 um lower than release 1.1's 2523.36 x 1693.44 um (4.273 mm2), with the
@@ -365,7 +365,7 @@ Figures of the release
 
 These are the figures of release 1.2, from the ninth pass: the final database
 after the two ECO rounds, built by ``make signoff`` from commit e7b80cb, and the
-whole sign-off run on it. One row is still release 1.1's and says so.
+whole sign-off run on it.
 ``make integration-reports`` writes the lines behind them into
 build/rainy_avg/reports/integration, and runs/integration/ keeps those of this pass.
 
@@ -417,8 +417,7 @@ build/rainy_avg/reports/integration, and runs/integration/ keeps those of this p
      - 56.6 mW for the block (9.7 mW clock network, 6.2 mW SRAMs)
      - sign-off power, and scripts/clock_power.tcl on the run
    * - idle over load power, standard cells, typical, func
-     - release 1.1's, 6.802 mW idle over 72.18 mW load, 9.4%, limit 15% (seventh
-       pass); the ninth pass's idle run was not complete
+     - 3.554 mW idle over 50.32 mW load, 7.1%, limit 15%
      - scripts/check_power_ratio.py in ``make signoff``
 
 Hand-off views
@@ -426,9 +425,8 @@ Hand-off views
 
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
-alone, in one OpenROAD session for each step. ``make handoff`` has not been run on
-the ninth pass's build, so the sizes below are those of release 1.1's views (the
-seventh pass's build). The ninth pass's eco2.gds is 65.0 MB and its eco2.v 6.4 MB.
+alone, in one OpenROAD session for each step. The sizes below are those of release
+1.2's views, written from the ninth pass's build.
 
 .. list-table::
    :header-rows: 1
@@ -438,29 +436,29 @@ seventh pass's build). The ninth pass's eco2.gds is 65.0 MB and its eco2.v 6.4 M
      - Size
    * - rainy_avg.gds
      - the layout as sign-off judged it, a copy of eco2.gds
-     - 66.8 MB
+     - 65.0 MB
    * - rainy_avg.lef
      - abstract: outline, 280 signal pins, VDD and VSS on TopMetal1, obstructions
        on Metal1 to Metal5 over the whole outline
-     - 48 kB
+     - 47 kB
    * - rainy_avg.v
      - the netlist that sign-off judged, without fill (a copy of eco2.v)
-     - 6.6 MB
+     - 6.4 MB
    * - rainy_avg_sim.v
      - the same without decaps and antenna diodes, for simulation; tie cells kept
-     - 6.6 MB
+     - 6.4 MB
    * - rainy_avg_func.sdc, rainy_avg_shift.sdc
      - the block's constraints for each mode, as read on the built tree
      - 172 kB each
    * - rainy_avg_func_model.sdc
      - the func constraints that the Liberty views were written from
-     - 171 kB
+     - 172 kB
    * - rainy_avg_CORNER.lib
      - Liberty timing model, one for each corner
      - 197 kB each
    * - rainy_avg_CORNER.spef
      - parasitics, one for each corner
-     - 57.0 MB each
+     - 55.9 MB each
 
 .. list-table::
    :header-rows: 1

@@ -503,7 +503,7 @@ centre lies in the unit's region, with the west and east regions bounded by the
 quads' outer edges and each channel by its quad's two macro rows and halos. The span
 runs from the 10th to the 90th percentile of the register centres. Each row below
 comes from one unit_share line and one unit_spread line of the check on the final
-database of the fifth pass (runs/fifth_pass.rst, flow at commit b6878ba):
+database of the ninth pass (runs/ninth_pass.rst, flow at commit e7b80cb):
 
 .. list-table::
    :header-rows: 1
@@ -517,79 +517,78 @@ database of the fifth pass (runs/fifth_pass.rst, flow at commit b6878ba):
      - Register span
    * - u_rx_gate
      - west
-     - 6,466
-     - 87.0%, 86.7%
+     - 6,417
+     - 87.9%, 87.2%
      - 943
      - 86.2%
-     - 1049 x 446 um
+     - 1037 x 465 um
    * - u_ratio_unit
      - west
-     - 24,045
-     - 77.2%, 74.7%
+     - 23,188
+     - 51.5%, 49.4%
      - 1,492
-     - 64.3%
-     - 959 x 866 um
+     - 41.0%
+     - 925 x 813 um
    * - u_lane1
      - channel N
-     - 10,359
-     - 92.8%, 95.2%
+     - 11,206
+     - 95.3%, 96.7%
      - 1,148
      - 100.0%
-     - 876 x 412 um
+     - 778 x 397 um
    * - u_lane2
      - channel S
-     - 9,453
-     - 99.3%, 99.5%
+     - 9,600
+     - 99.7%, 99.7%
      - 1,148
      - 100.0%
-     - 788 x 412 um
+     - 764 x 397 um
    * - u_readout
      - east
-     - 2,439
-     - 44.3%, 50.1%
+     - 2,168
+     - 49.1%, 52.9%
      - 671
-     - 55.1%
-     - 640 x 151 um
+     - 56.5%
+     - 447 x 151 um
    * - u_apb_regs
      - east
-     - 939
-     - 19.0%, 27.5%
+     - 973
+     - 16.0%, 24.8%
      - 122
      - 39.3%
-     - 623 x 525 um
+     - 664 x 94 um
    * - u_cfg_sync
      - east
-     - 1,958
-     - 20.9%, 19.0%
+     - 2,257
+     - 11.9%, 10.2%
      - 184
-     - 17.4%
-     - 724 x 363 um
+     - 6.5%
+     - 929 x 110 um
    * - u_status_sync
      - east
-     - 317
+     - 272
      - 0.0%, 0.0%
      - 111
      - 0.0%
-     - 241 x 94 um
+     - 232 x 87 um
    * - u_engine_ctrl
      - east
-     - 308
-     - 11.4%, 6.2%
+     - 228
+     - 0.0%, 0.0%
      - 58
      - 0.0%
-     - 234 x 98 um
+     - 235 x 113 um
 
 The lanes stay in their channels, because the placement stage puts their registers
-there. The ratio unit does not stay in the west region. About a third of its
-registers lie in the channels as far east as the street, and its registers cover
-1.40 x 1.16 mm (x from 28 to 1424 um, y from 221 to 1378 um), which the clk_ratio
-tree has to span. The east units sit mostly at the east end of channel S. Neither
-region is short of room, since standard cells fill 35.8% of the west region and
-12.2% of the east region against the global placement's target density of 0.55,
+there. The ratio unit does not stay in the west region. 59% of its registers lie in
+the channels, mostly in the west half of channel N towards lane 1's logic, and its
+registers cover 1.47 x 1.10 mm (x from 99 to 1570 um, y from 342 to 1438 um), which
+the clk_ratio tree has to span. The east units sit mostly at the east end of channel
+S. Neither region is short of room, since standard cells fill 26.5% of the west region
+and 10.3% of the east region against the global placement's target density of 0.55,
 which points to the units' connections to the lanes as what pulls them into the
-channels. On the repaired placement of the same pass the register figures are the
-same, apart from the root gates that the clock tree stage places, and the cell
-figures differ by at most 5 points.
+channels. In the fifth pass, in release 1.1's larger outline, 64.3% of the ratio
+unit's registers were in the west region.
 
 Power grid
 ~~~~~~~~~~

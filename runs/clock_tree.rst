@@ -286,3 +286,18 @@ at the pin. The ECO rounds now move such a stack onto the pin (flow/trunk_access
 Two double-width gate-group nets whose far loads are now a buf_2 chain stage broke
 the antenna rule, which the rounds cannot repair on held nets, so the detailed-route
 stage now repairs antennas before any wire is held.
+
+Ninth pass
+----------
+
+The ninth pass (runs/ninth_pass.rst) keeps the tree in a smaller outline. There the
+tree stage put two registers of the ratio unit in channel S, ratio_index[0] and [8],
+in one leaf with six in channel N, and the leaf's net crossed the macro rows. Its
+first sign-off run failed on those two clock pins (376.4 ps at typical against
+150 ps), and the own check on them (0.452 ns of slew, 0.788 ns of skew and 2.773 ns
+of insertion at slow). The ECO rounds now give register clock pins over 0.35 ns at
+slow a buf_4 of their own from the leaf driver's parent, and a tree buffer input over
+that limit a buf_16 driver. After that, on sign-off's extraction at slow, the tree
+read 0.494 ns of skew, 2.479 ns of insertion (2.730 ns with the derates) and 0.344 ns
+of slew at clk_ratio_regs_l0_155_buf/A, every A_CLK at least 0.157 ns ahead of its
+capture registers. The leaf grouping by place does not see the macro rows yet.

@@ -189,3 +189,39 @@ area from the run's own report.
      - 0 markers, extra rules included (sign-off FAIL: antenna)
      - 907,033 um2 standard cells, 50.4% with macros
      - eighth_pass.rst, clock_tree.rst
+   * - ninth pass, outline from the eighth pass's growth (trial, west share 0.70)
+     - global route and its repair
+     - -0.453 routed estimate (-1.102 before repair)
+     - -9.68
+     - +0.033 fast
+     - 0
+     - not run
+     - 51.93% projected at placement (50.91% placed)
+     - ninth_pass.rst
+   * - ninth pass, the same with the west region at its old width (trial, west share 0.73)
+     - global route, first repair pass
+     - -0.389 routed estimate (-0.993 before repair)
+     - -65.6
+     - not run
+     - 0
+     - not run
+     - 51.90% projected at placement
+     - ninth_pass.rst
+   * - ninth pass, commit f8da389, whole sign-off run (not a release)
+     - second ECO round and a whole sign-off run
+     - +0.348 sign-off (flow +0.348)
+     - 0
+     - +0.050 fast, func and shift
+     - 0
+     - 0 markers, extra rules included (sign-off FAIL: clocks, 2 register clock pins at 376.4 ps at typical)
+     - 908,165 um2 standard cells, 52.0% with macros
+     - ninth_pass.rst
+   * - ninth pass, commit e7b80cb, whole sign-off run of record and a release run (release 1.2)
+     - second ECO round, whole sign-off run and a release run
+     - +0.390 sign-off (flow +0.390)
+     - 0
+     - +0.050 fast, func and shift
+     - 0
+     - 0 markers, extra rules included
+     - 908,223 um2 standard cells, 52.0% with macros
+     - ninth_pass.rst
