@@ -103,13 +103,14 @@ into the west half of channel N, towards lane 1's logic. On the repaired placeme
 40.9% of its registers and 48.4% of its cell area lie in the west region, against
 64.3% and 74.7% in the eighth pass, and 31% of its cells are in channel N (8.7%).
 A trial with the west region kept at its old width (west share 0.73, 625.44 um)
-placed 43.8% of the registers inside and gave the same global-route setup, so the
-region's width is not what holds the unit, and the share stayed at 70%.
+placed 43.8% of the registers inside and no better global-route setup after the
+first repair pass (-0.389 against -0.323 ns), so the region's width is not what
+holds the unit, and the share stayed at 70%.
 
 The routed stage came out at +0.259 ns of setup at slow, against +0.452 ns in the
 eighth pass. Only one endpoint lies under the 0.35 ns target, and the next are at
 0.353, 0.374 and 0.397 ns. The worst path is inside the ratio unit, from
-stage6_reciprocal[3] through 19 levels of the low-by-low product to low_low_q[25].
+stage6_reciprocal[3] through the low-by-low product to low_low_q[25].
 Its two registers hang on different level-2 buffers of clk_ratio's tree, and the
 launch clock arrives 0.54 ns after the capture clock with the long-life derates
 (0.24 ns of it given back as reconvergence pessimism)::
