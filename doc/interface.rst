@@ -34,7 +34,9 @@ Clocks and resets
 Each reset is asserted asynchronously and released inside the block through a
 two-flop synchronizer in its own domain, so the logic leaves reset on the second
 rising edge of its clock after the port rises. Both clocks must run while either
-reset is asserted.
+reset is asserted. Outside reset either clock may stop and start again. Its domain
+holds its state meanwhile, and a command or snapshot that crosses to it waits until
+it runs.
 
 Minimum reset length. Each reset must stay low for at least 100 ns (five
 apb_pclk periods, eleven clk periods). The other domain watches each reset through
@@ -42,12 +44,15 @@ a two-flop synchronizer, and 100 ns lets that synchronizer see the reset with a
 full apb_pclk period to spare.
 
 rst_n alone returns the engine to its reset state. The stream FIFOs are emptied
-(up to four beats a stream are lost), the sweep in progress is lost, and the
-configuration copy is cleared. After release the engine clears every accumulator
+(up to eight beats a stream are lost), the sweep in progress is lost, and a packet
+in progress stops without res_tlast. The configuration copy is cleared. The
+streams transfer together, so every source has delivered the same number of beats
+when the FIFOs are emptied, and the streams resume level (see Alignment). After release the engine clears every accumulator
 word (the clear pass, 512 cycles) and is then idle. The APB register file keeps
 its contents. The register file sees rst_n through a synchronizer, at most three
 apb_pclk periods after it falls. From then until it has seen rst_n released
-again, a COMMAND write is refused with apb_pslverr and BUSY reads 1. A command
+again, a COMMAND write with START or ABORT is refused with apb_pslverr and BUSY
+reads 1. A command
 accepted in the three periods before the register file sees the reset is
 cancelled without an error, and so is a command still crossing when the reset is
 seen. Either way no sweep starts, and BUSY returns to 0 after the clear pass,
@@ -58,7 +63,9 @@ The engine is not disturbed: a running sweep goes on, and its packet is still
 streamed. BUSY returns to 0 only when a status report taken after the reset shows
 the engine idle. No command is issued by an APB reset, and none is lost that the
 engine had already taken. A command that was accepted but not yet taken by the
-engine when apb_presetn falls is dropped.
+engine when apb_presetn falls is dropped, unless the engine takes it within three
+clk periods of the fall. It is then taken with the configuration that the
+registers held at its write.
 
 Both resets together give the reset state of the whole block. Ready outputs are
 low while the logic behind them is in reset: rx_*_tready and res_tvalid are 0
@@ -151,16 +158,21 @@ Ports
      - scan chains; scan_out is 0 while test_mode is 0
 
 The streams follow AXI4-Stream: a beat transfers on a rising clk edge where tvalid
-and tready are both 1. The block never makes tready depend combinationally on
-tvalid, and res_tvalid, once raised, stays high with res_tdata and res_tlast
-unchanged until the beat transfers.
+and tready are both 1. The three receiver streams transfer together.
+rx_a_tready, rx_b1_tready and rx_b2_tready are always equal, and they are 1 only
+in a cycle in which the gate can take a beat from every stream and rx_a_tvalid,
+rx_b1_tvalid and rx_b2_tvalid are all 1. In every cycle either all three streams
+transfer a beat or none does, so each tready depends combinationally on all three
+tvalid. A source must not make its tvalid depend on tready, as AXI4-Stream
+requires. res_tvalid does not depend on res_tready, and once raised it stays high
+with res_tdata and res_tlast unchanged until the beat transfers.
 
 Register map
 ------------
 
 All registers are 32 bits wide. Unused bits read 0 and ignore writes. An access to
 an address that is not listed reads 0, ignores a write and completes without an
-error. apb_pready is 1 in the access phase of every transfer once the register
+error. Reads never answer with apb_pslverr. apb_pready is 1 in the access phase of every transfer once the register
 file is out of reset, so every transfer takes two apb_pclk cycles.
 
 .. list-table::
@@ -235,10 +247,13 @@ file is out of reset, so every transfer takes two apb_pclk cycles.
 The engine state in STATUS[2:0] is 0 idle, 1 clear pass, 2 accumulating, 3
 draining, 4 readout. STATUS[4] is 1 while the apb_pclk side sees rst_n asserted.
 STATUS[5] is 1 while the input gate is joining the three streams, and 0 while it
-searches for a common pulse start. STATUS[2:0], STATUS[5] and the three counters
-are a snapshot of the engine that the block refreshes continuously. A snapshot
-reaches the registers within 40 clk periods plus 4 apb_pclk periods of being
-taken, so it lags the engine.
+searches for a common pulse start. Outside accumulation ALIGNED keeps its last
+value, and rst_n clears it. STATUS[2:0], STATUS[5] and the three counters are a
+snapshot of the engine that the block refreshes continuously. A read shows a
+snapshot taken at most 40 clk periods plus 5 apb_pclk periods before the read
+completes. From the fall of rst_n until a snapshot taken after its release
+arrives, STATUS[2:0], STATUS[5] and the three counters are free, and BUSY can read
+0 until the register file sees the reset.
 
 The reset value of STATUS is 0x00000008: BUSY is set by apb_presetn and the
 engine state reads 0 until the first report.
@@ -297,11 +312,11 @@ Sweep operation
 
 A START clears the three counters, discards whatever the stream FIFOs hold, and
 puts the input gate in search: it looks for a pulse start on all three streams
-(see Alignment). From then on each stream's tready is 1 while its 4-beat FIFO has
-room, and it is 0 in every other state, so no beat is taken between the START
-write and the engine taking the command. The gate takes one beat from each of the three FIFOs together once every two
-clk cycles, when all three hold a beat, so the sustained rate is 57.5 Msample/s on
-each stream.
+(see Alignment). From then on tready is 1 in each cycle in which every 8-beat FIFO
+has room and all three tvalid are 1, and it is 0 in every other state, so no beat
+is taken between the START write and the engine taking the command. The gate takes
+one beat from each of the three FIFOs together once every two clk cycles, when all
+three hold a beat, so the sustained rate is 57.5 Msample/s on each stream.
 
 A bin is one beat triple, taken from all three streams together, in which the
 reference stream's gate flag (rx_a_tuser[1]) is 1. The test streams' gate flags
@@ -321,8 +336,9 @@ pulse start always begins a new pulse, and it is itself bin 0 if its gate flag i
 1.
 
 After PULSE_COUNT pulses the point advances, and after POINT_COUNT points the
-sweep ends at once: tready falls, the engine drains, and then reads out. Beats
-that the FIFOs still hold, and at most one more beat a stream accepted in the
+sweep ends at once: tready falls, the engine drains (at most 40 clk periods), and
+then reads out. The same drain precedes the clear pass after an ABORT. Beats that
+the FIFOs still hold, and at most one more beat from each stream accepted in the
 cycle the sweep ends, are discarded at the next START. Bin b of
 point p updates accumulator index i = p·PL + b in both lanes (b1/a and b2/a).
 
@@ -413,8 +429,11 @@ Alignment
 ---------
 
 The sources deliver their beats continuously and in step, so in normal operation
-the three FIFO heads carry a pulse start together. A slot is a phase-0 cycle, in
-which the gate can take one beat from each stream.
+the three FIFO heads carry a pulse start together. The streams transfer together,
+so every source has delivered the same number of beats at any moment. A slot is a
+phase-0 cycle in which all three FIFOs hold a beat. The gate takes beats and
+makes every decision below only in slots, so a cycle in which a FIFO is empty
+counts for nothing: not for the search, its window or the catch-up.
 
 While the three heads all carry a pulse start, or none does, the gate takes them
 together. If the pulse-start flags of the three heads differ, that is an
@@ -424,26 +443,38 @@ it had a bin), the three heads are not taken, and the gate goes into search.
 In search, in each slot, the gate drops a head that does not carry a pulse start
 and holds a head that does. When all three heads hold a pulse start in one slot,
 the search ends and that triple is taken as the first beat of a pulse. The search
-window is 8 slots (16 clk cycles), counted from the first slot in which a head
-holds a start. If the three heads do not all hold a start by the eighth such
-slot, every held start is dropped in that slot, and the gate catches up before it
-searches again. Each stream that held a start falls one beat behind the others
-for every slot it held without being dropped. In catch-up, each stream that is
-behind drops one head a slot, whatever it carries, until it is level, while the
-streams that are level take nothing. Then the search starts afresh.
+window is 8 slots, counted from the first slot in which a head holds a start. If
+the three heads do not all hold a start by the eighth such slot, every held start
+is dropped in that slot, and the gate catches up before it searches again. Each
+stream that held a start falls one beat behind the others for every slot it held
+without being dropped. In catch-up, each stream that is behind drops one head a
+slot, whatever it carries, until it is level, while the streams that are level
+take nothing. Then the search starts afresh.
 
 For example, a lone false start on stream a is held for seven slots while b1 and
 b2 drop seven beats, and all three drop a beat in the eighth slot. In catch-up a
 drops seven more beats while b1 and b2 wait, so the streams are level again and
-the next common pulse start pairs. An offset of up to seven beats between the
-streams, such as the one that rst_n leaves when it empties the FIFOs unevenly, is
-absorbed by the hold within the window. An offset of eight beats or more is not
-closed, because a window and its catch-up drop the same number of beats from
-every stream. The streams then pair only starts that lie within seven beats of
-each other, and if none do, the sweep waits until ABORT. These outcomes assume
-that every stream has a beat at its head in each slot of the search and catch-up.
-With gaps, the search pairs the streams as the beats arrive. ALIGNED in STATUS
-reads 0 during search and catch-up.
+the next common pulse start pairs.
+
+A held stream's beats wait in its FIFO, so a search that ends by pairing leaves
+that stream's FIFO holding as many beats more than the others as it held slots,
+and a later search can add to the difference. The FIFOs hold 8 beats, so no two
+streams may differ by more than seven. When a slot's hold would take them further
+apart, because a held stream's FIFO holds 8 beats and a stream that drops a beat
+holds one, the window closes in that slot as it does in its eighth slot. From
+level streams, an offset of up to seven beats between the sources is absorbed by
+the hold within the window. An offset of eight beats or more is not closed,
+because a window and its catch-up drop the same number of beats from every
+stream. The streams then pair only starts that lie within seven beats of each
+other, and if none do, the sweep waits until ABORT. ALIGNED in STATUS reads 0
+during search and catch-up.
+
+Emptying the FIFOs, by rst_n or at START, leaves the streams level, with the next
+beat of every source at the same place in its sequence. The next search therefore
+pairs the sources' pulses as the first search after START does, and each bin is
+formed from the three streams' beats of one pulse whatever the sources did with
+tvalid before the FIFOs were emptied. Gaps in the streams do not change any
+outcome in this section.
 
 The search and the catch-up count no further errors. START puts the gate in
 search, so the first pulse of a sweep is always a common pulse start.
@@ -454,7 +485,7 @@ ABORT
 .. list-table::
    :header-rows: 1
 
-   * - Engine state at ABORT
+   * - Engine state when it takes the ABORT
      - Outcome
    * - idle
      - clear pass, then idle

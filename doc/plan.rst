@@ -71,7 +71,8 @@ Data flow
    * - input gate
      - rx_gate
      - clk_front, clk_ratio
-     - 4-deep FIFO per stream, join, alignment and search, bin, pulse and point
+     - 8-deep FIFO per stream, joint transfer, join, alignment and search, bin,
+       pulse and point
        counters, accumulator index, \|a\|^2 and the floor test
    * - ratio unit
      - ratio_unit, recip_seed
@@ -113,6 +114,47 @@ streams only in an even cycle, when all three FIFOs hold one. One bin every two
 cycles at 115 MHz is 57.5 Msample/s on each stream. Lane 1 reads its banks only
 in even cycles and lane 2 only in odd ones, and each writes in the other parity.
 The pipeline never stalls, so the only back-pressure is tready.
+
+Input gate
+----------
+
+The three receiver streams transfer together. The gate drives one ready for all
+three, which is 1 only while every FIFO has room and all three tvalid are 1, so
+in every cycle either every source delivers a beat or none does. Every source has
+therefore delivered the same number of beats at any moment. When the FIFOs are
+emptied, by rst_n or at START, each stream resumes at the same beat of its source,
+and the next search pairs the sources' pulses exactly as the first search of a
+sweep does, whatever the sources did with tvalid before. Pulse-start flags alone
+cannot tell one pulse from the next, so the gate must never let the streams drift
+apart by a discard. With a ready for each stream, a stream that had stalled lost
+fewer beats at a discard than the others and was then paired with the neighbouring
+pulse.
+
+The ready depends on the three tvalid through one AND gate. The receiver budgets
+leave 8.695 − 3.5 − 3.5 − 0.26 = 1.43 ns for that port-to-port path, and the
+receiver pins and the gate's FIFOs all sit on the west edge.
+
+The search holds a stream's start for up to seven slots while the others drop
+beats. The held stream's source cannot be stalled on its own any more, so its beats
+queue in the gate, and each FIFO is 8 deep. A held stream then holds up to seven
+beats more than another, and that other stream still has a beat to drop. The
+gate acts only in a slot in which all three FIFOs hold a beat, so a gap in one
+stream stalls the search, its window and the catch-up instead of counting against
+them. The difference that a successful search leaves stays in the FIFOs, and a
+later search can add to it. A hold that would take two FIFOs eight beats apart
+therefore closes the window in that slot, as the eighth slot does. The streams
+then never differ by more than seven beats, every FIFO has room whenever another is
+empty, and the join never waits for a beat that cannot arrive. The deeper FIFOs
+add 408 register bits.
+
+The crossings carry no data that a reset can change while the other domain samples
+it. At an accepted command write, apb_pclk loads the command's kind and the
+configuration into a copy beside the request toggle, in the same edge that toggles
+the request. The copy has no reset, so neither reset changes it while clk samples
+it at the take, and a command that meets apb_presetn is taken with its own
+configuration or dropped. The status holding register in clk has no reset either.
+It changes only at a load, which comes before the request rises and never while
+apb_pclk can capture it.
 
 Accumulator lane
 ----------------
@@ -659,9 +701,10 @@ Budgets
        2.55 ns and 0.30 ns of tree slew once routed, and 130 ps at typical on
        register clock pins
    * - ECO repair margins
-     - hold 0.05 ns and setup 0.10 ns, and hold repair keeps 0.10 ns of setup,
-       because the routed result came out up to 0.029 ns of hold and 0.060 ns of
-       setup below a round's own view in the fourth pass
+     - setup repaired to 0.41 ns by sizing alone and hold to 0.05 ns, in func and
+       then in shift, and hold repair keeps the setup target of 0.35 ns; the
+       0.06 ns between them is what the routed result lost against a round's own
+       view in the fourth pass
    * - IR drop
      - 2% of 1.2 V, 24 mV per rail
    * - idle power
