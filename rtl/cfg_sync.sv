@@ -1,8 +1,9 @@
 // Commands and configuration from apb_pclk to clk.
-// An accepted command toggles request and stores its kind. clk takes it when the
-// synchronized request differs from acknowledge, copies the kind and the APB
-// registers into staging registers at that edge and toggles acknowledge back, and
-// one edge later raises cmd_start or cmd_abort and loads the configuration copy.
+// An accepted command toggles request and copies its kind and the APB registers in
+// the same edge. clk takes it when the synchronized request differs from
+// acknowledge, copies that command copy into staging registers at that edge and
+// toggles acknowledge back, and one edge later raises cmd_start or cmd_abort and
+// loads the configuration copy.
 // We use a toggle because it needs one crossing each way, where a four-phase
 // handshake needs two, and each end clears its toggle while it sees the other domain
 // in reset, so a reset of one side alone leaves request and acknowledge equal.
@@ -63,20 +64,40 @@ module cfg_sync (
   // An engine reset cancels a command that is still crossing. The clk side
   // leaves reset with acknowledge at 0, so request must be 0 by then.
   logic request;
-  logic request_start;
-  logic request_abort;
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
-      request_start <= 1'b0;
-      request_abort <= 1'b0;
     end else if (engine_reset_seen) begin
       request <= 1'b0;
     end else if (cmd_req_start || cmd_req_abort) begin
       request <= !request;
-      request_start <= cmd_req_start && !cmd_req_abort;
-      request_abort <= cmd_req_abort;
+    end
+  end
+
+  // Command copy
+  // It has no reset, so neither reset can change it while clk samples it at the
+  // take. It loads only at an accepted command, and the next one is refused until
+  // this one is acknowledged.
+  logic        command_start;
+  logic        command_abort;
+  logic [11:0] command_pl;
+  logic [11:0] command_points;
+  logic [9:0]  command_pulses;
+  logic [31:0] command_floor;
+  logic [15:0] command_k;
+  logic        command_outlier_en;
+
+  always_ff @(posedge apb_pclk) begin
+    if (cmd_req_start || cmd_req_abort) begin
+      command_start <= cmd_req_start && !cmd_req_abort;
+      command_abort <= cmd_req_abort;
+      command_pl <= reg_pl;
+      command_points <= reg_points;
+      command_pulses <= reg_pulses;
+      command_floor <= reg_floor;
+      command_k <= reg_k;
+      command_outlier_en <= reg_outlier_en;
     end
   end
 
@@ -143,8 +164,8 @@ module cfg_sync (
   end
 
   // Staging
-  // The APB registers are sampled only at the take. An APB reset before that
-  // edge has already cleared the command's kind, so nothing is issued.
+  // The command copy is sampled only at the take. An APB reset that clk has seen
+  // before that edge stops the take, so the command is dropped.
   logic        staged_start;
   logic        staged_abort;
   logic [11:0] staged_pl;
@@ -165,14 +186,14 @@ module cfg_sync (
       staged_k <= '0;
       staged_outlier_en <= 1'b0;
     end else if (command_new) begin
-      staged_start <= request_start;
-      staged_abort <= request_abort;
-      staged_pl <= reg_pl;
-      staged_points <= reg_points;
-      staged_pulses <= reg_pulses;
-      staged_floor <= reg_floor;
-      staged_k <= reg_k;
-      staged_outlier_en <= reg_outlier_en;
+      staged_start <= command_start;
+      staged_abort <= command_abort;
+      staged_pl <= command_pl;
+      staged_points <= command_points;
+      staged_pulses <= command_pulses;
+      staged_floor <= command_floor;
+      staged_k <= command_k;
+      staged_outlier_en <= command_outlier_en;
     end
   end
 

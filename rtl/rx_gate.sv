@@ -1,6 +1,8 @@
 // Input gate: queues the reference and both test streams and turns them into bins.
-// In each phase-0 cycle it takes one beat from all three FIFO heads, numbers the
-// gated beats of each pulse and gives each bin its accumulator index point*PL + bin.
+// The three streams transfer together, so every source has delivered the same number
+// of beats and a discard of the FIFOs keeps them level. In each phase-0 cycle in which
+// every FIFO holds a beat it takes one beat from all three heads, numbers the gated
+// beats of each pulse and gives each bin its accumulator index point*PL + bin.
 // Disagreeing pulse-start flags send it into a search for a common pulse start,
 // with a catch-up after a window that runs out, so that the streams stay level.
 // Each bin then gets |a|^2 and the floor test on clk_ratio before it leaves.
@@ -47,12 +49,12 @@ module rx_gate (
 );
 
   localparam int STREAMS = 3;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
   localparam int BEAT_WIDTH = 34;
   localparam int START_BIT = 32;
   localparam int GATE_BIT = 33;
 
-  // 16 clk cycles are 8 join slots, counted 0 to 7
+  // The search window is 8 slots, counted 0 to 7
   localparam logic [2:0] LAST_WINDOW_SLOT = 3'd7;
 
   logic finished;
@@ -60,32 +62,41 @@ module rx_gate (
   // Stream FIFOs
   logic [STREAMS-1:0][BEAT_WIDTH-1:0] incoming;
   logic [STREAMS-1:0]                 incoming_valid;
-  logic [STREAMS-1:0]                 ready;
-  logic [STREAMS-1:0]                 push;
+  logic [STREAMS-1:0]                 room;
+  logic                               transfer;
   logic [STREAMS-1:0]                 pop;
   logic [STREAMS-1:0][BEAT_WIDTH-1:0] head;
   logic [STREAMS-1:0]                 head_present;
   logic [STREAMS-1:0]                 head_start;
+  logic [STREAMS-1:0]                 full;
+  logic [STREAMS-1:0]                 single;
 
   assign incoming[0] = {rx_a_tuser, rx_a_tdata};
   assign incoming[1] = {rx_b1_tuser, rx_b1_tdata};
   assign incoming[2] = {rx_b2_tuser, rx_b2_tdata};
   assign incoming_valid = {rx_b2_tvalid, rx_b1_tvalid, rx_a_tvalid};
 
-  assign rx_a_tready = ready[0];
-  assign rx_b1_tready = ready[1];
-  assign rx_b2_tready = ready[2];
+  // One ready for all three streams
+  // It waits for every tvalid, so that no stream can deliver a beat without the
+  // others. A stream that got ahead would keep its lead through a discard, and the
+  // gate would then pair neighbouring pulses.
+  assign transfer = accumulate & ~finished & (&room) & (&incoming_valid);
+
+  assign rx_a_tready = transfer;
+  assign rx_b1_tready = transfer;
+  assign rx_b2_tready = transfer;
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_fifo
     logic [DEPTH-1:0][BEAT_WIDTH-1:0] entry;
-    logic [1:0]                       write_pointer;
-    logic [1:0]                       read_pointer;
-    logic [2:0]                       fill;
+    logic [2:0]                       write_pointer;
+    logic [2:0]                       read_pointer;
+    logic [3:0]                       fill;
 
-    assign ready[stream] = accumulate & ~finished & (fill != 3'd4);
-    assign push[stream] = incoming_valid[stream] & ready[stream];
+    assign room[stream] = fill != 4'd8;
+    assign full[stream] = fill == 4'd8;
+    assign single[stream] = fill == 4'd1;
     assign head[stream] = entry[read_pointer];
-    assign head_present[stream] = fill != 3'd0;
+    assign head_present[stream] = fill != 4'd0;
     assign head_start[stream] = head[stream][START_BIT];
 
     // START empties the FIFO but keeps a beat that arrives in the same cycle.
@@ -96,18 +107,18 @@ module rx_gate (
         read_pointer <= '0;
         fill <= '0;
       end else begin
-        if (push[stream]) begin
+        if (transfer) begin
           entry[write_pointer] <= incoming[stream];
-          write_pointer <= write_pointer + 2'd1;
+          write_pointer <= write_pointer + 3'd1;
         end
         if (sweep_start) begin
           read_pointer <= write_pointer;
-          fill <= {2'b00, push[stream]};
+          fill <= {3'b000, transfer};
         end else begin
           if (pop[stream]) begin
-            read_pointer <= read_pointer + 2'd1;
+            read_pointer <= read_pointer + 3'd1;
           end
-          fill <= fill + {2'b00, push[stream]} - {2'b00, pop[stream]};
+          fill <= fill + {3'b000, transfer} - {3'b000, pop[stream]};
         end
       end
     end
@@ -130,9 +141,13 @@ module rx_gate (
   logic       join_take;
   logic       mismatch;
   logic       window_expired;
+  logic       span_limit;
+  logic       window_close;
 
-  assign slot = accumulate & ~finished & ~sweep_start & ~phase;
+  // A slot needs a beat at every head. A gap in one stream then stalls the search,
+  // its window and the catch-up instead of dropping beats of the others.
   assign all_present = &head_present;
+  assign slot = accumulate & ~finished & ~sweep_start & ~phase & all_present;
   assign held = head_present & head_start;
   assign starts_agree = (head_start == 3'b000) | (head_start == 3'b111);
   assign joined_start = head_start[0];
@@ -147,9 +162,16 @@ module rx_gate (
   assign catch_up_slot = slot & searching & catching_up;
 
   assign search_take = search_slot & (&held);
-  assign join_take = slot & ~searching & all_present & starts_agree;
-  assign mismatch = slot & ~searching & all_present & ~starts_agree;
+  assign join_take = slot & ~searching & starts_agree;
+  assign mismatch = slot & ~searching & ~starts_agree;
   assign window_expired = search_window == LAST_WINDOW_SLOT;
+
+  // The FIFOs are 8 deep, so two streams may differ by at most seven beats. A hold
+  // that would take a full held stream eight beats ahead of one that drops its last
+  // beat closes the window now. Without it the join would wait for that stream's
+  // next beat, which cannot arrive while the held FIFO is full.
+  assign span_limit = (|(held & full)) & (|(~head_start & single));
+  assign window_close = window_expired | span_limit;
 
   always_comb begin
     if (search_take | join_take) begin
@@ -158,7 +180,7 @@ module rx_gate (
       pop = head_present & owing;
     end else if (search_slot) begin
       pop = head_present & ~head_start;
-      if (window_expired) begin
+      if (window_close) begin
         pop = pop | held;
       end
     end else begin
@@ -181,7 +203,7 @@ module rx_gate (
         debt <= '0;
       end else if (catch_up_slot & pop[stream]) begin
         debt <= debt - 3'd1;
-      end else if (search_slot & held[stream] & ~window_expired) begin
+      end else if (search_slot & held[stream] & ~window_close) begin
         debt <= debt + 3'd1;
       end
     end
@@ -274,7 +296,7 @@ module rx_gate (
       if (search_take | mismatch) begin
         search_window <= '0;
       end else if (search_slot) begin
-        if (~|held | window_expired) begin
+        if (~|held | window_close) begin
           search_window <= '0;
         end else begin
           search_window <= search_window + 3'd1;
@@ -330,8 +352,7 @@ module rx_gate (
   end
 
   // Joined bin
-  // The heads are copied in every slot in which all three are present, bin or
-  // not, and join_valid marks a bin. A copy then stands for at least two cycles,
+  // The heads are copied in every slot, bin or not, and join_valid marks a bin. A copy then stands for at least two cycles,
   // which is all that the stages behind it need, and the copy enable stays off
   // the join decision.
   logic        join_valid;
@@ -346,7 +367,7 @@ module rx_gate (
       join_b1 <= '0;
       join_b2 <= '0;
       join_index <= '0;
-    end else if (slot & all_present) begin
+    end else if (slot) begin
       join_a <= head[0][31:0];
       join_b1 <= head[1][31:0];
       join_b2 <= head[2][31:0];
@@ -465,6 +486,7 @@ module rx_gate (
     if (search_slot & ~|held) begin
       assert (!(|owing)) else $error("catch-up debt without a held start");
     end
+    assert (!((|full) && !all_present)) else $error("a full FIFO beside an empty one");
   end
 
 endmodule

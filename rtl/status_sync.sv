@@ -6,8 +6,8 @@
 // only lowers request, which is never taken as a new snapshot, and each end holds
 // its handshake signal low while it sees the other domain in reset.
 // A snapshot lands on the third apb_pclk edge after its load (60 ns, or 80 ns if
-// the first stage resolves late), and loads follow each other within 6 clk +
-// 6 apb_pclk periods (172 ns, or 230 ns with late first stages).
+// the first stage resolves late), and loads follow each other within 7 clk +
+// 6 apb_pclk periods (181 ns, or 239 ns with late first stages).
 module status_sync (
   input  logic        clk_front,
   input  logic        engine_rst_n,
@@ -29,8 +29,6 @@ module status_sync (
   output logic [15:0] snapshot_rejected
 );
 
-  localparam logic [2:0] STATE_CLEAR = 3'd1;
-
   // Acknowledge in clk
   logic acknowledge;
   logic acknowledge_synced;
@@ -43,36 +41,38 @@ module status_sync (
   );
 
   // Request and load
+  // The load enable is a register that an engine reset clears. Decoded from the
+  // handshake, it would rise as soon as the reset cleared request, and the holding
+  // register would then change while apb_pclk might still capture it.
   logic request;
   logic load;
-
-  assign load = !request && !acknowledge_synced && !apb_reset_seen;
 
   always_ff @(posedge clk_front or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       request <= 1'b0;
+      load <= 1'b0;
     end else begin
-      request <= !acknowledge_synced && !apb_reset_seen;
+      load <= !request && !load && !acknowledge_synced && !apb_reset_seen;
+      if (load) begin
+        request <= 1'b1;
+      end else if (acknowledge_synced || apb_reset_seen) begin
+        request <= 1'b0;
+      end
     end
   end
 
   // Holding register
-  // It resets to the clear pass, the state that follows an engine reset, because
-  // apb_pclk can still capture it before it sees that reset.
+  // It has no reset, so an engine reset cannot change it while apb_pclk captures
+  // it. It loads in the edge that raises request, and apb_pclk captures only after
+  // it has seen request high, so the register never changes near a capture.
   logic [2:0]  holding_state;
   logic        holding_aligned;
   logic [15:0] holding_align_errors;
   logic [15:0] holding_low_ref_bins;
   logic [15:0] holding_rejected;
 
-  always_ff @(posedge clk_front or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
-      holding_state <= STATE_CLEAR;
-      holding_aligned <= 1'b0;
-      holding_align_errors <= '0;
-      holding_low_ref_bins <= '0;
-      holding_rejected <= '0;
-    end else if (load) begin
+  always_ff @(posedge clk_front) begin
+    if (load) begin
       holding_state <= engine_state;
       holding_aligned <= aligned;
       holding_align_errors <= cnt_align;
