@@ -44,10 +44,11 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
 # Crossings between clk and apb_pclk
-# The two clocks are asynchronous. Each crossing is bounded by one clk period from
-# its launching register to the first synchronizer stage, or to the capture
-# registers that a synchronizer qualifies, and has no hold check. Clock groups
-# would remove the bound, so they are not used.
+# Each crossing is bounded by one clk period from its launching register to the
+# first synchronizer stage, or to the capture registers that a synchronizer
+# qualifies. Clock groups would remove the bound, so they are not used. The hold
+# exceptions are in the functional constraints only, because in shift both clocks
+# run from one source in phase and the crossings get an ordinary hold check.
 set cfg_request [get_pins {u_cfg_sync.request$*/CLK}]
 set cfg_request_sync [get_pins {u_cfg_sync.u_sync_request.stage[0]*/D}]
 set cfg_acknowledge [get_pins {u_cfg_sync.acknowledge$*/CLK}]
@@ -60,39 +61,31 @@ set engine_reset [get_pins {u_reset_sync_engine.stage[1]*/CLK}]
 set engine_reset_sync [get_pins {u_cfg_sync.u_sync_engine_reset.stage[0]*/D}]
 set apb_reset [get_pins {u_reset_sync_apb.stage[1]*/CLK}]
 set apb_reset_sync [get_pins {u_cfg_sync.u_sync_apb_reset.stage[0]*/D}]
-set command_source [get_pins {u_apb_regs.reg_*/CLK u_cfg_sync.request_start*/CLK u_cfg_sync.request_abort*/CLK}]
+set command_copy [get_pins {u_cfg_sync.command_*/CLK}]
 set command_staging [get_pins {u_cfg_sync.staged_*/D}]
 set status_holding [get_pins {u_status_sync.holding_*/CLK}]
 set status_snapshot [get_pins {u_status_sync.snapshot_state*/D u_status_sync.snapshot_aligned*/D u_status_sync.snapshot_align_errors*/D u_status_sync.snapshot_low_ref_bins*/D u_status_sync.snapshot_rejected*/D}]
 
 # Command request toggle from apb_pclk into its three-stage clk synchronizer
 set_max_delay 8.695 -ignore_clock_latency -from $cfg_request -to $cfg_request_sync
-set_false_path -hold -from $cfg_request -to $cfg_request_sync
 
 # Command acknowledge toggle from clk into its apb_pclk synchronizer
 set_max_delay 8.695 -ignore_clock_latency -from $cfg_acknowledge -to $cfg_acknowledge_sync
-set_false_path -hold -from $cfg_acknowledge -to $cfg_acknowledge_sync
 
 # Status request from clk into its apb_pclk synchronizer
 set_max_delay 8.695 -ignore_clock_latency -from $status_request -to $status_request_sync
-set_false_path -hold -from $status_request -to $status_request_sync
 
 # Status acknowledge from apb_pclk into its clk synchronizer
 set_max_delay 8.695 -ignore_clock_latency -from $status_acknowledge -to $status_acknowledge_sync
-set_false_path -hold -from $status_acknowledge -to $status_acknowledge_sync
 
-# Released engine reset into its apb_pclk synchronizer, in func only because test_mode bypasses the source register in shift
+# Released engine reset into its apb_pclk synchronizer
 set_max_delay 8.695 -ignore_clock_latency -from $engine_reset -to $engine_reset_sync
-set_false_path -hold -from $engine_reset -to $engine_reset_sync
 
-# Released APB reset into its clk synchronizer, in func only because test_mode bypasses the source register in shift
+# Released APB reset into its clk synchronizer
 set_max_delay 8.695 -ignore_clock_latency -from $apb_reset -to $apb_reset_sync
-set_false_path -hold -from $apb_reset -to $apb_reset_sync
 
-# Command kind and configuration into the clk staging registers, which load only on a new synchronized request while the APB side refuses writes
-set_max_delay 8.695 -ignore_clock_latency -from $command_source -to $command_staging
-set_false_path -hold -from $command_source -to $command_staging
+# Command copy into the clk staging registers, which load only on a new synchronized request, while the copy has no reset and loads only at an accepted command
+set_max_delay 8.695 -ignore_clock_latency -from $command_copy -to $command_staging
 
-# Status holding register into the apb_pclk snapshot registers, which load only on a synchronized request while clk holds it
+# Status holding register into the apb_pclk snapshot registers, which load only on a synchronized request, while the holding register has no reset and loads only as request rises
 set_max_delay 8.695 -ignore_clock_latency -from $status_holding -to $status_snapshot
-set_false_path -hold -from $status_holding -to $status_snapshot

@@ -12,6 +12,34 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] rainy_avg_common.sdc]
 
+# Crossings without a hold check
+# In functional operation clk and apb_pclk are asynchronous, so no crossing has a
+# hold relation. Each keeps its maximum delay from the shared constraints.
+
+# Command request toggle, asynchronous to its synchronizer
+set_false_path -hold -from $cfg_request -to $cfg_request_sync
+
+# Command acknowledge toggle, asynchronous to its synchronizer
+set_false_path -hold -from $cfg_acknowledge -to $cfg_acknowledge_sync
+
+# Status request, asynchronous to its synchronizer
+set_false_path -hold -from $status_request -to $status_request_sync
+
+# Status acknowledge, asynchronous to its synchronizer
+set_false_path -hold -from $status_acknowledge -to $status_acknowledge_sync
+
+# Released engine reset, asynchronous to its apb_pclk synchronizer
+set_false_path -hold -from $engine_reset -to $engine_reset_sync
+
+# Released APB reset, asynchronous to its clk synchronizer
+set_false_path -hold -from $apb_reset -to $apb_reset_sync
+
+# Command copy, still from its load until the staging registers take it
+set_false_path -hold -from $command_copy -to $command_staging
+
+# Status holding register, still from its load until the snapshot registers take it
+set_false_path -hold -from $status_holding -to $status_snapshot
+
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

@@ -8,6 +8,8 @@ create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
 # scan_en is left free, so one set of constraints times both shift and capture
 set_case_analysis 1 [get_ports test_mode]
 
+# The crossings between the clocks keep their hold check here, because the tester
+# runs both clocks from one source and in phase
 source [file join [file dirname [info script]] rainy_avg_common.sdc]
 
 # Port budgets from the mean clock arrival at the registers

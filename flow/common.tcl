@@ -159,6 +159,12 @@ proc pin_constraints {} {
   set die_right [to_micron [$die xMax]]
 
   set_io_pin_constraint -pin_names [port_names rx_* rst_n] -region left:*
+
+  # Stream handshakes side by side
+  # Every tready is the AND of the three tvalid, so the six pins are kept together
+  # to hold that port-to-port path to a few gates and no long wire.
+  set_io_pin_constraint -group -order \
+    -pin_names {rx_a_tvalid rx_b1_tvalid rx_b2_tvalid rx_a_tready rx_b1_tready rx_b2_tready}
   set_io_pin_constraint -pin_names [port_names res_* apb_*] -region right:*
   set_io_pin_constraint -pin_names [port_names scan_in* scan_en test_mode] \
     -region bottom:0-$west_end

@@ -23,8 +23,8 @@ load_stage scan
 # passes about 1.1 mA through four TopVia1 cuts (limit 2.8 mA).
 #
 # TopMetal1 straps are the block's supply pins. Fed only at the core's north and south
-# ends, a 4 um strap would carry 2.8 mA (limit 30 mA) and drop 5.6 mV, so the grid
-# stays under 8 mV of the 24 mV with the chip's connection still to come.
+# ends, a 2.2 um strap carries 2.8 mA (limit 16.5 mA) and drops 10.2 mV, so the grid
+# stays under 11 mV of the 24 mV with the chip's connection still to come.
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

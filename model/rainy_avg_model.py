@@ -19,8 +19,9 @@ PULSE_COUNT_MAX = 1023
 TUSER_START = 0x1
 TUSER_GATE = 0x2
 
-# One search slot is the two-cycle join slot, so 16 cycles are 8 slots.
+# Search window in slots, and the depth of each stream FIFO
 SEARCH_WINDOW_SLOTS = 8
+FIFO_DEPTH = 8
 
 
 # Sample fields
@@ -210,10 +211,12 @@ class GateResult:
 class InputGate:
     """Join, alignment check, search, catch-up and bin, pulse and point counting.
 
-    We step in join slots and look only at the order of the beats, so the
-    16-cycle search window becomes 8 slots. That holds while every stream has a
-    beat at its head in every slot of search and catch-up. Heads whose start
-    flags disagree are not taken, and the search then drops or holds them.
+    We step in join slots and look only at the order of the beats. The streams
+    transfer together and a slot needs a beat at every head, so gaps change
+    nothing and every source is taken to start level. Heads whose start flags
+    disagree are not taken, and the search then drops or holds them. A FIFO holds
+    eight beats, so a hold that would leave a held stream eight beats more in its
+    FIFO than a stream that drops closes the window.
     """
 
     def __init__(self, config, search_window_slots=SEARCH_WINDOW_SLOTS):
@@ -280,7 +283,11 @@ class InputGate:
         # its last slot every held start is dropped along with the other heads.
         if any(starts):
             self.window_slot += 1
-        expired = self.window_slot == self.search_window_slots
+        consumed = self.result.consumed
+        span_limit = any(starts[held] and not starts[dropping]
+                         and consumed[dropping] - consumed[held] >= FIFO_DEPTH - 1
+                         for held in range(3) for dropping in range(3))
+        expired = self.window_slot == self.search_window_slots or span_limit
         for lane in range(3):
             if starts[lane] and not expired:
                 self.held_slots[lane] += 1

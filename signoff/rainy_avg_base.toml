@@ -46,15 +46,15 @@ reason = "command acknowledge and the status four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.reg_floor", "u_apb_regs.reg_k", "u_apb_regs.reg_outlier_en", "u_apb_regs.reg_pl", "u_apb_regs.reg_points", "u_apb_regs.reg_pulses", "u_cfg_sync.request_start", "u_cfg_sync.request_abort"]
+from = ["u_cfg_sync.command_*"]
 to = ["u_cfg_sync.staged_*"]
-reason = "configuration and command kind, static while BUSY, loaded only when the synchronized command request shows a new command"
+reason = "command kind and configuration copied in apb_pclk at an accepted command, in the edge that toggles the request, with no reset, so neither reset changes it; sampled only when the synchronized request shows a new command, and the next command is refused until this one is acknowledged"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.holding_*"]
 to = ["u_status_sync.snapshot_*"]
-reason = "status holding register, loaded before the request rises and held until it is acknowledged, captured on the synchronized request"
+reason = "status holding register with no reset, so neither reset changes it; loaded by a registered enable in the edge that raises the request and held until the next load, which needs the acknowledge to have fallen; captured only on the synchronized request"
 
 [[crossing]]
 scheme = "reset"

@@ -459,9 +459,9 @@ def test_offset_pairs_start_within_seven_beats(lagging, offset, length):
 @pytest.mark.parametrize("ahead_by", [1, 2, 4, 7])
 @pytest.mark.parametrize("ahead", range(3))
 def test_stream_ahead_after_reset_pairs_next_pulse(ahead, ahead_by):
-    # After rst_n emptied the FIFOs unevenly, one head is beat ahead_by of pulse 7
-    # while the others show its start. Their held start expires, they catch up, and
-    # pulse 8 pairs on all three streams.
+    # One source starts ahead_by beats into pulse 7 while the others start at its
+    # start. Their held start expires, they catch up, and pulse 8 pairs on all three
+    # streams.
     config = model.Config(pl=100, pulse_count=3)
     gated = model.InputGate(config).run(ahead_streams(ahead, ahead_by))
     assert gated.done and gated.align_errors == 0
@@ -485,6 +485,31 @@ def test_catch_up_pays_each_stream_its_own_debt():
     gated = model.InputGate(config).run(uneven_hold_streams(5))
     assert not gated.done
     assert gated.bins == [] and gated.align_errors == 0
+
+
+def second_offset_streams(first, second):
+    """a is `first` beats late from the start and another `second` beats late from pulse 3 on."""
+    streams = [pulse_train(stream, 0, 800, 100) for stream in range(3)]
+    streams[0] = (pulse_train(0, -first, 300, 100)
+                  + [beat(IDLE, (-2, 1))] * second + pulse_train(0, 300, 800, 100))
+    return streams
+
+
+@pytest.mark.parametrize("first, second", [(5, 2), (3, 4), (5, 3), (7, 1)])
+def test_span_limit_closes_window(first, second):
+    # The first search leaves b1's and b2's FIFOs `first` beats fuller than a's. At
+    # pulse 3 they hold their start again while a drops. Up to seven beats in all the
+    # hold pairs pulse 3. Beyond that the window closes once the FIFOs are seven
+    # beats apart, the catch-up restores the first difference, and no later pulse
+    # pairs, so the sweep waits.
+    config = model.Config(pl=100, pulse_count=6)
+    gated = model.InputGate(config).run(second_offset_streams(first, second))
+    if first + second <= 7:
+        assert gated.done and gated.align_errors == 1
+        assert gated.bins == paired_bins(range(600), 100)
+    else:
+        assert not gated.done and gated.align_errors == 1
+        assert gated.bins == paired_bins(range(300), 100)
 
 
 def start_in_catch_up_streams():
@@ -522,12 +547,14 @@ def test_counters_saturate():
         result = model.run_sweep(*lanes(values, values, tusers), config)
         assert result.rejected == expected
 
-    # Every pulse but the first starts with an alignment error.
+    # Every pulse but the first starts with an alignment error. b1's start comes one
+    # beat late in even pulses and one beat early in odd ones, so each search holds
+    # for one slot and the streams are level again after every second pulse.
     config = model.Config(pl=1, point_count=2048, pulse_count=33)
     count = 2048 * 33
-    streams = ([beat(START_GATE)] * count,
-               [beat(IDLE), beat(START_GATE)] * count,
-               [beat(START_GATE)] * count)
+    streams = ([beat(START_GATE), beat(IDLE)] * count,
+               [beat(IDLE), beat(START_GATE), beat(START_GATE), beat(IDLE)] * (count // 2),
+               [beat(START_GATE), beat(IDLE)] * count)
     result = model.run_sweep(*streams, config)
     assert result.complete and result.align_errors == 65535
 
