@@ -129,6 +129,12 @@ sg13g2_buf_4 driving each input and 20 fF on every port. The interface specifica
 (Rainy-AVG interface, sections Ports and Register map) gives the function of each
 port.
 
+The three receiver streams transfer together. Each rx_*_tready is the AND of the
+block's own readiness and all three rx_*_tvalid, so the chip sees a path from every
+tvalid pin to every tready pin. It is timed within the receiver budgets, 3.5 ns in
+and 3.5 ns out, and the six pins sit side by side. As AXI4-Stream requires, a source
+must not make its tvalid depend on tready.
+
 In shift every port gets 10 ns at the 40 ns period. scan_out[8:0] is constant 0 in
 func, and the receivers' unread bits (rx_b1_tuser[1], rx_b2_tuser[1]) and
 apb_paddr[1:0] have no load inside the block.
@@ -164,7 +170,8 @@ asserted.
      - clk
      - 100 ns (eleven clk periods)
      - the engine, its FIFOs and configuration copy, followed by a 512-cycle
-       clear pass; the register file keeps its contents
+       clear pass; the register file keeps its contents; the result stream's
+       consumer is reset with rst_n
    * - apb_presetn
      - apb_pclk
      - 100 ns (five apb_pclk periods)

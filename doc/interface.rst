@@ -413,7 +413,8 @@ count 1 and the outlier flag.
 
 LOW_REF_BINS counts low-reference bins once a bin. REJECTED counts rejected ratios,
 up to two a bin. ALIGN_ERRORS counts alignment errors. All three saturate at
-65535 and are cleared at START.
+65535 and are cleared at START. A counter counts an event within 40 clk periods
+of the last beat involved being accepted.
 
 Readout
 -------
