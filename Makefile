@@ -224,6 +224,7 @@ early: $(OUT)/repair.odb
 ci:
 	$(SIGNOFF) lock
 	$(MAKE) model-test
+	$(MAKE) crossing-test
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift CHECKS_NETLIST=$(OUT)/repair.odb

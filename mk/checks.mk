@@ -46,6 +46,11 @@ scan-shift:
 xprop:
 	scripts/run_xprop.sh $(CHECKS_NETLIST)
 
+# Reset tearing at the command and status crossings, on the RTL
+.PHONY: crossing-test
+crossing-test:
+	tests/crossings/run_crossings.sh
+
 # Worst paths from the inputs at slow in func, with the derates and without, for the
 # integration notes
 INPUT_SLACK_DB ?= $(CHECKS_DB)

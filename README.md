@@ -149,7 +149,7 @@ holds every result and can be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and repair with the floorplan check, a scan shift through every chain, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, model tests, the crossing test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and repair with the floorplan check, a scan shift through every chain, and `signoff run --early` on the placed database |
 | `make platform` | the long-life copy of the platform (technology LEF with halved DC current limits) |
 | `make synth`, `make floorplan` ... `make repair` | one flow stage each, from the database of the stage before |
 | `make cts`, `make grt`, `make drt`, `make final`, `make eco`, `make eco2`, `make gds` | the back end, each from the stage before; global routing puts antenna diodes at the trunk's input pins; the two ECO rounds repair electrical rules, setup and hold in both modes and antennas on the routed database, with the clock nets that carry a non-default rule held out of their router and every clock net compared at the end |
@@ -162,6 +162,7 @@ holds every result and can be a link to a cache folder.
 | `make clock-power` | the clock network's power at typical by tree level, with the floor of the clock pins, from a sign-off run's layout, typical extraction and workload activity (`CLOCK_POWER_RUN`), in build/rainy_avg/reports/clock_power |
 | `make input-slack` | the worst setup and hold paths from the inputs at slow in func, with the long-life derates and without, for the integration notes |
 | `make model-test` | the reference model's tests |
+| `make crossing-test` | resets with a spread arrival at the command and status crossings, in Icarus on the RTL, in about ten seconds |
 | `make bench` | the testbench on the RTL through `signoff` |
 
 Threads are pinned: `NUM_CORES` (default 8) and `FIRST_CORE` (default 0). Each stage
