@@ -530,8 +530,9 @@ module crossing_tb #(
   endtask
 
   initial begin
-    string sources = "register file outputs";
+    string sources;
 
+    sources = "register file outputs";
     if (REQUEST_KIND) begin
       sources = {sources, ", request kind"};
     end
