@@ -108,7 +108,8 @@ proc remove_rebuffer_chains {} {
 }
 
 # Setup and hold repair at both corners
-# Hold is repaired with scan_en free, so that the shift paths get their buffers too.
+# Hold is repaired with scan_en free, so that the shift paths get their buffers too,
+# and then under the shift constraints.
 proc repair_both_corners {} {
   repair_timing -setup -setup_margin 0 -max_utilization $::repair_utilization
   if {[remove_rebuffer_chains] > 0} {
@@ -117,6 +118,12 @@ proc repair_both_corners {} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
   set_case_analysis 0 [get_ports scan_en]
+
+  # Only the shift constraints time hold between clk and apb_pclk.
+  read_shift_constraints
+  repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+  unset_case_analysis [get_ports test_mode]
+  read_sdc $::sdc_file
 }
 
 # Clock slew against the tree's target, the worse of both corners

@@ -92,6 +92,28 @@ proc hold_test_ports {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# Shift constraints over the functional ones
+# A later read_sdc keeps the earlier exceptions, so the crossing hold exceptions that
+# only the functional constraints set are taken off again. OpenROAD's Tcl leaves out
+# OpenSTA's reset_path, so its command is called directly.
+proc read_shift_constraints {} {
+  read_sdc $::shift_sdc_file
+  set in [open $::sdc_file]
+  set text [read $in]
+  close $in
+  set count 0
+  foreach {line from to} [regexp -all -inline -line {^set_false_path -hold -from \$(\w+) -to \$(\w+)$} $text] {
+    set exception_from [sta::make_exception_from [set ::$from] {} {} rise_fall]
+    set exception_to [sta::make_exception_to [set ::$to] {} {} rise_fall rise_fall]
+    sta::reset_path_cmd $exception_from {} $exception_to min
+    incr count
+  }
+  if {$count == 0} {
+    error "read_shift_constraints: no crossing hold exception found in $::sdc_file"
+  }
+  puts "read_shift_constraints: $count crossing hold exceptions of func taken off"
+}
+
 proc save_stage {name} {
   write_db $::out_dir/$name.odb
 }
@@ -159,12 +181,6 @@ proc pin_constraints {} {
   set die_right [to_micron [$die xMax]]
 
   set_io_pin_constraint -pin_names [port_names rx_* rst_n] -region left:*
-
-  # Stream handshakes side by side
-  # Every tready is the AND of the three tvalid, so the six pins are kept together
-  # to hold that port-to-port path to a few gates and no long wire.
-  set_io_pin_constraint -group -order \
-    -pin_names {rx_a_tvalid rx_b1_tvalid rx_b2_tvalid rx_a_tready rx_b1_tready rx_b2_tready}
   set_io_pin_constraint -pin_names [port_names res_* apb_*] -region right:*
   set_io_pin_constraint -pin_names [port_names scan_in* scan_en test_mode] \
     -region bottom:0-$west_end

@@ -357,7 +357,7 @@ proc repair_hold_both_modes {stage hold_margin setup_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_utilization $::repair_utilization
   release_test_ports
-  read_sdc $::shift_sdc_file
+  read_shift_constraints
   report_stage ${stage}_shift_start
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_utilization $::repair_utilization
@@ -484,7 +484,7 @@ report_stage $eco_to "open nets [llength $open_after] $open_after" "router viola
 
 # Shift mode on the same parasitics
 release_test_ports
-read_sdc $::shift_sdc_file
+read_shift_constraints
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast \
   > $reports/${eco_to}_shift_hold.rpt
 report_stage ${eco_to}_shift

@@ -18,6 +18,13 @@ place_pin -pin_name clk -layer $::pin_layer_horizontal \
   -location [list [expr {[to_micron [$die xMin]] + $pin_depth / 2}] $spine_middle] \
   -pin_size [list $pin_depth $pin_width]
 
+# Stream handshakes side by side
+# Every tready is the AND of the three tvalid, so the six pins are kept together to
+# hold that port-to-port path to a few gates and no long wire. The group is kept in
+# the database, so the later pin placement after the rough pass keeps it too.
+set_io_pin_constraint -group -order \
+  -pin_names {rx_a_tvalid rx_b1_tvalid rx_b2_tvalid rx_a_tready rx_b1_tready rx_b2_tready}
+
 # Other pins
 pin_constraints
 place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
