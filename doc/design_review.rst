@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was raised later from the
-same documents. The clock tree rebuilt in the eighth pass had a review of its own.
+same documents. The clock tree rebuilt in the eighth pass had a review of its own,
+and so did the input gate's joint transfer and the reset-free crossing copies.
 Each row gives the failing case, its severity, what was changed
 and what covers it. The plan in this repository carries every fix. No
 requirement was eased.
@@ -404,3 +405,76 @@ changed were fixed before the ninth pass reached its ECO rounds.
      - Core size rewritten from the eighth pass's growth, and the unit table
        replaced with the ninth pass's figures.
      - the plan, Core size and Unit placement
+
+Input gate and crossing copies review
+-------------------------------------
+
+The joint transfer of the three streams, the 8-deep FIFOs, the span limit and the
+reset-free copies at the crossings went to a reviewer who had only the
+requirements and the plan. The reviewer's timing figure for the port-to-port path
+comes from its own OpenSTA session on a two-cell path with the slow Liberty, the
+derates and an estimated wire, without placement. The row marked changed was
+fixed before the tenth pass started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - apb_presetn alone after an odd number of commands. The cleared request
+       toggle reaches the clk end one edge ahead of clk's view of the reset, when
+       its path is a few ns shorter or the reset's first synchronizer stage
+       resolves late. clk then sees a new request, and with a copy that no reset
+       clears it takes the last command again, a START included.
+     - serious
+     - Changed. The copy also holds the request level that its command set, and
+       the take issues a command only when that level equals the synchronized
+       request. The edge that a reset makes never matches.
+     - crossing test (``make crossing-test``), apb_presetn after an odd number of
+       commands with the reset's synchronizer resolving late
+   * - G2
+     - A reset of one domain while the other clock is stopped leaves the toggle
+       and the other end's view of it apart, and the last command runs again.
+     - serious, or minor where both clocks must run
+     - Not changed. The interface specification requires both clocks to run while
+       either reset is asserted, and G1's check also rejects the case in which
+       clk is stopped through an APB reset.
+     - the interface specification, Clocks and resets
+   * - G3
+     - A source that offers b1 and b2 only after a's beat has transferred waits
+       for a handshake that waits for it, so all three streams stop.
+     - minor
+     - The interface specification and the integration notes state that each
+       source raises tvalid whenever it holds a beat, whatever the other streams'
+       handshakes do.
+     - the interface specification, Ports; bench runs with lagging tvalid
+       patterns
+   * - G4
+     - tready falls with rst_n's asynchronous assertion. If rst_n falls within the
+       sources' setup and hold window around a clk edge, the sources can disagree
+       on whether that beat transferred and resume one beat apart.
+     - minor
+     - Not changed, because no port may accept a transfer while the logic behind
+       it is in reset, and a tready that fell only at the next edge would accept
+       one. The interface specification states the window, and the integration
+       notes ask for rst_n to be asserted from a register clocked by clk.
+     - the interface specification, Clocks and resets
+   * - G5
+     - A reset-free register stays still only if its load enable cannot open while
+       a reset is asserted.
+     - minor
+     - Already so. The copy loads only at a completed command write, which needs
+       pready, a register that apb_presetn clears, and the status holding register
+       loads from an enable register that rst_n clears.
+     - crossing test, both crossings under a spread reset
+   * - G6
+     - The plan's unit, tree and area figures came from the ninth pass, before the
+       408 new FIFO bits.
+     - minor
+     - The figures are replaced with the tenth pass's.
+     - the plan, Unit placement and Core size

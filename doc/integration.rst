@@ -133,7 +133,10 @@ The three receiver streams transfer together. Each rx_*_tready is the AND of the
 block's own readiness and all three rx_*_tvalid, so the chip sees a path from every
 tvalid pin to every tready pin. It is timed within the receiver budgets, 3.5 ns in
 and 3.5 ns out, and the six pins sit side by side. As AXI4-Stream requires, a source
-must not make its tvalid depend on tready.
+must not make its tvalid depend on tready, and it must raise tvalid whenever it
+holds a beat, whatever the other two streams do. rst_n should be asserted from a register
+clocked by clk. tready falls with rst_n, and the three sources must agree on the
+last beat that transferred, which an asynchronous fall near a clk edge can upset.
 
 In shift every port gets 10 ns at the 40 ns period. scan_out[8:0] is constant 0 in
 func, and the receivers' unread bits (rx_b1_tuser[1], rx_b2_tuser[1]) and

@@ -47,7 +47,12 @@ rst_n alone returns the engine to its reset state. The stream FIFOs are emptied
 (up to eight beats a stream are lost), the sweep in progress is lost, and a packet
 in progress stops without res_tlast. The configuration copy is cleared. The
 streams transfer together, so every source has delivered the same number of beats
-when the FIFOs are emptied, and the streams resume level (see Alignment). After release the engine clears every accumulator
+when the FIFOs are emptied, and the streams resume level (see Alignment). tready
+falls with rst_n, asynchronously. If that fall lands within the sources' setup and
+hold window around a rising clk edge at which the streams transfer, the sources can
+disagree on whether that beat transferred and then resume one beat apart. An rst_n
+asserted from a register clocked by clk makes tready fall clear of every sampling
+edge. After release the engine clears every accumulator
 word (the clear pass, 512 cycles) and is then idle. The APB register file keeps
 its contents. The register file sees rst_n through a synchronizer, at most three
 apb_pclk periods after it falls. From then until it has seen rst_n released
@@ -164,7 +169,9 @@ in a cycle in which the gate can take a beat from every stream and rx_a_tvalid,
 rx_b1_tvalid and rx_b2_tvalid are all 1. In every cycle either all three streams
 transfer a beat or none does, so each tready depends combinationally on all three
 tvalid. A source must not make its tvalid depend on tready, as AXI4-Stream
-requires. res_tvalid does not depend on res_tready, and once raised it stays high
+requires, and it must raise tvalid whenever it holds a beat, whatever the other
+two streams' handshakes do. A source that offered one stream's beat only after
+another stream's beat had transferred would stop all three. res_tvalid does not depend on res_tready, and once raised it stays high
 with res_tdata and res_tlast unchanged until the beat transfers.
 
 Register map

@@ -46,8 +46,10 @@ outcome and its minimum length.
 The minimum reset length is 100 ns for both resets. It follows from the slower
 clock. The other domain's synchronizer needs the reset to span two rising edges
 of apb_pclk (40 ns) plus one more period for a sample that resolves late (20 ns),
-which gives 60 ns. We ask for 100 ns to leave margin for a clock that starts or
-stops near the reset.
+which gives 60 ns. For rst_n alone the register file must also clear its request
+and that level must reach clk before the engine leaves reset: the watcher by 40
+ns, the clear by 60 ns and the crossing by about 69 ns. 100 ns leaves about 30 ns
+of that, for a clock that starts or stops near the reset.
 
 There are two sign-off modes. In ``func``, scan_en and test_mode are 0. In
 ``shift``, test_mode is 1 and scan_en is left free, so one set of 25 MHz
@@ -147,14 +149,31 @@ then never differ by more than seven beats, every FIFO has room whenever another
 empty, and the join never waits for a beat that cannot arrive. The deeper FIFOs
 add 408 register bits.
 
+The joint ready falls with rst_n, because no port may accept a transfer while the
+logic behind it is in reset. If that fall lands within the sources' setup and
+hold window around a clk edge, they can be left one beat apart, so the integration
+notes ask for rst_n to be asserted from a register clocked by clk. The ready
+also asks each source to raise tvalid whenever it holds a beat. A source that
+offered b1's beat only after a's had transferred would wait for itself.
+
 The crossings carry no data that a reset can change while the other domain samples
 it. At an accepted command write, apb_pclk loads the command's kind and the
 configuration into a copy beside the request toggle, in the same edge that toggles
 the request. The copy has no reset, so neither reset changes it while clk samples
 it at the take, and a command that meets apb_presetn is taken with its own
-configuration or dropped. The status holding register in clk has no reset either.
-It changes only at a load, which comes before the request rises and never while
-apb_pclk can capture it.
+configuration or dropped. The copy's load needs a completed write, and pready is a
+register that apb_presetn clears, so the load cannot open during the reset.
+
+The copy also holds the request level that its command set. An APB reset clears
+the toggle, and that edge can reach the take one clk edge before clk has seen the
+reset, if its path is a few ns shorter or the reset's synchronizer resolves late.
+clk would then see a new request and take the last command again. The take issues
+a command only when the copy's level equals the synchronized request, which the
+edge of a reset never does.
+
+The status holding register in clk has no reset either. It loads from an enable
+register that rst_n clears, in the edge that raises the request, so it never
+changes while apb_pclk can capture it.
 
 Accumulator lane
 ----------------

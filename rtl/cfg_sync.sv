@@ -78,7 +78,11 @@ module cfg_sync (
   // Command copy
   // It has no reset, so neither reset can change it while clk samples it at the
   // take. It loads only at an accepted command, and the next one is refused until
-  // this one is acknowledged.
+  // this one is acknowledged. command_request is the request level that the
+  // command set. An APB reset that clears request can reach the take one edge
+  // ahead of clk's view of the reset, and the copy's own level then tells that
+  // edge from a command, which would otherwise be taken a second time.
+  logic        command_request;
   logic        command_start;
   logic        command_abort;
   logic [11:0] command_pl;
@@ -90,6 +94,7 @@ module cfg_sync (
 
   always_ff @(posedge apb_pclk) begin
     if (cmd_req_start || cmd_req_abort) begin
+      command_request <= !request;
       command_start <= cmd_req_start && !cmd_req_abort;
       command_abort <= cmd_req_abort;
       command_pl <= reg_pl;
@@ -186,8 +191,8 @@ module cfg_sync (
       staged_k <= '0;
       staged_outlier_en <= 1'b0;
     end else if (command_new) begin
-      staged_start <= command_start;
-      staged_abort <= command_abort;
+      staged_start <= command_start && (command_request == request_synced);
+      staged_abort <= command_abort && (command_request == request_synced);
       staged_pl <= command_pl;
       staged_points <= command_points;
       staged_pulses <= command_pulses;
