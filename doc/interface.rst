@@ -337,8 +337,8 @@ A pulse with no bin does not count. Beats taken after a pulse has ended and
 before the next pulse start are dropped, whatever their gate flag, so gated beats
 past bin PL-1 are dropped. A pulse ends only on a beat that is taken: the sources
 deliver beats continuously, and a short last pulse ends on the first beat after
-it whose gate flag is 0. If the sources stop altogether, the sweep waits, and
-ABORT ends it. A beat with a
+it whose gate flag is 0. If any source stops, no stream transfers and the sweep
+waits, and ABORT ends it. A beat with a
 pulse start always begins a new pulse, and it is itself bin 0 if its gate flag is
 1.
 
