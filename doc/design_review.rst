@@ -435,8 +435,9 @@ fixed before the tenth pass started.
      - Changed. The copy also holds the request level that its command set, and
        the take issues a command only when that level equals the synchronized
        request. The edge that a reset makes never matches.
-     - crossing test (``make crossing-test``), apb_presetn after an odd number of
-       commands with the reset's synchronizer resolving late
+     - crossing test (``make crossing-test``), apb_presetn after one to three
+       commands with clk's view of the reset one or two edges late, the cleared
+       toggle one edge early, or both
    * - G2
      - A reset of one domain while the other clock is stopped leaves the toggle
        and the other end's view of it apart, and the last command runs again.

@@ -46,7 +46,7 @@ scan-shift:
 xprop:
 	scripts/run_xprop.sh $(CHECKS_NETLIST)
 
-# Reset tearing at the command and status crossings, on the RTL
+# Reset tearing and repeated commands at the command and status crossings, on the RTL
 .PHONY: crossing-test
 crossing-test:
 	tests/crossings/run_crossings.sh

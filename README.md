@@ -162,7 +162,7 @@ holds every result and can be a link to a cache folder.
 | `make clock-power` | the clock network's power at typical by tree level, with the floor of the clock pins, from a sign-off run's layout, typical extraction and workload activity (`CLOCK_POWER_RUN`), in build/rainy_avg/reports/clock_power |
 | `make input-slack` | the worst setup and hold paths from the inputs at slow in func, with the long-life derates and without, for the integration notes |
 | `make model-test` | the reference model's tests |
-| `make crossing-test` | resets with a spread arrival at the command and status crossings, in Icarus on the RTL, in about ten seconds |
+| `make crossing-test` | resets with a spread arrival at the command and status crossings, and apb_presetn after one to three commands with clk's view of it late, in Icarus on the RTL, in about twenty seconds |
 | `make bench` | the testbench on the RTL through `signoff` |
 
 Threads are pinned: `NUM_CORES` (default 8) and `FIRST_CORE` (default 0). Each stage
