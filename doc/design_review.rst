@@ -443,8 +443,9 @@ fixed before the tenth pass started.
        and the other end's view of it apart, and the last command runs again.
      - serious, or minor where both clocks must run
      - Not changed. The interface specification requires both clocks to run while
-       either reset is asserted, and G1's check also rejects the case in which
-       clk is stopped through an APB reset.
+       either reset is asserted. Worked through on the RTL, G1's check also
+       rejects the case in which clk is stopped through an APB reset, since the
+       copy's level is then the old toggle's; no test runs it.
      - the interface specification, Clocks and resets
    * - G3
      - A source that offers b1 and b2 only after a's beat has transferred waits
