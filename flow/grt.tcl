@@ -193,6 +193,42 @@ if {[file exists $reports/grt_congestion.rpt]} {
   set overflow [route_violations $reports/grt_congestion.rpt]
 }
 
+# Leftover overflow
+# The incremental route after repair routes only the changed nets, and in the tenth
+# pass it left one gcell one track over in channel N. Every net that the report
+# names through a congested gcell is routed again, with the others' usage in place.
+for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
+  set names {}
+  set in [open $reports/grt_congestion.rpt]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach item $sources {
+        if {[regexp {^net:(.*)$} $item -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $in
+  set names [lsort -unique $names]
+  puts "grt: rerouting [llength $names] nets through $overflow congested gcells"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  file delete -force $reports/grt_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
+  set overflow 0
+  if {[file exists $reports/grt_congestion.rpt]} {
+    set overflow [route_violations $reports/grt_congestion.rpt]
+  }
+}
+
 # Antennas
 repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
 check_antennas -report_file $reports/grt_antenna.rpt
