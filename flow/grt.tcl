@@ -193,10 +193,17 @@ if {[file exists $reports/grt_congestion.rpt]} {
   set overflow [route_violations $reports/grt_congestion.rpt]
 }
 
+# Antennas
+repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
+check_antennas -report_file $reports/grt_antenna.rpt
+global_connect
+
 # Leftover overflow
-# The incremental route after repair routes only the changed nets, and in the tenth
-# pass it left one gcell one track over in channel N. Every net that the report
-# names through a congested gcell is routed again, with the others' usage in place.
+# The last congestion report comes from before the antenna repair, which moves
+# routes for its jumpers and diodes. In the tenth pass it named one gcell one track
+# over in channel N, which the detailed-route stage refused. Every net that the
+# report names through a congested gcell is routed again with the others' usage in
+# place, and the report is written anew.
 for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
   set names {}
   set in [open $reports/grt_congestion.rpt]
@@ -228,11 +235,6 @@ for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
     set overflow [route_violations $reports/grt_congestion.rpt]
   }
 }
-
-# Antennas
-repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
-check_antennas -report_file $reports/grt_antenna.rpt
-global_connect
 
 # Routed timing
 estimate_parasitics -global_routing
