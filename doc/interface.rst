@@ -47,7 +47,12 @@ rst_n alone returns the engine to its reset state. The stream FIFOs are emptied
 (up to eight beats a stream are lost), the sweep in progress is lost, and a packet
 in progress stops without res_tlast. The configuration copy is cleared. The
 streams transfer together, so every source has delivered the same number of beats
-when the FIFOs are emptied, and the streams resume level (see Alignment). After release the engine clears every accumulator
+when the FIFOs are emptied, and the streams resume level (see Alignment). tready
+falls with rst_n, asynchronously. If that fall lands within the sources' setup and
+hold window around a rising clk edge at which the streams transfer, the sources can
+disagree on whether that beat transferred and then resume one beat apart. An rst_n
+asserted from a register clocked by clk makes tready fall clear of every sampling
+edge. After release the engine clears every accumulator
 word (the clear pass, 512 cycles) and is then idle. The APB register file keeps
 its contents. The register file sees rst_n through a synchronizer, at most three
 apb_pclk periods after it falls. From then until it has seen rst_n released
@@ -164,7 +169,9 @@ in a cycle in which the gate can take a beat from every stream and rx_a_tvalid,
 rx_b1_tvalid and rx_b2_tvalid are all 1. In every cycle either all three streams
 transfer a beat or none does, so each tready depends combinationally on all three
 tvalid. A source must not make its tvalid depend on tready, as AXI4-Stream
-requires. res_tvalid does not depend on res_tready, and once raised it stays high
+requires, and it must raise tvalid whenever it holds a beat, whatever the other
+two streams' handshakes do. A source that offered one stream's beat only after
+another stream's beat had transferred would stop all three. res_tvalid does not depend on res_tready, and once raised it stays high
 with res_tdata and res_tlast unchanged until the beat transfers.
 
 Register map
@@ -330,8 +337,8 @@ A pulse with no bin does not count. Beats taken after a pulse has ended and
 before the next pulse start are dropped, whatever their gate flag, so gated beats
 past bin PL-1 are dropped. A pulse ends only on a beat that is taken: the sources
 deliver beats continuously, and a short last pulse ends on the first beat after
-it whose gate flag is 0. If the sources stop altogether, the sweep waits, and
-ABORT ends it. A beat with a
+it whose gate flag is 0. If any source stops, no stream transfers and the sweep
+waits, and ABORT ends it. A beat with a
 pulse start always begins a new pulse, and it is itself bin 0 if its gate flag is
 1.
 
@@ -413,7 +420,8 @@ count 1 and the outlier flag.
 
 LOW_REF_BINS counts low-reference bins once a bin. REJECTED counts rejected ratios,
 up to two a bin. ALIGN_ERRORS counts alignment errors. All three saturate at
-65535 and are cleared at START.
+65535 and are cleared at START. A counter counts an event within 40 clk periods
+of the last beat involved being accepted.
 
 Readout
 -------
