@@ -7,10 +7,55 @@ load_corners grt
 set reports $::out_dir/reports
 file mkdir $reports
 
+# Overflow left by global routing
+# In the tenth pass the global-route stage's own reroutes left one gcell in channel
+# N one track over, while the same reroute in a new session on its saved database
+# left none. The nets that the stage's report names are therefore routed again here,
+# as in the global-route stage, and detailed routing starts only once no gcell is
+# over.
+set overflow 0
 if {[file exists $reports/grt_congestion.rpt]} {
   set overflow [route_violations $reports/grt_congestion.rpt]
-} else {
-  set overflow 0
+  file copy -force $reports/grt_congestion.rpt $reports/drt_congestion.rpt
+}
+if {$overflow > 0} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
+    -clock $::clock_min_layer-$::max_signal_layer
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set block [ord::get_db_block]
+  for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
+    set names {}
+    set in [open $reports/drt_congestion.rpt]
+    foreach line [split [read $in] "\n"] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach item $sources {
+          if {[regexp {^net:(.*)$} $item -> name]} {
+            lappend names $name
+          }
+        }
+      }
+    }
+    close $in
+    set names [lsort -unique $names]
+    puts "drt: rerouting [llength $names] nets through $overflow congested gcells"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    file delete -force $reports/drt_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/drt_congestion.rpt
+    set overflow 0
+    if {[file exists $reports/drt_congestion.rpt]} {
+      set overflow [route_violations $reports/drt_congestion.rpt]
+    }
+  }
 }
 if {$overflow > 0} {
   error "drt: global route has $overflow congested gcells"
