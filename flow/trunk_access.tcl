@@ -297,6 +297,7 @@ proc fix_trunk_access {report_prefix} {
     set changed 0
     set refused {}
     set refusals {}
+    set unmovable {}
 
     # One run at a time, since each move changes the items
     for {set round 0} {$round < 20} {incr round} {
@@ -319,9 +320,15 @@ proc fix_trunk_access {report_prefix} {
             set off_pin 1
           }
         }
+        # Metal3 between two via stacks, with no pin on it, is not a pin-access run.
+        # It stays as it is and is reported, and the own clock-tree check fails on it.
         if {[llength $all_runs] == 0 && $off_pin} {
-          puts $out "$name: via stack at ([join $stack {, }]) has Metal3 off its pins, and no Metal3 run leads it to a pin's Via2"
-          error "trunk_access: $name has Metal3 off its pins at a via stack at ([join $stack {, }]) that cannot be moved"
+          if {$stack ni $unmovable} {
+            lappend unmovable $stack
+            incr left
+            puts $out "$name: via stack at ([join $stack {, }]) has Metal3 off its pins, and no Metal3 run leads it to a pin's Via2; left in place"
+          }
+          continue
         }
         # A run whose pieces all lie within the pin-access distance stays as it is.
         foreach run $runs {
