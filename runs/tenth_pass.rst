@@ -1,0 +1,180 @@
+Tenth pass: streams that transfer together, reset-free crossing copies and shift hold across the clocks
+========================================================================================================
+
+The tenth pass mends three faults of the RTL and one gap in the constraints, and lays
+the block out again from synthesis. The testbench is no longer locked, so the tests
+that show each fault are in it, and its pending list stays locked and empty. The
+build folder was a link to an empty folder under /var/cache, in a clean clone beside
+the locked limits, at 11 threads pinned to cores 4 to 14. It saw these starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Stages that make ran
+   * - a76a6aa
+     - first start, empty build folder
+     - platform copy to placement; stopped for the review's row G1
+   * - 29c4fc1
+     - command copy with its request level (review row G1)
+     - synth to global route, which left one congested gcell, so detailed
+       routing refused to start
+   * - f005e49, 552882e
+     - reroute of the nets through a congested gcell in the global-route stage,
+       first before and then after its antenna repair
+     - global route twice; each left the gcell one track over
+   * - 565c485
+     - the same reroute at the start of the detailed-route stage
+     - detailed route to the second ECO round
+
+RTL changes and their reasons
+-----------------------------
+
+Every RTL change after the freeze needs a reason. Each reason below is a test that
+fails on release 1.2's RTL and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing test on release 1.2's RTL
+   * - The three receiver streams transfer together: one ready, the AND of the
+       gate's room and all three tvalid (rtl/rx_gate.sv)
+     - bench, resets and abort runs, ``discard_after_pause``: "streams a, b1 and b2
+       took 10, 13 and 13 beats before the discard"; "24 of 24 words are not formed
+       from one pulse each" (word 0 003000000000190b where 0030000000001800 is due)
+       for pulse periods 5, 7, 8, 10 and 11 beats
+   * - Stream FIFOs 8 deep, and a window that closes before two FIFOs would be
+       eight beats apart (rtl/rx_gate.sv)
+     - bench, alignment run, span-limit case: "ALIGN_ERRORS 2 ... expected 1"; with
+       the limit tied off, the gate stops on "a full FIFO beside an empty one"
+   * - The gate acts only in a slot with a beat at every head (rtl/rx_gate.sv)
+     - bench, alignment run, ``search_with_gaps``: b1 from 48 cycles after START,
+       "word 0 (b1/a index 0) is 0020000000000f4a"; b1 from 24 cycles, "no packet
+       within 30 us (STATUS 0000000a, ALIGNED 0)"; fixed and random gaps, "8
+       words differ", "ALIGN_ERRORS 1, expected 0"
+   * - Command copy in apb_pclk without a reset, loaded at the accepted command
+       write (rtl/cfg_sync.sv)
+     - crossing test, cfg_sync: "1 cmd_start, 0 cmd_abort; last configuration PL
+       0x000 POINT_COUNT 0x002 ... START wrote PL 0x400 POINT_COUNT 0x002 PULSE_COUNT
+       0x200"
+   * - Status holding register without a reset, loaded from an enable register
+       (rtl/status_sync.sv)
+     - crossing test, status_sync: "snapshot at 580.00 ns reads state 0 aligned 0
+       counters 0x0080 0x0000 0x0002, which the engine never presented"
+   * - The command copy holds its request level, and the take checks it
+       (rtl/cfg_sync.sv, review row G1)
+     - crossing test, repeat case, on the first mend (f0e31d3): "1 cmd_start and 0
+       cmd_abort from the reset" after an odd number of commands with clk's view of
+       the reset one or two edges late; release 1.2's RTL passes it, because its
+       reset cleared the command kind
+
+The first start was stopped at placement, and the RTL changed once more, for the
+review below. No RTL file changed after 29c4fc1.
+
+Review of the change
+--------------------
+
+The joint transfer, the 8-deep FIFOs, the span limit and the reset-free copies went
+to a reviewer who had only the requirements and the plan (doc/design_review.rst,
+rows G1 to G6). Row G1 was serious and changed the RTL. An APB reset after an odd
+number of commands clears the request toggle, and that edge can reach the take one
+clk edge before clk has seen the reset. Release 1.2's take then read a command kind
+that the reset had cleared and issued nothing. With a copy that no reset clears it
+would have issued the last command again. The crossing test now runs that case, with
+clk's view of the reset one or two edges late, and fails on the first mend with
+"1 cmd_start and 0 cmd_abort from the reset". The other rows changed the
+specification and the integration notes (a source must raise tvalid whenever it
+holds a beat, and rst_n should come from a register clocked by clk), or are argued
+in the review table.
+
+Global route
+------------
+
+The first start that reached detailed routing stopped there::
+
+    Error: drt.tcl, 17 drt: global route has 1 congested gcells
+
+The global-route stage's last incremental route, after its repairs, left one gcell in
+channel N at (1425.6, 1072.8) um one track over (usage 17 on 16), with 15 nets
+through it, lane 1's among them. Three reroutes of those nets in the stage's own
+session, first before and then after its antenna repair, left the same gcell over.
+The same reroute in a new session on the saved grt.odb left none. The detailed-route
+stage now routes the named nets again in its own session before it judges the
+overflow, and the log shows ``drt: rerouting 15 nets through 1 congested gcells``
+followed by detailed routing to 0 violations. The reroute stays in the global-route
+stage as well, where it did not help this time. Why the stage's own session kept the
+overflow was not traced.
+
+Trunk access
+------------
+
+The first ECO round stopped on the trunk move::
+
+    Error: eco.tcl, 146 trunk_access: clk_trunk_street has Metal3 off its pins at a via stack at (1434240, 842100) that cannot be moved
+
+That via stack carried Metal3 to another via stack with no pin on it, which is not a
+pin-access run that the move can take to Metal5. It is now left in place and reported.
+In this pass the move took one Metal3 run to Metal5 and left eight, two of them
+between via stacks and six where Metal5 or a Metal4 pad at the pin would come too
+close to another net::
+
+    trunk access: 1 Metal3 runs moved, 8 left in place
+
+ECO rounds
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast, func
+     - Hold, fast, shift
+   * - routed (final.odb)
+     - +0.045
+     - +0.080
+     - +0.010
+     - not reported
+   * - first round, its own view
+     - +0.074
+     - +0.108
+     - +0.050
+     - +0.050
+   * - first round, extracted (eco.odb)
+     - +0.120
+     - +0.100
+     - +0.031
+     - +0.031
+   * - second round, its own view
+     - +0.179
+     - +0.100
+     - +0.050
+     - +0.050
+   * - second round, extracted (eco2.odb)
+     - +0.185
+     - +0.100
+     - +0.031
+     - +0.031
+
+The first round changed 362 nets and the second 39. The worst routed setup path is
+the ratio unit's again, from stage6_reciprocal[9] to low_low_q[26] (+0.045 ns before
+the rounds), and the new port-to-port path from rx_b2_tvalid to each tready followed
+at +0.14 ns, 1.27 ns from pin to pin through an AND4, a NAND2, two buffers, an
+inverter and the output buffer. Setup repair in the rounds only sizes cells, and it
+did not reach the 0.35 ns target.
+
+In shift, the first round started at -0.313 ns of hold at fast, with -14.049 ns in
+all, and its shift repair added 9 buffers and took it to +0.050 ns in its own view.
+The worst endpoint at the start was a scan enable pin, u_ratio_unit.ratio_q[3]/SCE,
+not a crossing. The rounds read the shift constraints with the functional crossing
+hold exceptions taken off (``read_shift_constraints: 8 crossing hold exceptions of
+func taken off``), and so did the tree and global-route stages' hold repair. The
+crossings were repaired at the tree stage, whose shift hold repair started at
+-0.752 ns at u_cfg_sync.staged_points[5]/D, a path from the command copy to the
+staging registers, with -57.032 ns in all, and added 175 buffers::
+
+    0 |  0 |   0 | 0 | +0.0% | -0.752 | -57.032 | u_cfg_sync.staged_points[5]$_DFFE_PN0P_/D
+    final | 0 | 175 | 0 | +0.1% | 0.050 | 0.000 | u_rx_gate.g_fifo[0].entry[193]$_DFFE_PN0P_/SCD
