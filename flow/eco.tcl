@@ -200,16 +200,23 @@ foreach name $reopened {
   $iterm connect $net
 }
 
-# Register clock pins over the tree's slew limit
+# Register clock pins over the tree's slew target
 # The tree stage can group registers from both channels into one leaf. In the ninth
 # pass clk_ratio_regs_l0_155 drove six registers in channel N and two in channel S,
 # 470 um away across the macro rows, whose clock pins came to 0.45 ns of slew at slow
-# and 376 ps at typical. Such registers move to a buf_4 of their own at their centre,
-# driven from the leaf driver's input net where that net has room. Their nets lose
-# their wires and are routed again in the round, with the rule nets among them
-# dropped from the record of clock wires that the round keeps.
+# and 376 ps at typical. In the tenth pass clk_ratio_regs_l0_184, driven from the
+# spine, had six registers in channel N and two in channel S, all between 0.265 and
+# 0.285 ns at slow and up to 232 ps at typical, over sign-off's 150 ps though under the
+# tree's 0.35 ns limit. The pins are therefore judged against the tree's target of
+# 0.23 ns at slow, which is what 150 ps at typical comes to. A leaf with such pins is
+# split by the side of its driver that each register lies on, and each side with a pin
+# over the target moves to a buf_4 of its own at its registers' centre, driven from
+# the leaf driver's input net where that net has room. A driver left without loads
+# is removed. The nets lose their wires and are routed again in the round, with the
+# rule nets among them dropped from the record of clock wires that the round keeps.
 set clock_pin_slew_limit 0.35
-set far_pins [dict create]
+set register_pin_slew_limit $::clock_slew_target
+set far_nets {}
 foreach net [sta::find_all_clk_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -217,14 +224,15 @@ foreach net [sta::find_all_clk_nets] {
       continue
     }
     set pin [sta::find_pin [$inst getName]/CLK]
-    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
-      dict lappend far_pins [$net getName] $iterm
+    if {[get_property $pin slew_max] > $register_pin_slew_limit} {
+      lappend far_nets [$net getName]
+      break
     }
   }
 }
 set leaf_nets {}
 set leaf_count 0
-dict for {name iterms} $far_pins {
+foreach name $far_nets {
   set net [$block findNet $name]
   set driver ""
   foreach iterm [$net getITerms] {
@@ -232,44 +240,90 @@ dict for {name iterms} $far_pins {
       set driver [$iterm getInst]
     }
   }
-  set parent [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
+  if {$driver eq ""} {
+    puts "$eco_to: clock pins over $register_pin_slew_limit ns on $name left, no driver"
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+
+  # Registers by side of the driver, and the sides with a pin over the target
+  set sides [dict create north {} south {}]
+  set far_sides {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set side [expr {[lindex [$inst getLocation] 1] > $driver_y ? "north" : "south"}]
+    dict lappend sides $side $iterm
+    if {[get_property [sta::find_pin [$inst getName]/CLK] slew_max] > $register_pin_slew_limit} {
+      lappend far_sides $side
+    }
+  }
+  set far_sides [lsort -unique $far_sides]
+  set moved 0
+  foreach side $far_sides {
+    incr moved [llength [dict get $sides $side]]
+  }
+  set emptied [expr {$moved == $loads}]
+
+  set parent [[$driver findITerm A] getNet]
   set parent_loads 0
   if {$parent ne "NULL"} {
     foreach iterm [$parent getITerms] {
       incr parent_loads [$iterm isInputSignal]
     }
   }
-  if {$parent eq "NULL" || $parent_loads >= 8} {
-    puts "$eco_to: [llength $iterms] clock pins over $clock_pin_slew_limit ns on $name left, no room above its driver"
+  if {$parent eq "NULL" || $parent_loads + [llength $far_sides] - $emptied > 8} {
+    puts "$eco_to: clock pins over $register_pin_slew_limit ns on $name left, no room above its driver"
     continue
-  }
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
   }
   $net setDoNotTouch 0
   $parent setDoNotTouch 0
-  insert_buffer -buffer_cell sg13g2_buf_4 \
-    -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
-    -location [list [to_micron [expr {$x / [llength $iterms]}]] [to_micron [expr {$y / [llength $iterms]}]]] \
-    -buffer_name ${eco_to}_clock_leaf_$leaf_count -net_name ${eco_to}_clock_leaf_net_$leaf_count
-  # insert_buffer may add a number to the names, so the new leaf is found from its loads.
-  set leaf_net [[lindex $iterms 0] getNet]
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
+  foreach side $far_sides {
+    set iterms [dict get $sides $side]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
     }
+    insert_buffer -buffer_cell sg13g2_buf_4 \
+      -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
+      -location [list [to_micron [expr {$x / [llength $iterms]}]] [to_micron [expr {$y / [llength $iterms]}]]] \
+      -buffer_name ${eco_to}_clock_leaf_$leaf_count -net_name ${eco_to}_clock_leaf_net_$leaf_count
+    # insert_buffer may add a number to the names, so the new leaf is found from its loads.
+    set leaf_net [[lindex $iterms 0] getNet]
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $parent
+    $leaf_net setSigType CLOCK
+    lappend leaf_nets [$leaf_net getName]
+    puts "$eco_to: [llength $iterms] clock pins on $name ($side of its driver) moved to [$leaf getName] on [$parent getName]"
+    incr leaf_count
   }
-  set input [$leaf findITerm A]
-  $input disconnect
-  $input connect $parent
-  $leaf_net setSigType CLOCK
-  lappend leaf_nets $name [$parent getName] [$leaf_net getName]
-  puts "$eco_to: [llength $iterms] clock pins on $name moved to [$leaf getName] on [$parent getName]"
-  incr leaf_count
+  lappend leaf_nets $name [$parent getName]
+
+  # A driver with no load left goes, with its net.
+  if {$emptied} {
+    puts "$eco_to: [$driver getName] removed, with no load left on $name"
+    foreach iterm [$driver getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
 }
 
 # A tree buffer's input over the limit sits at the far end of a long clock net, whose
