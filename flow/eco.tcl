@@ -279,12 +279,54 @@ foreach name $far_nets {
       incr parent_loads [$iterm isInputSignal]
     }
   }
+  $net setDoNotTouch 0
+  if {$parent ne "NULL"} {
+    $parent setDoNotTouch 0
+  }
+
+  # With no room on the input net, the driver moves to the centre of the side with
+  # more registers and drives the other side through a buf_4 at that side's centre.
+  # It is left out of the locked cells, so that legalization finds it a site.
   if {$parent eq "NULL" || $parent_loads + [llength $far_sides] - $emptied > 8} {
-    puts "$eco_to: clock pins over $register_pin_slew_limit ns on $name left, no room above its driver"
+    set keep [expr {[llength [dict get $sides north]] >= [llength [dict get $sides south]] ? "north" : "south"}]
+    set other [expr {$keep eq "north" ? "south" : "north"}]
+    set x 0
+    set y 0
+    foreach iterm [dict get $sides $keep] {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set count [llength [dict get $sides $keep]]
+    $driver setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $driver setPlacementStatus PLACED
+    dict unset masters [$driver getName]
+    puts "$eco_to: [$driver getName] moved to the centre of its $count registers $keep of it, no room above it"
+    set iterms [dict get $sides $other]
+    if {[llength $iterms]} {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
+        -location [list [to_micron [expr {$x / [llength $iterms]}]] [to_micron [expr {$y / [llength $iterms]}]]] \
+        -buffer_name ${eco_to}_clock_leaf_$leaf_count -net_name ${eco_to}_clock_leaf_net_$leaf_count
+      set leaf_net [[lindex $iterms 0] getNet]
+      $leaf_net setSigType CLOCK
+      lappend leaf_nets [$leaf_net getName]
+      puts "$eco_to: [llength $iterms] clock pins on $name ($other of its driver) moved to a buf_4 on $name"
+      incr leaf_count
+    }
+    lappend leaf_nets $name
+    if {$parent ne "NULL"} {
+      lappend leaf_nets [$parent getName]
+    }
     continue
   }
-  $net setDoNotTouch 0
-  $parent setDoNotTouch 0
   foreach side $far_sides {
     set iterms [dict get $sides $side]
     set x 0
