@@ -24,9 +24,16 @@ the locked limits, at 11 threads pinned to cores 4 to 14. It saw these starts:
      - reroute of the nets through a congested gcell in the global-route stage,
        first before and then after its antenna repair
      - global route twice; each left the gcell one track over
-   * - 565c485
-     - the same reroute at the start of the detailed-route stage
-     - detailed route to the second ECO round
+   * - 565c485, 7a21e5e
+     - the same reroute at the start of the detailed-route stage; Metal3 between
+       two via stacks left in place by the trunk move
+     - detailed route to the second ECO round, GDS, and the first sign-off run,
+       stopped once clocks had failed
+   * - 3e24252, d01116f
+     - register clock pins judged against the tree's 0.23 ns target in the ECO
+       rounds, and a leaf across the macro rows split by side
+     - both ECO rounds, GDS, the whole sign-off run with ``--record`` and the own
+       checks
 
 RTL changes and their reasons
 -----------------------------
@@ -122,8 +129,35 @@ close to another net::
 
     trunk access: 1 Metal3 runs moved, 8 left in place
 
+First sign-off run
+------------------
+
+The first whole sign-off run, on the build of 7a21e5e, passed every check that it
+finished but one::
+
+    FAIL  clocks       14 of 16 items passed, 466 s
+            fail slew/func/typ_1p20V_25C: 232.42 ps (at most 150), u_ratio_unit.stage9_lead[0]$_DFF_PN0_/CLK; 8 of 6375 pins over
+            fail slew/shift/typ_1p20V_25C: 232.42 ps (at most 150), u_ratio_unit.stage9_lead[0]$_DFF_PN0_/CLK; 8 of 6375 pins over
+
+It was stopped there, before DRC and LVS had finished. The eight pins were all on
+clk_ratio_regs_l0_184, whose buf_16 the tree stage had placed in the spine at (1009,
+846) um to drive six registers of the ratio unit in channel N (y about 1060 um) and
+two in channel S (y 616 um). At slow they came to 0.265 to 0.285 ns, so the ECO
+rounds' threshold of 0.35 ns, the tree's limit, had left them. Sign-off's 150 ps at
+typical is what the plan's tree target of 0.23 ns at slow stands for, so the rounds
+now judge register clock pins against 0.23 ns. A leaf with a pin over it is split by
+the side of its driver that each register lies on. The leaf driver's input net
+already had eight loads, so the round moved the driver to the centre of its six
+registers in channel N and gave the two in channel S a buf_4 of their own::
+
+    eco: clk_ratio_regs_l0_184_buf moved to the centre of its 6 registers north of it, no room above it
+    eco: 2 clock pins on clk_ratio_regs_l0_184 (south of its driver) moved to a buf_4 on clk_ratio_regs_l0_184
+
 ECO rounds
 ----------
+
+The figures are those of the rounds that were signed off (d01116f). The rounds before
+the clock fix came to +0.185 ns of setup and +0.031 ns of hold at fast.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +178,31 @@ ECO rounds
      - +0.050
      - +0.050
    * - first round, extracted (eco.odb)
-     - +0.120
-     - +0.100
-     - +0.031
-     - +0.031
+     - +0.089
+     - +0.099
+     - -0.072
+     - -0.072
    * - second round, its own view
-     - +0.179
-     - +0.100
+     - +0.120
+     - +0.099
      - +0.050
      - +0.050
    * - second round, extracted (eco2.odb)
-     - +0.185
-     - +0.100
-     - +0.031
-     - +0.031
+     - +0.156
+     - +0.103
+     - +0.035
+     - +0.035
 
-The first round changed 362 nets and the second 39. The worst routed setup path is
-the ratio unit's again, from stage6_reciprocal[9] to low_low_q[26] (+0.045 ns before
-the rounds), and the new port-to-port path from rx_b2_tvalid to each tready followed
-at +0.14 ns, 1.27 ns from pin to pin through an AND4, a NAND2, two buffers, an
-inverter and the output buffer. Setup repair in the rounds only sizes cells, and it
-did not reach the 0.35 ns target.
+The first round changed 365 nets and the second 48, and the trunk move left the same
+eight Metal3 runs in both. The worst routed setup path is the ratio unit's again, from
+stage6_reciprocal[9] to low_low_q[26] (+0.045 ns before the rounds), and the new
+port-to-port path from rx_b2_tvalid to each tready followed at +0.14 ns, 1.27 ns from
+pin to pin through an AND4, a NAND2, two buffers, an inverter and the output buffer.
+Setup repair in the rounds only sizes cells, and it did not reach the 0.35 ns target.
+The first round's extracted hold at fast (-0.072 ns) fell below its own view by
+0.122 ns, more than the rounds allow for, and the second round repaired it.
 
-In shift, the first round started at -0.313 ns of hold at fast, with -14.049 ns in
+In shift, the first round started at -0.313 ns of hold at fast, with -14.070 ns in
 all, and its shift repair added 9 buffers and took it to +0.050 ns in its own view.
 The worst endpoint at the start was a scan enable pin, u_ratio_unit.ratio_q[3]/SCE,
 not a crossing. The rounds read the shift constraints with the functional crossing
