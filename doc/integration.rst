@@ -2,8 +2,8 @@ Rainy-AVG chip integration
 ==========================
 
 Rainy-AVG is placed on the receiver ASIC as one flat hard block, ``rainy_avg``,
-2486.40 um wide and 1666.98 um high (4.145 mm2), with a core of 2466.24 x
-1644.30 um. It holds the eight 512x64 SRAMs and all of its logic. Signals are
+2510.88 um wide and 1685.88 um high (4.233 mm2), with a core of 2490.72 x
+1663.20 um. It holds the eight 512x64 SRAMs and all of its logic. Signals are
 routed on Metal1 to Metal5, the power grid uses Metal1, Metal5 and TopMetal1, and
 the TopMetal1 straps are the block's supply pins. Nothing is drawn on TopMetal2,
 which is left to the chip. The block runs on two asynchronous clocks, clk at
@@ -19,45 +19,53 @@ The eighth pass rebuilt the clock tree for power and was not released. The figur
 in this document name the run that produced them, and those that were not taken
 again on the ninth pass name the earlier pass that made them.
 
-The outline and the pins changed from release 1.1. The block is 36.96 um narrower
-and 26.46 um lower than release 1.1's 2523.36 x 1693.44 um (4.273 mm2), with the
-same core margins of 10.08 um on the west and east and 11.34 um on the south and
-north. The flow places each pin next to its logic, so nearly every pin moved. We
-measured the moves between the final databases of the two releases:
+The outline and the pins changed from release 1.2. The stream FIFOs are now 8
+deep, so the block is 24.48 um wider and 18.90 um higher than release 1.2's
+2486.40 x 1666.98 um (4.145 mm2), with the same core margins of 10.08 um on the
+west and east and 11.34 um on the south and north. The flow places each pin next
+to its logic, so the pin groups moved. Release 1.2's database is not kept, so the
+moves below compare the tenth pass's final database with the positions that this
+document gave for release 1.2, group by group, and not pin by pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Move from release 1.1
+     - Move from release 1.2's figures
    * - east, Metal3
      - 150
-     - 36.96 um west with the edge, and up to 596.4 um along it (143.0 um on
-       average, 148 pins moved)
+     - 24.48 um east with the edge. The APB pins moved from y 1.7 to 417.5 um
+       to y 1146.2 to 1337.3 um, with apb_pclk from y = 251.58 um to
+       y = 1299.48 um and apb_presetn from y = 249.48 um to y = 1232.28 um.
+       res_tdata moved from y 484.7 to 623.3 um to y 465.8 to 736.7 um, and
+       res_tlast, res_tvalid and res_tready now sit among the APB pins.
    * - west, Metal3
      - 110
-     - up to 674.1 um along the edge (336.3 um on average, 109 pins moved),
-       clk from y = 846.00 um to y = 832.77 um
+     - The receiver pins moved from y 587.6 to 1664.9 um to y 398.6 to
+       908.9 um, clk from y = 832.77 um to y = 842.22 um and rst_n from
+       y = 247.38 um to y = 1223.88 um.
    * - south, Metal2
      - 20
-     - 26.4 um west, every pin
+     - The test inputs moved from x 585.1 to 609.1 um to x 107.5 to 169.9 um,
+       and the test outputs from x 2219.5 to 2238.7 um to x 2236.3 to
+       2255.5 um.
    * - supply straps, TopMetal1
-     - 24 VDD, 24 VSS
-     - one pair fewer than release 1.1's 25, and the first strap 74.88 um
-       further east
+     - 25 VDD, 25 VSS
+     - one pair more than release 1.2's 24, and the first strap 84.00 um
+       further west
 
-A chip floorplan or pin plan made for release 1.1 has to be redone against the
+A chip floorplan or pin plan made for release 1.2 has to be redone against the
 positions below.
 
 Ports
 -----
 
-Every signal pin is a 0.72 x 0.20 um rectangle at the edge of the outline (clk is
-1.0 x 0.4 um). Pins on the west and east edges are on Metal3, and those on the south
-edge are on Metal2. Positions are the pin centres, measured from the block's lower
-left corner in the ninth pass's final database, which the hand-off LEF is written
-from.
+Every signal pin is a rectangle at the edge of the outline, 0.20 um along the edge
+and 0.72 um deep (clk is 0.40 um along the edge and 1.00 um deep). Pins on the west
+and east edges are on Metal3, and those on the south edge are on Metal2. Positions
+are the pin centres, measured from the block's lower left corner in the tenth
+pass's final database, which the hand-off LEF is written from.
 
 .. list-table::
    :header-rows: 1
@@ -71,44 +79,47 @@ from.
    * - receivers
      - rx_a_*, rx_b1_*, rx_b2_* (105 in, 3 tready out)
      - west, Metal3
-     - y 587.6 to 1664.9
+     - y 398.6 to 908.9, with the six tvalid and tready pins at y 795.5 to
+       806.0, and the unread rx_b2_tuser[1] and rx_b1_tuser[1] at y 1681.7
+       and 1683.8
      - clk
      - 3.5 ns / 3.5 ns
    * - engine clock and reset
      - clk, rst_n
      - west, Metal3
-     - y 832.77, 247.38
+     - y 842.22, 1223.88
      - clk
      - rst_n: 8.695 ns to its synchronizer
    * - result stream
      - res_tdata[63:0], res_tlast, res_tvalid out, res_tready in
      - east, Metal3
-     - y 484.7 to 623.3
+     - y 465.8 to 736.7 for res_tdata, y 1148.3 to 1163.0 for res_tlast,
+       res_tready and res_tvalid
      - clk
      - 3.9 ns / 3.9 ns
    * - APB
      - apb_paddr[11:0], apb_psel, apb_penable, apb_pwrite, apb_pwdata[31:0] in,
        apb_prdata[31:0], apb_pready, apb_pslverr out
      - east, Metal3
-     - y 1.7 to 417.5
+     - y 1146.2 to 1337.3, with the unread apb_paddr[1:0] at y 1.7 and 3.8
      - apb_pclk
      - 10 ns / 10 ns
    * - APB clock and reset
      - apb_pclk, apb_presetn
      - east, Metal3
-     - y 251.58, 249.48
+     - y 1299.48, 1232.28
      - apb_pclk
      - apb_presetn: 8.695 ns to its synchronizer
    * - test inputs
      - scan_en, test_mode, scan_in[8:0]
      - south, Metal2
-     - x 585.1 to 609.1
+     - x 107.5 to 169.9
      - clk, and apb_pclk for scan_in[8]
      - 10 ns
    * - test outputs
      - scan_out[8:0]
      - south, Metal2
-     - x 2219.5 to 2238.7
+     - x 2236.3 to 2255.5
      - clk, and apb_pclk for scan_out[8]
      - 10 ns
    * - supplies
@@ -201,17 +212,18 @@ A tester must observe the following:
   reset clears every register of its domain at once.
 * All nine chains shift on the rising edge of their clock. Chains 0 to 7 are on clk
   and chain 8 on apb_pclk, so no chain crosses a domain.
-* 712 shift cycles load the longest chain. The shorter chains are padded at the
-  front of their patterns.
+* 763 shift cycles load the longest chain. Chain 8 is shorter and is padded at
+  the front of its patterns.
 
 The chains are stitched by position after placement (flow/chains.tcl). The clk
 registers are sorted from south to north and cut into eight bands of equal count,
 one band a chain, and each band is followed in a snake through strips 15.12 um
 high. A chain is never allowed to end on a synchronizer's first stage. The
-lengths and last registers below were traced on the ninth pass's final database,
+lengths and last registers below were traced on the tenth pass's final database,
 from each scan_out gate back to its scan_in gate through the registers' SCD pins
 and the buffers that repair added on the way. They agree with the chains stage's
-log of that build.
+log of that build. The nine chains hold 6,375 registers, 6,104 on clk and 271 on
+apb_pclk.
 
 .. list-table::
    :header-rows: 1
@@ -222,40 +234,40 @@ log of that build.
      - Last register
    * - 0
      - clk
-     - 711
-     - u_cfg_sync.staged_floor[22]
+     - 763
+     - u_lane2.e3_threshold[18]
    * - 1
      - clk
-     - 712
-     - u_readout.res_tdata[41]
+     - 763
+     - u_readout.res_tdata[3]
    * - 2
      - clk
-     - 712
-     - u_rx_gate.g_fifo[0].entry[83]
+     - 763
+     - u_rx_gate.g_fifo[2].entry[114]
    * - 3
      - clk
-     - 712
-     - u_readout.res_tdata[2]
+     - 763
+     - u_rx_gate.g_fifo[2].entry[15]
    * - 4
      - clk
-     - 711
-     - u_rx_gate.g_fifo[1].entry[22]
+     - 763
+     - u_rx_gate.g_fifo[0].entry[65]
    * - 5
      - clk
-     - 712
-     - u_lane1.e3_word[62]
+     - 763
+     - u_lane1.e4_threshold[13]
    * - 6
      - clk
-     - 712
-     - u_lane1.e3_ratio_q[14]
+     - 763
+     - u_status_sync.request
    * - 7
      - clk
-     - 712
+     - 763
      - u_lane1.u_bank1.capture_word[63]
    * - 8
      - apb_pclk
-     - 187
-     - u_apb_regs.apb_prdata[21]
+     - 271
+     - u_cfg_sync.command_points[0]
 
 A shift simulation through every chain (scripts/run_scan_shift.sh, on the ninth
 pass's final netlist eco2.v) shifted each chain over its full length and found all
@@ -275,11 +287,13 @@ function (every word is cleared after reset and read back in a readout).
 Power
 -----
 
-VDD and VSS are 24 straps each on TopMetal1, 2.2 um wide, running north to south
-from y = 10.7 um to y = 1656.3 um. They come in VDD and VSS pairs 2.0 um apart at a
-100.8 um pitch. The first VSS strap starts at x = 99.94 um and the last VDD strap
-ends at x = 2424.74 um, so the westmost 99.9 um and the eastmost 61.7 um of the
-block have no strap. These are the pin shapes of the ninth pass's final database.
+VDD and VSS are 25 straps each on TopMetal1, 2.2 um wide, running north to south
+from y = 11.12 um to y = 1674.76 um. Ten of the VSS straps reach 0.41 um further at
+each end, from y = 10.71 um to y = 1675.17 um. The straps come in VSS and VDD pairs
+2.0 um apart at a 100.8 um pitch. The first VSS strap starts at x = 15.94 um and the
+last VDD strap ends at x = 2441.54 um, so the westmost 15.9 um and the eastmost
+69.3 um of the block have no strap. These are the pin shapes of the tenth pass's
+final database.
 The chip's grid must meet every strap from TopMetal2, with TopVia2 at each
 crossing, so that the straps are held at the supply along their length.
 
