@@ -10,21 +10,23 @@ which is left to the chip. The block runs on two asynchronous clocks, clk at
 115 MHz for the streams and apb_pclk at 50 MHz for the register file, and is closed
 under the long-life rules described below.
 
-This document describes release 1.2, made from the ninth pass. Its final database
-is the ninth pass's eco2.odb after the two ECO rounds, built with the flow at commit
-e7b80cb, and its run of record is the whole sign-off run on that database, which
-judged that database and gave the verdict PASS with every check run. The project's
-own clock-tree check fails on the trunk's layers (see Open items). Release 1.2 replaces release 1.1 (the seventh pass, runs/seventh_pass.rst).
-The eighth pass rebuilt the clock tree for power and was not released. The figures
-in this document name the run that produced them, and those that were not taken
-again on the ninth pass name the earlier pass that made them.
+This document describes release 1.3, made from the tenth pass. The tenth pass joins
+the three receiver streams into one transfer, deepens the stream FIFOs to 8 entries,
+takes the resets off the crossings' command and status copies, and times hold on the
+crossings in shift. Release 1.3 replaces release 1.2 (the ninth pass). Its final
+database and its run of record are not yet made (see Open items). The outline, the
+pins, the supply straps and the scan chains below were measured on the tenth pass's
+routed database, final.odb, which the ECO rounds start from, and the first ECO
+rounds changed none of them. The timing, clock, IR drop, power and current density
+figures are still release 1.2's, from the ninth pass's final database and its whole
+sign-off run, and each says so.
 
 The outline and the pins changed from release 1.2. The stream FIFOs are now 8
 deep, so the block is 24.48 um wider and 18.90 um higher than release 1.2's
 2486.40 x 1666.98 um (4.145 mm2), with the same core margins of 10.08 um on the
 west and east and 11.34 um on the south and north. The flow places each pin next
 to its logic, so the pin groups moved. Release 1.2's database is not kept, so the
-moves below compare the tenth pass's final database with the positions that this
+moves below compare the tenth pass's routed database with the positions that this
 document gave for release 1.2, group by group, and not pin by pin:
 
 .. list-table::
@@ -65,7 +67,7 @@ Every signal pin is a rectangle at the edge of the outline, 0.20 um along the ed
 and 0.72 um deep (clk is 0.40 um along the edge and 1.00 um deep). Pins on the west
 and east edges are on Metal3, and those on the south edge are on Metal2. Positions
 are the pin centres, measured from the block's lower left corner in the tenth
-pass's final database, which the hand-off LEF is written from.
+pass's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +158,16 @@ apb_paddr[1:0] have no load inside the block.
 Clocks and resets
 -----------------
 
-clk and apb_pclk are asynchronous. Every crossing between them lies inside the
-block (the command and status handshakes and the reset-seen synchronizers), so the
-chip sees each functional port timed on one clock only. At the slow corner the
-block's tree takes at most 2.479 ns from the clk pin to the registers without
-derates, against a budget of 2.7 ns, and 2.730 ns with the long-life late derates
-(1.139 ns and 1.248 ns at fast; scripts/check_clock_tree.tcl on the ninth pass's
-final database with its sign-off run's extraction). The budget is on the tree's
-own figures, without derates. The Liberty views count that delay into their arcs,
-so the chip balances its own tree against the views rather than against a separate
-latency figure.
+clk and apb_pclk are asynchronous. Every crossing between them lies inside the block
+(the command and status handshakes and the reset-seen synchronizers), so the chip
+sees each functional port timed on one clock only. The clock tree's budget from the
+clk pin to the registers is 2.7 ns at the slow corner, on the tree's own figures
+without derates. On release 1.2 the tree took at most 2.479 ns, and 2.730 ns with
+the long-life late derates (1.139 ns and 1.248 ns at fast;
+scripts/check_clock_tree.tcl on the ninth pass's final database with its sign-off
+run's extraction). Release 1.3's tree has not been measured yet. The Liberty views
+count that delay into their arcs, so the chip balances its own tree against the
+views rather than against a separate latency figure.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no timing relation between a
@@ -207,9 +209,10 @@ tester then raises scan_en to shift and lowers it for the capture cycle.
 A tester must observe the following:
 
 * clk and apb_pclk run at 25 MHz (40 ns) from one source and in phase, because the
-  shift constraints time the paths between the two domains at that period.
+  shift constraints time the paths between the two domains at that period, for
+  setup and for hold.
 * rst_n and apb_presetn are held high while shifting, since under test_mode a low
-  reset clears every register of its domain at once.
+  reset clears every register with a reset in its domain at once.
 * All nine chains shift on the rising edge of their clock. Chains 0 to 7 are on clk
   and chain 8 on apb_pclk, so no chain crosses a domain.
 * 763 shift cycles load the longest chain. Chain 8 is shorter and is padded at
@@ -219,11 +222,12 @@ The chains are stitched by position after placement (flow/chains.tcl). The clk
 registers are sorted from south to north and cut into eight bands of equal count,
 one band a chain, and each band is followed in a snake through strips 15.12 um
 high. A chain is never allowed to end on a synchronizer's first stage. The
-lengths and last registers below were traced on the tenth pass's final database,
-from each scan_out gate back to its scan_in gate through the registers' SCD pins
-and the buffers that repair added on the way. They agree with the chains stage's
-log of that build. The nine chains hold 6,375 registers, 6,104 on clk and 271 on
-apb_pclk.
+lengths and last registers below were traced on the tenth pass's routed database
+and on the eco2.odb of its first ECO rounds, from each scan_out gate back to its
+scan_in gate through the registers' SCD pins and the buffers that repair added on
+the way. The two agree with each other and with the chains stage's log of that
+build, and differ only in the number of buffers. The nine chains hold 6,375
+registers, 6,104 on clk and 271 on apb_pclk.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +273,21 @@ apb_pclk.
      - 271
      - u_cfg_sync.command_points[0]
 
-A shift simulation through every chain (scripts/run_scan_shift.sh, on the ninth
-pass's final netlist eco2.v) shifted each chain over its full length and found all
-5,881 scan registers on the chains. Hold in shift is met at both corners in the
-ninth pass's sign-off timing (+0.123 ns at slow and +0.050 ns at fast).
+The shift simulation through every chain (scripts/run_scan_shift.sh) has not been
+run on the tenth pass's netlist. On release 1.2 it shifted each chain of the ninth
+pass's eco2.v over its full length and found all 5,881 scan registers on the
+chains.
+
+In shift the crossings between clk and apb_pclk are timed for hold like any other
+path, because the tester runs both clocks from one source and in phase. The
+functional constraints keep their hold exceptions on the crossings, since the
+clocks are asynchronous in func, and the shift constraints do not. Any skew that
+the tester or the chip puts between the edges at the clk and apb_pclk pins
+therefore comes out of the crossings' hold slack in shift. Release 1.3's shift hold
+figures, on the crossings and overall, are taken from its sign-off timing, which
+is not yet made. Release 1.2 met hold in shift at both corners (+0.123 ns at slow
+and +0.050 ns at fast in the ninth pass's sign-off timing), with the crossings
+still excepted from hold.
 
 SRAM test pins
 --------------
@@ -293,9 +308,8 @@ each end, from y = 10.71 um to y = 1675.17 um. The straps come in VSS and VDD pa
 2.0 um apart at a 100.8 um pitch. The first VSS strap starts at x = 15.94 um and the
 last VDD strap ends at x = 2441.54 um, so the westmost 15.9 um and the eastmost
 69.3 um of the block have no strap. These are the pin shapes of the tenth pass's
-final database.
-The chip's grid must meet every strap from TopMetal2, with TopVia2 at each
-crossing, so that the straps are held at the supply along their length.
+routed database. The chip's grid must meet every strap from TopMetal2, with TopVia2
+at each crossing, so that the straps are held at the supply along their length.
 
 TopMetal2 is free over the whole block. The chip's straps there must keep the
 kit's TopMetal2 rules among themselves, and in particular TM2.bR of the kit's
@@ -307,7 +321,8 @@ enabled.
 The static IR drop limit is 2% of 1.2 V per rail for the whole path from the pads
 to the cells. The block's share is the drop that sign-off measures with the supply
 held at its TopMetal1 pins, taken from the sign-off run named in the README's
-targets table.
+targets table. The figures below are still release 1.2's, because release 1.3's
+run of record is not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +372,8 @@ between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
 much that is at the inputs. ``make input-slack`` (scripts/input_slack.tcl) reads the
 final database and sign-off's slow SPEF with the func SDC, then takes every derate
-away and times the same constraints again. On release 1.2 (the ninth pass's final
+away and times the same constraints again. It has not been run on release 1.3,
+whose sign-off extraction is not yet made. On release 1.2 (the ninth pass's final
 database and its sign-off run's slow extraction):
 
 .. list-table::
@@ -387,11 +403,12 @@ netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 Figures of the release
 ----------------------
 
-These are the figures of release 1.2, from the ninth pass: the final database
-after the two ECO rounds, built by ``make signoff`` from commit e7b80cb, and the
-whole sign-off run on it.
+Release 1.3 has no run of record yet, so the figures below are still those of
+release 1.2, from the ninth pass: the final database after the two ECO rounds,
+built by ``make signoff`` from commit e7b80cb, and the whole sign-off run on it.
 ``make integration-reports`` writes the lines behind them into
-build/rainy_avg/reports/integration, and runs/integration/ keeps those of this pass.
+build/rainy_avg/reports/integration, and runs/integration/ keeps those of the ninth
+pass until release 1.3's run of record replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +467,8 @@ Hand-off views
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
 alone, in one OpenROAD session for each step. The sizes below are those of release
-1.2's views, written from the ninth pass's build.
+1.2's views, written from the ninth pass's build. Release 1.3's views have not been
+written from its final database yet.
 
 .. list-table::
    :header-rows: 1
@@ -547,14 +565,30 @@ view.
 Release 1.1's LEF was checked after it was written: it has 280 signal pins, each a
 single rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 south on
 Metal2), VDD and VSS with 25 TopMetal1 rectangles each, obstructions on Metal1 to
-Metal5 only, and no TopMetal2. The ninth pass's final database has the same 280
-signal pins on the same edges and layers, and 24 TopMetal1 straps for each supply.
-Its LEF has not been written or checked yet. TopMetal1 carries only the straps, which the LEF
-gives as pins, so it has no obstruction. A chip router may use the gaps between
-the straps, keeping the TopMetal1 spacing to them.
+Metal5 only, and no TopMetal2. The tenth pass's routed database has the same 280
+signal pins on the same edges and layers, and 25 TopMetal1 straps for each supply.
+Release 1.3's LEF has not been written from its final database or checked yet.
+TopMetal1 carries only the straps, which the LEF gives as pins, so it has no
+obstruction. A chip router may use the gaps between the straps, keeping the
+TopMetal1 spacing to them.
 
 Open items
 ----------
+
+Release 1.3 has no run of record yet. The first sign-off run of the tenth pass,
+on the eco2.odb of its first ECO rounds, was stopped before its verdict. Of the
+checks that it finished, all passed but clocks, in which the register clock slew
+at typical reached 232.42 ps against the limit of 150 ps, at
+u_ratio_unit.stage9_lead[0]/CLK, with 8 of the 6,375 register clock pins over the
+limit in func and in shift. The ECO rounds now judge the register clock pins
+against the tree's 0.23 ns target at slow and split a leaf that has a pin over it,
+and release 1.3's run of record judges the database that they make.
+
+The project's own checks have not been run on the tenth pass, so the clock-tree
+check's trunk item has no release 1.3 figure yet. The first ECO rounds' trunk
+access moved one Metal3 run of the trunk to Metal5 and left eight in place. The
+project's pending list is locked and empty, so an own check that fails on release
+1.3 is listed in the README and in this section.
 
 On release 1.2 sign-off has no open item. The project's own clock-tree check
 passes every item but the trunk's layers. It finds 30 pieces of trunk wire off
@@ -564,7 +598,7 @@ Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk and
 figures above include them. Of the other own checks only the current density and
 the scan shift were run on this release, and both pass.
 
-The other figures need no action from the chip. Setup has +0.390 ns at slow with
-the derates, against release 1.1's +0.170 ns. The routed tree's skew is 0.494 ns,
-within the plan's routed target of 0.50 ns. The clock network takes 9.7 of the
-block's 56.6 mW, against 31.5 of 78.4 mW on release 1.1.
+On release 1.2 the other figures need no action from the chip. Setup has +0.390 ns
+at slow with the derates, against release 1.1's +0.170 ns. The routed tree's skew is
+0.494 ns, within the plan's routed target of 0.50 ns. The clock network takes 9.7 of
+the block's 56.6 mW, against 31.5 of 78.4 mW on release 1.1.
