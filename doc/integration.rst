@@ -38,15 +38,17 @@ document gave for release 1.2, group by group, and not pin by pin:
    * - east, Metal3
      - 150
      - 24.48 um east with the edge. The APB pins moved from y 1.7 to 417.5 um
-       to y 1146.2 to 1337.3 um, with apb_pclk from y = 251.58 um to
-       y = 1299.48 um and apb_presetn from y = 249.48 um to y = 1232.28 um.
-       res_tdata moved from y 484.7 to 623.3 um to y 465.8 to 736.7 um, and
-       res_tlast, res_tvalid and res_tready now sit among the APB pins.
+       to y 1146.2 to 1337.3 um, and only the unread apb_paddr[1:0] stayed at
+       y 1.7 and 3.8 um. apb_pclk moved from y = 251.58 um to y = 1299.48 um
+       and apb_presetn from y = 249.48 um to y = 1232.28 um. res_tdata moved
+       from y 484.7 to 623.3 um to y 465.8 to 736.7 um, and res_tlast,
+       res_tvalid and res_tready now sit among the APB pins.
    * - west, Metal3
      - 110
      - The receiver pins moved from y 587.6 to 1664.9 um to y 398.6 to
-       908.9 um, clk from y = 832.77 um to y = 842.22 um and rst_n from
-       y = 247.38 um to y = 1223.88 um.
+       908.9 um, and the unread rx_b2_tuser[1] and rx_b1_tuser[1] sit at
+       y 1681.7 and 1683.8 um. clk moved from y = 832.77 um to y = 842.22 um
+       and rst_n from y = 247.38 um to y = 1223.88 um.
    * - south, Metal2
      - 20
      - The test inputs moved from x 585.1 to 609.1 um to x 107.5 to 169.9 um,
