@@ -38,8 +38,8 @@ document gave for release 1.2, group by group, and not pin by pin:
    * - east, Metal3
      - 150
      - 24.48 um east with the edge. The APB pins moved from y 1.7 to 417.5 um
-       to y 1146.2 to 1337.3 um, and only the unread apb_paddr[1:0] stayed at
-       y 1.7 and 3.8 um. apb_pclk moved from y = 251.58 um to y = 1299.48 um
+       to y 1146.2 to 1337.3 um, and the unread apb_paddr[1:0] sit at y 1.7
+       and 3.8 um. apb_pclk moved from y = 251.58 um to y = 1299.48 um
        and apb_presetn from y = 249.48 um to y = 1232.28 um. res_tdata moved
        from y 484.7 to 623.3 um to y 465.8 to 736.7 um, and res_tlast,
        res_tvalid and res_tready now sit among the APB pins.
