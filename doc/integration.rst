@@ -16,8 +16,9 @@ takes the resets off the crossings' command and status copies, and times hold on
 crossings in shift. Release 1.3 replaces release 1.2 (the ninth pass). Its final
 database and its run of record are not yet made (see Open items). The outline, the
 pins, the supply straps and the scan chains below were measured on the tenth pass's
-routed database, final.odb, which the ECO rounds start from, and the first ECO
-rounds changed none of them. The timing, clock, IR drop, power and current density
+routed database, final.odb, which the ECO rounds start from. They are the same in
+the eco2.odb of the first ECO rounds and in the eco2.odb that the ECO rounds made
+when they were run again. The timing, clock, IR drop, power and current density
 figures are still release 1.2's, from the ninth pass's final database and its whole
 sign-off run, and each says so.
 
@@ -225,10 +226,10 @@ registers are sorted from south to north and cut into eight bands of equal count
 one band a chain, and each band is followed in a snake through strips 15.12 um
 high. A chain is never allowed to end on a synchronizer's first stage. The
 lengths and last registers below were traced on the tenth pass's routed database
-and on the eco2.odb of its first ECO rounds, from each scan_out gate back to its
-scan_in gate through the registers' SCD pins and the buffers that repair added on
-the way. The two agree with each other and with the chains stage's log of that
-build, and differ only in the number of buffers. The nine chains hold 6,375
+and on the eco2.odb of each run of its ECO rounds, from each scan_out gate back to
+its scan_in gate through the registers' SCD pins and the buffers that repair added
+on the way. The three agree with each other and with the chains stage's log of
+that build, and differ only in the number of buffers. The nine chains hold 6,375
 registers, 6,104 on clk and 271 on apb_pclk.
 
 .. list-table::
