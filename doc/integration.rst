@@ -2,62 +2,75 @@ Rainy-AVG chip integration
 ==========================
 
 Rainy-AVG is placed on the receiver ASIC as one flat hard block, ``rainy_avg``,
-2486.40 um wide and 1666.98 um high (4.145 mm2), with a core of 2466.24 x
-1644.30 um. It holds the eight 512x64 SRAMs and all of its logic. Signals are
+2510.88 um wide and 1685.88 um high (4.233 mm2), with a core of 2490.72 x
+1663.20 um. It holds the eight 512x64 SRAMs and all of its logic. Signals are
 routed on Metal1 to Metal5, the power grid uses Metal1, Metal5 and TopMetal1, and
 the TopMetal1 straps are the block's supply pins. Nothing is drawn on TopMetal2,
 which is left to the chip. The block runs on two asynchronous clocks, clk at
 115 MHz for the streams and apb_pclk at 50 MHz for the register file, and is closed
 under the long-life rules described below.
 
-This document describes release 1.2, made from the ninth pass. Its final database
-is the ninth pass's eco2.odb after the two ECO rounds, built with the flow at commit
-e7b80cb, and its run of record is the whole sign-off run on that database, which
-judged that database and gave the verdict PASS with every check run. The project's
-own clock-tree check fails on the trunk's layers (see Open items). Release 1.2 replaces release 1.1 (the seventh pass, runs/seventh_pass.rst).
-The eighth pass rebuilt the clock tree for power and was not released. The figures
-in this document name the run that produced them, and those that were not taken
-again on the ninth pass name the earlier pass that made them.
+This document describes release 1.3, made from the tenth pass. The tenth pass joins
+the three receiver streams into one transfer, deepens the stream FIFOs to 8 entries,
+takes the resets off the crossings' command and status copies, and times hold on the
+crossings in shift. Release 1.3 replaces release 1.2 (the ninth pass). Its final
+database and its run of record are not yet made (see Open items). The outline, the
+pins, the supply straps and the scan chains below were measured on the tenth pass's
+routed database, final.odb, which the ECO rounds start from. They are the same in
+the eco2.odb of the first ECO rounds and in the eco2.odb that the ECO rounds made
+when they were run again. The timing, clock, IR drop, power and current density
+figures are still release 1.2's, from the ninth pass's final database and its whole
+sign-off run, and each says so.
 
-The outline and the pins changed from release 1.1. The block is 36.96 um narrower
-and 26.46 um lower than release 1.1's 2523.36 x 1693.44 um (4.273 mm2), with the
-same core margins of 10.08 um on the west and east and 11.34 um on the south and
-north. The flow places each pin next to its logic, so nearly every pin moved. We
-measured the moves between the final databases of the two releases:
+The outline and the pins changed from release 1.2. The stream FIFOs are now 8
+deep, so the block is 24.48 um wider and 18.90 um higher than release 1.2's
+2486.40 x 1666.98 um (4.145 mm2), with the same core margins of 10.08 um on the
+west and east and 11.34 um on the south and north. The flow places each pin next
+to its logic, so the pin groups moved. Release 1.2's database is not kept, so the
+moves below compare the tenth pass's routed database with the positions that this
+document gave for release 1.2, group by group, and not pin by pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Move from release 1.1
+     - Move from release 1.2's figures
    * - east, Metal3
      - 150
-     - 36.96 um west with the edge, and up to 596.4 um along it (143.0 um on
-       average, 148 pins moved)
+     - 24.48 um east with the edge. The APB pins moved from y 1.7 to 417.5 um
+       to y 1146.2 to 1337.3 um, and the unread apb_paddr[1:0] sit at y 1.7
+       and 3.8 um. apb_pclk moved from y = 251.58 um to y = 1299.48 um
+       and apb_presetn from y = 249.48 um to y = 1232.28 um. res_tdata moved
+       from y 484.7 to 623.3 um to y 465.8 to 736.7 um, and res_tlast,
+       res_tvalid and res_tready now sit among the APB pins.
    * - west, Metal3
      - 110
-     - up to 674.1 um along the edge (336.3 um on average, 109 pins moved),
-       clk from y = 846.00 um to y = 832.77 um
+     - The receiver pins moved from y 587.6 to 1664.9 um to y 398.6 to
+       908.9 um, and the unread rx_b2_tuser[1] and rx_b1_tuser[1] sit at
+       y 1681.7 and 1683.8 um. clk moved from y = 832.77 um to y = 842.22 um
+       and rst_n from y = 247.38 um to y = 1223.88 um.
    * - south, Metal2
      - 20
-     - 26.4 um west, every pin
+     - The test inputs moved from x 585.1 to 609.1 um to x 107.5 to 169.9 um,
+       and the test outputs from x 2219.5 to 2238.7 um to x 2236.3 to
+       2255.5 um.
    * - supply straps, TopMetal1
-     - 24 VDD, 24 VSS
-     - one pair fewer than release 1.1's 25, and the first strap 74.88 um
-       further east
+     - 25 VDD, 25 VSS
+     - one pair more than release 1.2's 24, and the first strap 84.00 um
+       further west
 
-A chip floorplan or pin plan made for release 1.1 has to be redone against the
+A chip floorplan or pin plan made for release 1.2 has to be redone against the
 positions below.
 
 Ports
 -----
 
-Every signal pin is a 0.72 x 0.20 um rectangle at the edge of the outline (clk is
-1.0 x 0.4 um). Pins on the west and east edges are on Metal3, and those on the south
-edge are on Metal2. Positions are the pin centres, measured from the block's lower
-left corner in the ninth pass's final database, which the hand-off LEF is written
-from.
+Every signal pin is a rectangle at the edge of the outline, 0.20 um along the edge
+and 0.72 um deep (clk is 0.40 um along the edge and 1.00 um deep). Pins on the west
+and east edges are on Metal3, and those on the south edge are on Metal2. Positions
+are the pin centres, measured from the block's lower left corner in the tenth
+pass's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -71,44 +84,47 @@ from.
    * - receivers
      - rx_a_*, rx_b1_*, rx_b2_* (105 in, 3 tready out)
      - west, Metal3
-     - y 587.6 to 1664.9
+     - y 398.6 to 908.9, with the six tvalid and tready pins at y 795.5 to
+       806.0, and the unread rx_b2_tuser[1] and rx_b1_tuser[1] at y 1681.7
+       and 1683.8
      - clk
      - 3.5 ns / 3.5 ns
    * - engine clock and reset
      - clk, rst_n
      - west, Metal3
-     - y 832.77, 247.38
+     - y 842.22, 1223.88
      - clk
      - rst_n: 8.695 ns to its synchronizer
    * - result stream
      - res_tdata[63:0], res_tlast, res_tvalid out, res_tready in
      - east, Metal3
-     - y 484.7 to 623.3
+     - y 465.8 to 736.7 for res_tdata, y 1148.3 to 1163.0 for res_tlast,
+       res_tready and res_tvalid
      - clk
      - 3.9 ns / 3.9 ns
    * - APB
      - apb_paddr[11:0], apb_psel, apb_penable, apb_pwrite, apb_pwdata[31:0] in,
        apb_prdata[31:0], apb_pready, apb_pslverr out
      - east, Metal3
-     - y 1.7 to 417.5
+     - y 1146.2 to 1337.3, with the unread apb_paddr[1:0] at y 1.7 and 3.8
      - apb_pclk
      - 10 ns / 10 ns
    * - APB clock and reset
      - apb_pclk, apb_presetn
      - east, Metal3
-     - y 251.58, 249.48
+     - y 1299.48, 1232.28
      - apb_pclk
      - apb_presetn: 8.695 ns to its synchronizer
    * - test inputs
      - scan_en, test_mode, scan_in[8:0]
      - south, Metal2
-     - x 585.1 to 609.1
+     - x 107.5 to 169.9
      - clk, and apb_pclk for scan_in[8]
      - 10 ns
    * - test outputs
      - scan_out[8:0]
      - south, Metal2
-     - x 2219.5 to 2238.7
+     - x 2236.3 to 2255.5
      - clk, and apb_pclk for scan_out[8]
      - 10 ns
    * - supplies
@@ -145,16 +161,16 @@ apb_paddr[1:0] have no load inside the block.
 Clocks and resets
 -----------------
 
-clk and apb_pclk are asynchronous. Every crossing between them lies inside the
-block (the command and status handshakes and the reset-seen synchronizers), so the
-chip sees each functional port timed on one clock only. At the slow corner the
-block's tree takes at most 2.479 ns from the clk pin to the registers without
-derates, against a budget of 2.7 ns, and 2.730 ns with the long-life late derates
-(1.139 ns and 1.248 ns at fast; scripts/check_clock_tree.tcl on the ninth pass's
-final database with its sign-off run's extraction). The budget is on the tree's
-own figures, without derates. The Liberty views count that delay into their arcs,
-so the chip balances its own tree against the views rather than against a separate
-latency figure.
+clk and apb_pclk are asynchronous. Every crossing between them lies inside the block
+(the command and status handshakes and the reset-seen synchronizers), so the chip
+sees each functional port timed on one clock only. The clock tree's budget from the
+clk pin to the registers is 2.7 ns at the slow corner, on the tree's own figures
+without derates. On release 1.2 the tree took at most 2.479 ns, and 2.730 ns with
+the long-life late derates (1.139 ns and 1.248 ns at fast;
+scripts/check_clock_tree.tcl on the ninth pass's final database with its sign-off
+run's extraction). Release 1.3's tree has not been measured yet. The Liberty views
+count that delay into their arcs, so the chip balances its own tree against the
+views rather than against a separate latency figure.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no timing relation between a
@@ -196,22 +212,25 @@ tester then raises scan_en to shift and lowers it for the capture cycle.
 A tester must observe the following:
 
 * clk and apb_pclk run at 25 MHz (40 ns) from one source and in phase, because the
-  shift constraints time the paths between the two domains at that period.
+  shift constraints time the paths between the two domains at that period, for
+  setup and for hold.
 * rst_n and apb_presetn are held high while shifting, since under test_mode a low
-  reset clears every register of its domain at once.
+  reset clears every register with a reset in its domain at once.
 * All nine chains shift on the rising edge of their clock. Chains 0 to 7 are on clk
   and chain 8 on apb_pclk, so no chain crosses a domain.
-* 712 shift cycles load the longest chain. The shorter chains are padded at the
-  front of their patterns.
+* 763 shift cycles load the longest chain. Chain 8 is shorter and is padded at
+  the front of its patterns.
 
 The chains are stitched by position after placement (flow/chains.tcl). The clk
 registers are sorted from south to north and cut into eight bands of equal count,
 one band a chain, and each band is followed in a snake through strips 15.12 um
 high. A chain is never allowed to end on a synchronizer's first stage. The
-lengths and last registers below were traced on the ninth pass's final database,
-from each scan_out gate back to its scan_in gate through the registers' SCD pins
-and the buffers that repair added on the way. They agree with the chains stage's
-log of that build.
+lengths and last registers below were traced on the tenth pass's routed database
+and on the eco2.odb of each run of its ECO rounds, from each scan_out gate back to
+its scan_in gate through the registers' SCD pins and the buffers that repair added
+on the way. The three agree with each other and with the chains stage's log of
+that build, and differ only in the number of buffers. The nine chains hold 6,375
+registers, 6,104 on clk and 271 on apb_pclk.
 
 .. list-table::
    :header-rows: 1
@@ -222,45 +241,56 @@ log of that build.
      - Last register
    * - 0
      - clk
-     - 711
-     - u_cfg_sync.staged_floor[22]
+     - 763
+     - u_lane2.e3_threshold[18]
    * - 1
      - clk
-     - 712
-     - u_readout.res_tdata[41]
+     - 763
+     - u_readout.res_tdata[3]
    * - 2
      - clk
-     - 712
-     - u_rx_gate.g_fifo[0].entry[83]
+     - 763
+     - u_rx_gate.g_fifo[2].entry[114]
    * - 3
      - clk
-     - 712
-     - u_readout.res_tdata[2]
+     - 763
+     - u_rx_gate.g_fifo[2].entry[15]
    * - 4
      - clk
-     - 711
-     - u_rx_gate.g_fifo[1].entry[22]
+     - 763
+     - u_rx_gate.g_fifo[0].entry[65]
    * - 5
      - clk
-     - 712
-     - u_lane1.e3_word[62]
+     - 763
+     - u_lane1.e4_threshold[13]
    * - 6
      - clk
-     - 712
-     - u_lane1.e3_ratio_q[14]
+     - 763
+     - u_status_sync.request
    * - 7
      - clk
-     - 712
+     - 763
      - u_lane1.u_bank1.capture_word[63]
    * - 8
      - apb_pclk
-     - 187
-     - u_apb_regs.apb_prdata[21]
+     - 271
+     - u_cfg_sync.command_points[0]
 
-A shift simulation through every chain (scripts/run_scan_shift.sh, on the ninth
-pass's final netlist eco2.v) shifted each chain over its full length and found all
-5,881 scan registers on the chains. Hold in shift is met at both corners in the
-ninth pass's sign-off timing (+0.123 ns at slow and +0.050 ns at fast).
+The shift simulation through every chain (scripts/run_scan_shift.sh) has not been
+run on the tenth pass's netlist. On release 1.2 it shifted each chain of the ninth
+pass's eco2.v over its full length and found all 5,881 scan registers on the
+chains.
+
+In shift the crossings between clk and apb_pclk are timed for hold like any other
+path, because the tester runs both clocks from one source and in phase. The
+functional constraints keep their hold exceptions on the crossings, since the
+clocks are asynchronous in func, and the shift constraints do not. Any skew that
+the tester or the chip puts between the edges at the clk and apb_pclk pins
+therefore comes out of the crossings' hold slack in shift. Release 1.3's shift hold
+figures, on the crossings and overall, are taken from its sign-off timing, which
+is not yet made. Release 1.2 met hold in shift at both corners (+0.123 ns at slow
+and +0.050 ns at fast in the ninth pass's sign-off timing), with the crossings
+still excepted from hold.
 
 SRAM test pins
 --------------
@@ -275,13 +305,14 @@ function (every word is cleared after reset and read back in a readout).
 Power
 -----
 
-VDD and VSS are 24 straps each on TopMetal1, 2.2 um wide, running north to south
-from y = 10.7 um to y = 1656.3 um. They come in VDD and VSS pairs 2.0 um apart at a
-100.8 um pitch. The first VSS strap starts at x = 99.94 um and the last VDD strap
-ends at x = 2424.74 um, so the westmost 99.9 um and the eastmost 61.7 um of the
-block have no strap. These are the pin shapes of the ninth pass's final database.
-The chip's grid must meet every strap from TopMetal2, with TopVia2 at each
-crossing, so that the straps are held at the supply along their length.
+VDD and VSS are 25 straps each on TopMetal1, 2.2 um wide, running north to south
+from y = 11.12 um to y = 1674.76 um. Ten of the VSS straps reach 0.41 um further at
+each end, from y = 10.71 um to y = 1675.17 um. The straps come in VSS and VDD pairs
+2.0 um apart at a 100.8 um pitch. The first VSS strap starts at x = 15.94 um and the
+last VDD strap ends at x = 2441.54 um, so the westmost 15.9 um and the eastmost
+69.3 um of the block have no strap. These are the pin shapes of the tenth pass's
+routed database. The chip's grid must meet every strap from TopMetal2, with TopVia2
+at each crossing, so that the straps are held at the supply along their length.
 
 TopMetal2 is free over the whole block. The chip's straps there must keep the
 kit's TopMetal2 rules among themselves, and in particular TM2.bR of the kit's
@@ -293,7 +324,8 @@ enabled.
 The static IR drop limit is 2% of 1.2 V per rail for the whole path from the pads
 to the cells. The block's share is the drop that sign-off measures with the supply
 held at its TopMetal1 pins, taken from the sign-off run named in the README's
-targets table.
+targets table. The figures below are still release 1.2's, because release 1.3's
+run of record is not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +375,8 @@ between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
 much that is at the inputs. ``make input-slack`` (scripts/input_slack.tcl) reads the
 final database and sign-off's slow SPEF with the func SDC, then takes every derate
-away and times the same constraints again. On release 1.2 (the ninth pass's final
+away and times the same constraints again. It has not been run on release 1.3,
+whose sign-off extraction is not yet made. On release 1.2 (the ninth pass's final
 database and its sign-off run's slow extraction):
 
 .. list-table::
@@ -373,11 +406,12 @@ netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 Figures of the release
 ----------------------
 
-These are the figures of release 1.2, from the ninth pass: the final database
-after the two ECO rounds, built by ``make signoff`` from commit e7b80cb, and the
-whole sign-off run on it.
+Release 1.3 has no run of record yet, so the figures below are still those of
+release 1.2, from the ninth pass: the final database after the two ECO rounds,
+built by ``make signoff`` from commit e7b80cb, and the whole sign-off run on it.
 ``make integration-reports`` writes the lines behind them into
-build/rainy_avg/reports/integration, and runs/integration/ keeps those of this pass.
+build/rainy_avg/reports/integration, and runs/integration/ keeps those of the ninth
+pass until release 1.3's run of record replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +470,8 @@ Hand-off views
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
 alone, in one OpenROAD session for each step. The sizes below are those of release
-1.2's views, written from the ninth pass's build.
+1.2's views, written from the ninth pass's build. Release 1.3's views have not been
+written from its final database yet.
 
 .. list-table::
    :header-rows: 1
@@ -533,14 +568,30 @@ view.
 Release 1.1's LEF was checked after it was written: it has 280 signal pins, each a
 single rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 south on
 Metal2), VDD and VSS with 25 TopMetal1 rectangles each, obstructions on Metal1 to
-Metal5 only, and no TopMetal2. The ninth pass's final database has the same 280
-signal pins on the same edges and layers, and 24 TopMetal1 straps for each supply.
-Its LEF has not been written or checked yet. TopMetal1 carries only the straps, which the LEF
-gives as pins, so it has no obstruction. A chip router may use the gaps between
-the straps, keeping the TopMetal1 spacing to them.
+Metal5 only, and no TopMetal2. The tenth pass's routed database has the same 280
+signal pins on the same edges and layers, and 25 TopMetal1 straps for each supply.
+Release 1.3's LEF has not been written from its final database or checked yet.
+TopMetal1 carries only the straps, which the LEF gives as pins, so it has no
+obstruction. A chip router may use the gaps between the straps, keeping the
+TopMetal1 spacing to them.
 
 Open items
 ----------
+
+Release 1.3 has no run of record yet. The first sign-off run of the tenth pass,
+on the eco2.odb of its first ECO rounds, was stopped before its verdict. Of the
+checks that it finished, all passed but clocks, in which the register clock slew
+at typical reached 232.42 ps against the limit of 150 ps, at
+u_ratio_unit.stage9_lead[0]/CLK, with 8 of the 6,375 register clock pins over the
+limit in func and in shift. The ECO rounds now judge the register clock pins
+against the tree's 0.23 ns target at slow and split a leaf that has a pin over it,
+and release 1.3's run of record judges the database that they make.
+
+The project's own checks have not been run on the tenth pass, so the clock-tree
+check's trunk item has no release 1.3 figure yet. The first ECO rounds' trunk
+access moved one Metal3 run of the trunk to Metal5 and left eight in place. The
+project's pending list is locked and empty, so an own check that fails on release
+1.3 is listed in the README and in this section.
 
 On release 1.2 sign-off has no open item. The project's own clock-tree check
 passes every item but the trunk's layers. It finds 30 pieces of trunk wire off
@@ -550,7 +601,7 @@ Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk and
 figures above include them. Of the other own checks only the current density and
 the scan shift were run on this release, and both pass.
 
-The other figures need no action from the chip. Setup has +0.390 ns at slow with
-the derates, against release 1.1's +0.170 ns. The routed tree's skew is 0.494 ns,
-within the plan's routed target of 0.50 ns. The clock network takes 9.7 of the
-block's 56.6 mW, against 31.5 of 78.4 mW on release 1.1.
+On release 1.2 the other figures need no action from the chip. Setup has +0.390 ns
+at slow with the derates, against release 1.1's +0.170 ns. The routed tree's skew is
+0.494 ns, within the plan's routed target of 0.50 ns. The clock network takes 9.7 of
+the block's 56.6 mW, against 31.5 of 78.4 mW on release 1.1.
