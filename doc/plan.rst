@@ -319,7 +319,7 @@ stages at slow).
 Tree sizes
 ~~~~~~~~~~
 
-clk has 5,694 register clock pins and 8 SRAM clock pins. A register's CLK pin is
+clk has 6,104 register clock pins and 8 SRAM clock pins (tenth pass). A register's CLK pin is
 2.9 fF at typical and an A_CLK 3.8 fF, 17.0 pF together. Switching that at 115 MHz
 and 1.20 V takes C·V²·f = 2.8 mW, whatever the tree. At 8 loads a leaf the pins need
 at least 713 leaves. Their wire, at the 19 fF per leaf net that release 1.1 measured,
@@ -476,25 +476,26 @@ went to 28%. The eighth pass (runs/eighth_pass.rst) rebuilt the clock tree for p
 and its 758,476 um2 of synthesized and scan cells grew to 865,159 um2 once placement
 was repaired and to 907,033 um2 in the final layout, that is 19.6% in all and 4.8%
 after placement. At 28% its outline came out at 50.4%, so we now take 19.6%. The
-figures are:
+tenth pass's 8-deep stream FIFOs added 494 flops, and its final layout came out at
+52.03%. The figures are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - synthesized standard cells, 45,006 logic cells, 5,881 flops
-     - 673,100 um2
+   * - synthesized standard cells, 46,235 logic cells, 6,375 flops (tenth pass)
+     - 701,400 um2
    * - scan twins (49.0 to 63.5 um2 a flop)
-     - +85,400 um2
+     - +92,500 um2
    * - clock tree and repair, 19.6%
-     - +148,700 um2, so 907,100 um2 projected
+     - +155,600 um2, so 949,500 um2 projected
    * - eight SRAMs
      - 1,200,800 um2
    * - core at 52%
-     - 4.05 mm2, 2466.24 x 1644.30 um
+     - 4.14 mm2, 2490.72 x 1663.20 um
    * - die with the margins
-     - 4.14 mm2, 2486.40 x 1666.98 um
+     - 4.23 mm2, 2510.88 x 1685.88 um
 
 The die lies inside the specification's window of 4.05 to 4.30 mm2, which is the
 outline that 52% gives for 2.06 to 2.19 mm2 of cells and macros.
@@ -513,9 +514,9 @@ repaired cells and the east units (readout, register file, crossings and engine
 control) about 120,000 um2. With equal regions the ratio unit spilled into both
 channels and the east region, which stretched its clock tree across the die and gave
 -0.813 ns of placed setup. The west region therefore takes 70% of the spare width,
-600.00 um, and the east region 257.12 um. The street, 40.16 um on the site grid, is
+616.80 um in the tenth pass, and the east region the rest. The street, 40.16 um on the site grid, is
 not on the core's centre line. The four macro rows take 765.4 um of height. The spine
-comes to 35.46 um on the row grid and each channel to 421.02 um. The south quad sits
+comes to 31.68 um on the row grid and each channel to 432.36 um. The south quad sits
 on the south edge and the north quad ends 1.44 um below the north edge. Every macro
 has a 4 um halo with a hard blockage and cut rows, so capture registers can sit
 beside the pin edges.
@@ -564,7 +565,7 @@ centre lies in the unit's region, with the west and east regions bounded by the
 quads' outer edges and each channel by its quad's two macro rows and halos. The span
 runs from the 10th to the 90th percentile of the register centres. Each row below
 comes from one unit_share line and one unit_spread line of the check on the final
-database of the ninth pass (runs/ninth_pass.rst, flow at commit e7b80cb):
+database of the tenth pass (runs/tenth_pass.rst, flow at commit d01116f):
 
 .. list-table::
    :header-rows: 1
@@ -578,78 +579,77 @@ database of the ninth pass (runs/ninth_pass.rst, flow at commit e7b80cb):
      - Register span
    * - u_rx_gate
      - west
-     - 6,417
-     - 87.9%, 87.2%
-     - 943
-     - 86.2%
-     - 1037 x 465 um
+     - 8,163
+     - 93.1%, 92.8%
+     - 1,352
+     - 92.5%
+     - 488 x 820 um
    * - u_ratio_unit
      - west
-     - 23,188
-     - 51.5%, 49.4%
+     - 23,543
+     - 52.0%, 50.3%
      - 1,492
-     - 41.0%
-     - 925 x 813 um
+     - 45.0%
+     - 969 x 809 um
    * - u_lane1
      - channel N
-     - 11,206
-     - 95.3%, 96.7%
+     - 9,794
+     - 94.1%, 95.9%
      - 1,148
-     - 100.0%
-     - 778 x 397 um
+     - 99.8%
+     - 856 x 408 um
    * - u_lane2
      - channel S
-     - 9,600
-     - 99.7%, 99.7%
+     - 10,456
+     - 94.7%, 96.5%
      - 1,148
-     - 100.0%
-     - 764 x 397 um
+     - 99.9%
+     - 802 x 408 um
    * - u_readout
      - east
-     - 2,168
-     - 49.1%, 52.9%
+     - 2,230
+     - 78.7%, 84.0%
      - 671
-     - 56.5%
-     - 447 x 151 um
+     - 89.0%
+     - 514 x 556 um
    * - u_apb_regs
      - east
-     - 973
-     - 16.0%, 24.8%
+     - 1,049
+     - 49.0%, 52.2%
      - 122
-     - 39.3%
-     - 664 x 94 um
+     - 57.4%
+     - 324 x 155 um
    * - u_cfg_sync
      - east
-     - 2,257
-     - 11.9%, 10.2%
-     - 184
-     - 6.5%
-     - 929 x 110 um
+     - 2,377
+     - 52.8%, 46.0%
+     - 268
+     - 38.1%
+     - 527 x 163 um
    * - u_status_sync
      - east
-     - 272
-     - 0.0%, 0.0%
-     - 111
-     - 0.0%
-     - 232 x 87 um
+     - 364
+     - 97.5%, 98.8%
+     - 112
+     - 100.0%
+     - 180 x 91 um
    * - u_engine_ctrl
      - east
-     - 228
-     - 0.0%, 0.0%
+     - 264
+     - 77.3%, 77.6%
      - 58
-     - 0.0%
-     - 235 x 113 um
+     - 82.8%
+     - 192 x 166 um
 
 The lanes stay in their channels, because the placement stage puts their registers
-there. The ratio unit does not stay in the west region. 59% of its registers lie in
-the channels, mostly in the west half of channel N towards lane 1's logic, and its
-registers cover 1.47 x 1.10 mm (x from 99 to 1570 um, y from 342 to 1438 um), which
-the clk_ratio tree has to span. The east units sit mostly at the east end of channel
-S. Neither region is short of room, since standard cells fill 26.5% of the west region
-and 10.3% of the east region against the global placement's target density of 0.55,
-which points to the units' connections to the lanes as what pulls them into the
-channels. In the fifth pass, in release 1.1's larger outline, 64.3% of the ratio
-unit's registers were in the west region.
+there. The ratio unit does not stay in the west region. 55% of its registers lie in
+the channels, and its registers cover 1.44 x 0.98 mm (x from 91 to 1535 um, y from
+331 to 1306 um), which the clk_ratio tree has to span. The east units now sit mostly
+in the east region. Neither region is short of room, since standard cells fill 30.4%
+of the west region and 23.8% of the east region against the global placement's
+target density of 0.55, which points to the units' connections to the lanes as what
+pulls the ratio unit into the channels. In the fifth pass, in release 1.1's larger
+outline, 64.3% of the ratio unit's registers were in the west region.
 
 Power grid
 ~~~~~~~~~~
