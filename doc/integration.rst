@@ -10,17 +10,17 @@ which is left to the chip. The block runs on two asynchronous clocks, clk at
 115 MHz for the streams and apb_pclk at 50 MHz for the register file, and is closed
 under the long-life rules described below.
 
-This document describes release 1.3, made from the tenth pass. The tenth pass joins
-the three receiver streams into one transfer, deepens the stream FIFOs to 8 entries,
-takes the resets off the crossings' command and status copies, and times hold on the
-crossings in shift. Release 1.3 replaces release 1.2 (the ninth pass). Its final
-database and its run of record are not yet made (see Open items). The outline, the
-pins, the supply straps and the scan chains below were measured on the tenth pass's
-routed database, final.odb, which the ECO rounds start from. They are the same in
-the eco2.odb of the first ECO rounds and in the eco2.odb that the ECO rounds made
-when they were run again. The timing, clock, IR drop, power and current density
-figures are still release 1.2's, from the ninth pass's final database and its whole
-sign-off run, and each says so.
+This document describes the tenth pass's build. The tenth pass joins the three
+receiver streams into one transfer, deepens the stream FIFOs to 8 entries, takes the
+resets off the crossings' command and status copies, and times hold on the crossings
+in shift. Its final database is eco2.odb after the two ECO rounds, built with the
+flow at commit d01116f, and its run of record is the whole sign-off run on that
+database, which gave SIGNOFF PASS. It is not a release, because the project's own
+clock-tree check fails on it (see Open items), so release 1.2 (the ninth pass) stays
+the last signed-off build. The outline, the pins, the supply straps and the scan
+chains below were measured on the tenth pass's routed databases and are the same in
+its final eco2.odb. The timing, clock, IR drop and power figures come from the
+tenth pass's run of record unless a figure names another run.
 
 The outline and the pins changed from release 1.2. The stream FIFOs are now 8
 deep, so the block is 24.48 um wider and 18.90 um higher than release 1.2's
@@ -165,10 +165,11 @@ clk and apb_pclk are asynchronous. Every crossing between them lies inside the b
 (the command and status handshakes and the reset-seen synchronizers), so the chip
 sees each functional port timed on one clock only. The clock tree's budget from the
 clk pin to the registers is 2.7 ns at the slow corner, on the tree's own figures
-without derates. On release 1.2 the tree took at most 2.479 ns, and 2.730 ns with
-the long-life late derates (1.139 ns and 1.248 ns at fast;
-scripts/check_clock_tree.tcl on the ninth pass's final database with its sign-off
-run's extraction). Release 1.3's tree has not been measured yet. The Liberty views
+without derates. On the tenth pass the tree takes up to 2.802 ns, and 3.079 ns
+with the long-life late derates (1.338 ns at fast), at u_ratio_unit.stage9_lead[0]
+(scripts/check_clock_tree.tcl on the final database with its sign-off run's
+extraction). That is over the budget (see Open items). Release 1.2's tree took at
+most 2.479 ns. The Liberty views
 count that delay into their arcs, so the chip balances its own tree against the
 views rather than against a separate latency figure.
 
@@ -276,21 +277,20 @@ registers, 6,104 on clk and 271 on apb_pclk.
      - 271
      - u_cfg_sync.command_points[0]
 
-The shift simulation through every chain (scripts/run_scan_shift.sh) has not been
-run on the tenth pass's netlist. On release 1.2 it shifted each chain of the ninth
-pass's eco2.v over its full length and found all 5,881 scan registers on the
-chains.
+The shift simulation through every chain (scripts/run_scan_shift.sh, on the tenth
+pass's final netlist eco2.v) shifted each chain over its full length and found all
+6,375 scan registers on the chains.
 
 In shift the crossings between clk and apb_pclk are timed for hold like any other
 path, because the tester runs both clocks from one source and in phase. The
 functional constraints keep their hold exceptions on the crossings, since the
 clocks are asynchronous in func, and the shift constraints do not. Any skew that
 the tester or the chip puts between the edges at the clk and apb_pclk pins
-therefore comes out of the crossings' hold slack in shift. Release 1.3's shift hold
-figures, on the crossings and overall, are taken from its sign-off timing, which
-is not yet made. Release 1.2 met hold in shift at both corners (+0.123 ns at slow
-and +0.050 ns at fast in the ninth pass's sign-off timing), with the crossings
-still excepted from hold.
+therefore comes out of the crossings' hold slack in shift. In the tenth pass's sign-off
+timing, hold in shift is met at both corners (+0.103 ns at slow and +0.035 ns at
+fast), and the worst crossing has +0.053 ns at fast, from u_cfg_sync.command_pl[2]
+to u_cfg_sync.staged_pl[2]. Release 1.2 still excepted the crossings from hold in
+shift.
 
 SRAM test pins
 --------------
@@ -324,8 +324,7 @@ enabled.
 The static IR drop limit is 2% of 1.2 V per rail for the whole path from the pads
 to the cells. The block's share is the drop that sign-off measures with the supply
 held at its TopMetal1 pins, taken from the sign-off run named in the README's
-targets table. The figures below are still release 1.2's, because release 1.3's
-run of record is not yet made.
+targets table.
 
 .. list-table::
    :header-rows: 1
@@ -334,15 +333,15 @@ run of record is not yet made.
      - Value
      - Run
    * - static IR drop inside the block, worst rail
-     - 0.25% (3.04 mV, VDD)
-     - sign-off ir, ninth pass (ir/VDD.log of the run)
+     - 0.20% (2.36 mV)
+     - sign-off ir, tenth pass
    * - left for the chip's grid, pads to straps
-     - 1.75% (21.0 mV)
+     - 1.80% (21.6 mV)
      - from the figure above
    * - block power on the workload's steady accumulation, typical
-     - 56.6 mW (9.7 mW in the clock network, 6.2 mW in the SRAMs)
-     - sign-off power, ninth pass (power/instances.tsv of the run, and
-       scripts/clock_power.tcl for the clock network)
+     - 58.0 mW (10.4 mW in the clock network, 6.2 mW in the SRAMs)
+     - sign-off power, tenth pass, and scripts/clock_power.tcl for the clock
+       network
 
 Long-life rules
 ---------------
@@ -375,9 +374,9 @@ between its clock and data paths. The block's flat timing at the slow corner in
 func, with its SPEF and its func SDC read with and without the derates, shows how
 much that is at the inputs. ``make input-slack`` (scripts/input_slack.tcl) reads the
 final database and sign-off's slow SPEF with the func SDC, then takes every derate
-away and times the same constraints again. It has not been run on release 1.3,
-whose sign-off extraction is not yet made. On release 1.2 (the ninth pass's final
-database and its sign-off run's slow extraction):
+away and times the same constraints again. It has not been run on the tenth
+pass. On release 1.2 (the ninth pass's final database and its sign-off run's slow
+extraction):
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +405,10 @@ netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 Figures of the release
 ----------------------
 
-Release 1.3 has no run of record yet, so the figures below are still those of
-release 1.2, from the ninth pass: the final database after the two ECO rounds,
-built by ``make signoff`` from commit e7b80cb, and the whole sign-off run on it.
-``make integration-reports`` writes the lines behind them into
-build/rainy_avg/reports/integration, and runs/integration/ keeps those of the ninth
-pass until release 1.3's run of record replaces them.
+The figures below are those of the tenth pass: the final database after the two ECO
+rounds, built by ``make signoff`` from commit d01116f, and the whole sign-off run on
+it. ``make integration-reports`` writes the lines behind them into
+build/rainy_avg/reports/integration, and runs/integration/ keeps those of this run.
 
 .. list-table::
    :header-rows: 1
@@ -420,49 +417,48 @@ pass until release 1.3's run of record replaces them.
      - Value
      - Excerpt
    * - setup, func, slow, with the long-life derates
-     - +0.390 ns, u_lane1.e2_word[60] to u_lane1.e3_threshold[24]
+     - +0.156 ns, u_ratio_unit.stage6_reciprocal[7] to u_ratio_unit.low_low_q[26]
      - timing.txt
    * - hold, func, slow and fast
-     - +0.123 ns (u_rx_gate.g_fifo[1].write_pointer[0] to
-       u_rx_gate.g_fifo[1].entry[43]), +0.050 ns (u_rx_gate.g_fifo[1].entry[91] to
-       u_rx_gate.g_fifo[1].entry[125])
+     - +0.103 ns (u_readout.reserved[2] to u_lane1.e6_word[30]), +0.035 ns
+       (u_rx_gate.join_b1[4] to u_rx_gate.g_fifo[1].entry[66])
      - timing.txt
    * - setup and hold, shift, slow and fast
-     - setup +2.905 and +6.506 ns (rst_n, a path delay), hold +0.123 and +0.050 ns
+     - setup +2.594 and +6.368 ns (rst_n, a path delay), hold +0.103 and +0.035 ns
      - timing.txt
    * - clock skew and insertion at slow, clk, no derates
-     - 0.494 ns, 2.479 ns (2.730 ns with the derates)
+     - 0.891 ns, 2.802 ns (3.079 ns with the derates), over the 0.6 and 2.7 ns
+       limits
      - clock_tree.txt
    * - clock skew and insertion at slow, apb_pclk, no derates
-     - 0.154 ns, 1.030 ns (1.134 ns with the derates)
+     - 0.115 ns, 1.050 ns (1.157 ns with the derates)
      - clock_tree.txt
    * - data transition at slow, both modes
-     - 0.671 ns worst (_158579_/B), none over 0.75 ns
+     - 0.669 ns worst (u_lane1.request_ratio_q[5]/D), none over 0.75 ns
      - transition.txt
    * - clock transition at slow, every tree pin
-     - clk 0.344 ns at clk_ratio_regs_l0_155_buf/A, apb_pclk 0.169 ns at
+     - clk 0.334 ns at clk_ratio_regs_l0_184_buf/A, apb_pclk 0.133 ns at
        apb_pclk_gates_0_buf/A, limit 0.35 ns
      - transition.txt
    * - register clock pins at typical (sign-off)
-     - 106.6 ps worst, limit 150 ps
+     - 112.0 ps worst, limit 150 ps
      - sign-off clocks
    * - trunk layers
-     - clk_trunk_street has 2.94 um of Metal2, 6.72 um of Metal3, 839.16 um of
-       Metal4 and 425.22 um of Metal5 in the final database; the report lists every
-       trunk net by layer
+     - clk_trunk_street has 3.78 um of Metal2, 15.84 um of Metal3 and 847.32 um of
+       Metal4 in the final database; the report lists every trunk net by layer
      - clock_layers.txt
    * - static IR drop
-     - VDD 0.253% (3.04 mV), VSS 0.123% (1.47 mV)
+     - VDD 0.197% (2.36 mV), VSS 0.110% (1.31 mV)
      - ir.txt
    * - DC current density, half the kit's limits
-     - worst 55% (VDD Metal1), 54% (VSS Metal1)
+     - worst 52% (VDD Metal1), 43% (VSS Metal1)
      - current_density.txt
    * - power, workload's steady window, typical
-     - 56.6 mW for the block (9.7 mW clock network, 6.2 mW SRAMs)
+     - 58.0 mW for the block (10.4 mW clock network, 6.2 mW SRAMs)
      - sign-off power, and scripts/clock_power.tcl on the run
    * - idle over load power, standard cells, typical, func
-     - 3.554 mW idle over 50.32 mW load, 7.1%, limit 15%
-     - scripts/check_power_ratio.py in ``make signoff``
+     - 5.019 mW idle over 51.79 mW load, 9.7%, limit 15%
+     - scripts/check_power_ratio.py, run alone on the build
 
 Hand-off views
 --------------
@@ -470,8 +466,9 @@ Hand-off views
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
 alone, in one OpenROAD session for each step. The sizes below are those of release
-1.2's views, written from the ninth pass's build. Release 1.3's views have not been
-written from its final database yet.
+1.2's views, written from the ninth pass's build. The tenth pass's views were
+written from its final database by the same command, and their sizes were not
+tabled.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +567,8 @@ single rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 sout
 Metal2), VDD and VSS with 25 TopMetal1 rectangles each, obstructions on Metal1 to
 Metal5 only, and no TopMetal2. The tenth pass's routed database has the same 280
 signal pins on the same edges and layers, and 25 TopMetal1 straps for each supply.
-Release 1.3's LEF has not been written from its final database or checked yet.
+The tenth pass's LEF was written from its final database and was not checked
+beyond that.
 TopMetal1 carries only the straps, which the LEF gives as pins, so it has no
 obstruction. A chip router may use the gaps between the straps, keeping the
 TopMetal1 spacing to them.
@@ -578,28 +576,25 @@ TopMetal1 spacing to them.
 Open items
 ----------
 
-Release 1.3 has no run of record yet. The first sign-off run of the tenth pass,
-on the eco2.odb of its first ECO rounds, was stopped before its verdict. Of the
-checks that it finished, all passed but clocks, in which the register clock slew
-at typical reached 232.42 ps against the limit of 150 ps, at
-u_ratio_unit.stage9_lead[0]/CLK, with 8 of the 6,375 register clock pins over the
-limit in func and in shift. The ECO rounds now judge the register clock pins
-against the tree's 0.23 ns target at slow and split a leaf that has a pin over it,
-and release 1.3's run of record judges the database that they make.
+On the tenth pass sign-off has no open item, but the project's own clock-tree check
+fails at slow, in func and in shift, on three items. The tree's skew is 0.891 ns
+against 0.6 ns and its insertion delay 2.802 ns against 2.7 ns, both at
+u_ratio_unit.stage9_lead[0], one of two channel-S registers that the ECO rounds put
+behind a buf_4 fed from a leaf driver moved into channel N. At fast they are 0.514
+and 1.338 ns. The trunk's layers fail with 35 pieces of trunk wire off Metal4 and
+Metal5 more than 0.6 um from a pin, and the trunk move left eight Metal3 runs in
+place. The tree's insertion counts into the Liberty views' arcs, so the chip's own
+balance against the views already includes it. The project's pending list is locked
+and empty, so these misses are listed in the README and here. Every other own check
+passes on the tenth pass: floorplan, power ratio, current density, layers in the
+GDS, derates in the constraints, the scan shift and the four-state run.
 
-The project's own checks have not been run on the tenth pass, so the clock-tree
-check's trunk item has no release 1.3 figure yet. The first ECO rounds' trunk
-access moved one Metal3 run of the trunk to Metal5 and left eight in place. The
-project's pending list is locked and empty, so an own check that fails on release
-1.3 is listed in the README and in this section.
-
-On release 1.2 sign-off has no open item. The project's own clock-tree check
-passes every item but the trunk's layers. It finds 30 pieces of trunk wire off
-Metal4 and Metal5 more than 0.6 um from a pin, Metal3 links between two pins and
-Metal2 offsets at Metal1 pins, the longest 19.40 um of Metal3 on clk_trunk and
-14.50 um on clk at the port. The pieces are in sign-off's extraction, so the clock
-figures above include them. Of the other own checks only the current density and
-the scan shift were run on this release, and both pass.
+The first sign-off run of the tenth pass, on the eco2.odb of its first ECO rounds,
+failed on clocks: the register clock slew at typical reached 232.42 ps against the
+limit of 150 ps, at u_ratio_unit.stage9_lead[0]/CLK, with 8 of the 6,375 register
+clock pins over the limit. The ECO rounds now judge register clock pins against the
+tree's 0.23 ns target at slow, and the split that mended it is what costs the skew
+and insertion above.
 
 On release 1.2 the other figures need no action from the chip. Setup has +0.390 ns
 at slow with the derates, against release 1.1's +0.170 ns. The routed tree's skew is

@@ -225,3 +225,21 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 908,223 um2 standard cells, 52.0% with macros
      - ninth_pass.rst
+   * - tenth pass, commit 7a21e5e, first whole sign-off run (stopped)
+     - second ECO round and sign-off until clocks failed
+     - +0.185 flow
+     - 0
+     - +0.031 fast, func and shift
+     - 0
+     - not reached (sign-off FAIL: clocks, 8 register clock pins at 232.42 ps at typical)
+     - 52.0% with macros
+     - tenth_pass.rst
+   * - tenth pass, commit d01116f, whole sign-off run of record (not signed off: own clock-tree check)
+     - second ECO round and a whole sign-off run
+     - +0.156 sign-off (flow +0.156)
+     - 0
+     - +0.035 fast, func and shift
+     - 0 (one gcell one track over after global route, cleared at detailed route)
+     - 0 markers, extra rules included
+     - 954,677 um2 standard cells, 52.0% with macros
+     - tenth_pass.rst

@@ -214,3 +214,68 @@ staging registers, with -57.032 ns in all, and added 175 buffers::
 
     0 |  0 |   0 | 0 | +0.0% | -0.752 | -57.032 | u_cfg_sync.staged_points[5]$_DFFE_PN0P_/D
     final | 0 | 175 | 0 | +0.1% | 0.050 | 0.000 | u_rx_gate.g_fifo[0].entry[193]$_DFFE_PN0P_/SCD
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run on the build of d01116f, with ``--record``, ended in::
+
+    PASS  clocks       16 of 16 items passed, 515 s
+    PASS  drc          3 of 3 items passed, 3828 s
+    SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (ninth pass)
+     - Tenth pass
+   * - setup, slow, func
+     - +0.390 ns
+     - +0.156 ns (u_ratio_unit.low_low_q[26])
+   * - hold, fast, func and shift
+     - +0.050 ns
+     - +0.035 ns
+   * - hold, slow
+     - +0.123 ns
+     - +0.103 ns
+   * - shift hold on a crossing, fast
+     - not checked
+     - +0.053 ns (u_cfg_sync.command_pl[2] to staged_pl[2])
+   * - register clock pin slew, typical
+     - 106.6 ps
+     - 112.0 ps
+   * - power on the steady accumulation, typical
+     - 56.6 mW
+     - 58.0 mW (10.4 mW in the clock network)
+   * - static IR drop
+     - 0.25%
+     - 0.20% (2.36 mV)
+   * - die
+     - 4.145 mm2
+     - 4.233 mm2, 52.03% utilization
+   * - logic cells, flops
+     - 44,999, 5,881
+     - 46,235, 6,375
+
+The project's own checks (``make own-checks``) passed on the same build except the
+clock-tree check::
+
+    FAIL skew func slow_1p08V_125C clk 0.891 ns over 6104 registers and 8 macro pins, earliest u_lane2.u_bank2.u_sram/A_CLK, latest u_ratio_unit.stage9_lead[0]$_DFF_PN0_/CLK, limit 0.60
+    FAIL insertion func slow_1p08V_125C clk 2.802 ns from the port to u_ratio_unit.stage9_lead[0]$_DFF_PN0_/CLK, limit 2.70
+    FAIL trunk                    9 nets (...); 35 problems
+
+with the same skew and insertion in shift, and 0.514 ns and 1.338 ns at fast.
+u_ratio_unit.stage9_lead[0] is one of the two channel-S registers that the ECO round
+gave a buf_4 behind the moved leaf driver, so their clock now runs from the spine up
+into channel N and back across the macro rows. The move traded the sign-off clocks
+failure (232 ps at typical) for these two own-check misses. A split driven from the
+leaf's parent net would have avoided the detour, but that net already had eight
+loads. There was no time in this session for another round. The power ratio check
+failed once inside ``make signoff``, because a second run of the same check on the
+same build held its idle folder (``another run is using ... rainy_avg-idle``); run
+alone afterwards on the same build it passed at 9.7% (5.019 mW idle over 51.79 mW).
+The trunk check fails with 35 pieces, against 30 on release 1.2.
+
+The tenth pass is therefore not signed off. Its hand-off views, layout picture and
+recorded figures (runs/signoff.csv) come from this build.
