@@ -150,7 +150,7 @@ block's own readiness and all three rx_*_tvalid, so the chip sees a path from ev
 tvalid pin to every tready pin. It is timed within the receiver budgets, 3.5 ns in
 and 3.5 ns out, and the six pins sit side by side. As AXI4-Stream requires, a source
 must not make its tvalid depend on tready, and it must raise tvalid whenever it
-holds a beat, whatever the other two streams do. rst_n should be asserted from a register
+holds a beat, whatever the other two streams do. rst_n must be asserted from a register
 clocked by clk. tready falls with rst_n, and the three sources must agree on the
 last beat that transferred, which an asynchronous fall near a clk edge can upset.
 

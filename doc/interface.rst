@@ -50,9 +50,9 @@ streams transfer together, so every source has delivered the same number of beat
 when the FIFOs are emptied, and the streams resume level (see Alignment). tready
 falls with rst_n, asynchronously. If that fall lands within the sources' setup and
 hold window around a rising clk edge at which the streams transfer, the sources can
-disagree on whether that beat transferred and then resume one beat apart. An rst_n
-asserted from a register clocked by clk makes tready fall clear of every sampling
-edge. After release the engine clears every accumulator
+disagree on whether that beat transferred and then resume one beat apart. rst_n must
+be asserted from a register clocked by clk, so that tready falls clear of every
+sampling edge. After release the engine clears every accumulator
 word (the clear pass, 512 cycles) and is then idle. The APB register file keeps
 its contents. The register file sees rst_n through a synchronizer, at most three
 apb_pclk periods after it falls. From then until it has seen rst_n released
@@ -470,8 +470,11 @@ and a later search can add to the difference. The FIFOs hold 8 beats, so no two
 streams may differ by more than seven. When a slot's hold would take them further
 apart, because a held stream's FIFO holds 8 beats and a stream that drops a beat
 holds one, the window closes in that slot as it does in its eighth slot. From
-level streams, an offset of up to seven beats between the sources is absorbed by
-the hold within the window. An offset of eight beats or more is not closed,
+level streams, an offset of d beats between the sources (d at most seven) is
+absorbed by the hold within the window when the pulse period is more than d + 7
+beats. With shorter pulses, a search that begins after the leading sources have
+passed a pulse start that the lagging source still has ahead pairs that pulse with
+the next pulse of the others, and no error is counted. An offset of eight beats or more is not closed,
 because a window and its catch-up drop the same number of beats from every
 stream. The streams then pair only starts that lie within seven beats of each
 other, and if none do, the sweep waits until ABORT. ALIGNED in STATUS reads 0

@@ -120,7 +120,7 @@ own checks is listed here and in the integration notes only. Open, for later job
 | leaves across the macro rows | the tree stage put six channel-N and two channel-S registers on one leaf driven from the spine | leaf grouping by place ignores the macro rows; the ECO rounds split such leaves by side once a pin is over 0.23 ns at slow |
 | scan hops between clock gates | about half of the hold delay cells | chains are stitched by place only, and gate subtrees are balanced at slow |
 | global-route overflow after repair | one gcell one track over, cleared only by a reroute in a new session | not traced; the detailed-route stage reroutes the named nets |
-| rst_n near a clk edge | the sources can be left one beat apart (review row G4) | tready falls with rst_n asynchronously; the integration notes ask for rst_n from a register clocked by clk |
+| rst_n near a clk edge | the sources can be left one beat apart (review row G4) | tready falls with rst_n asynchronously; the interface specification (Clocks and resets) requires rst_n from a register clocked by clk |
 | mutants 27, 106, 110 | survive | each changes nothing that the specification rules on (data with res_tvalid 0, a redundant load enable, an earlier snapshot) |
 
 ## Release
