@@ -28,6 +28,71 @@ set entries [dict create \
   channel_s [list $street_x [expr {($south_bottom_high + $south_top_low) / 2}]] \
   east [list [expr {$east_end + 20}] $spine_y]]
 
+# Zones
+# The macro rows part the core into five zones: the west region, channel N, the spine
+# with the street, channel S and the east region. The tree below a branch head groups
+# each zone's loads apart, so that no leaf and no net of the tree crosses a macro row.
+# A leaf grouped by place alone put six channel-N and two channel-S registers on one
+# buf_16 in the spine, and its wire over the rows broke the register clock-pin slew.
+# The zones meet at the middle of the west and east macro columns' edges and of the
+# spine's two macro rows, so that an SRAM's clock pin goes with the channel it faces.
+lassign [sram_box $srams "1 0"] column_west
+lassign [sram_box $srams "1 1"] - - column_east
+set ::zone_limits [list [micron $column_west] [micron $column_east] \
+  [micron [expr {($north_bottom_low + $north_bottom_high) / 2}]] \
+  [micron [expr {($south_top_low + $south_top_high) / 2}]]]
+set ::zone_rows {channel_n spine channel_s}
+set ::street_x $street_x
+set ::zone_west_side [expr {$column_west - $::macro_halo - 10}]
+set ::zone_east_side [expr {$column_east + $::macro_halo + 10}]
+proc zone_of {x y} {
+  lassign $::zone_limits west east north south
+  if {$x < $west} {
+    return west
+  }
+  if {$x > $east} {
+    return east
+  }
+  if {$y > $north} {
+    return channel_n
+  }
+  if {$y < $south} {
+    return channel_s
+  }
+  return spine
+}
+
+# Groups of up to size nodes, halved by position along the longer side of their box,
+# as equal as the count allows
+proc split_groups {nodes size} {
+  set count [llength $nodes]
+  if {$count <= $size} {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $nodes]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_groups [lrange $sorted $first end] $size]]
+}
+
+# Groups of up to size nodes, each within one zone
+proc split_by_zone {nodes size} {
+  set zones {}
+  foreach node $nodes {
+    dict lappend zones [zone_of [lindex $node 1] [lindex $node 2]] $node
+  }
+  set groups {}
+  dict for {zone members} $zones {
+    lappend groups {*}[split_groups $members $size]
+  }
+  return $groups
+}
+
 # Clock cells on legal sites
 # A cell goes on the nearest row to the point, and takes that row's orientation, since
 # rows alternate R0 and MX.
@@ -285,7 +350,7 @@ lappend tree_nets [[$block findBTerm apb_pclk] getNet]
 
 # Registers and gates apart below the first level
 # The first buffer level of each branch, and the apb_pclk port, drives one buffer for
-# the registers and one for each group of up to 8 fine-grain gates. The tree is built
+# the registers and one for each group of up to 8 fine-grain gates in one zone. The tree is built
 # under the register buffer only, so each gate is clocked two stages below the root
 # gate rather than at a leaf, which keeps its registers close to their neighbours in
 # time.
@@ -303,7 +368,8 @@ foreach net $tree_nets {
       continue
     }
     if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-      lappend gates [list $iterm [[[$iterm getInst] getBBox] xMin]]
+      set box [[$iterm getInst] getBBox]
+      lappend gates [list $iterm [$box xMin] [$box yMin]]
       continue
     }
     $iterm disconnect
@@ -314,10 +380,8 @@ foreach net $tree_nets {
   [$buffer findITerm X] connect $registers
   place_clock_cell $buffer {*}[load_centre $registers] PLACED
   lappend register_nets $registers
-  set gates [lsort -integer -index 1 $gates]
-  for {set group 0} {$group * $::clock_cluster_size < [llength $gates]} {incr group} {
-    set first [expr {$group * $::clock_cluster_size}]
-    set members [lrange $gates $first [expr {$first + $::clock_cluster_size - 1}]]
+  set group 0
+  foreach members [split_by_zone $gates $::clock_cluster_size] {
     set gate_net [odb::dbNet_create $block ${name}_gates_$group]
     $gate_net setSigType CLOCK
     foreach member $members {
@@ -329,6 +393,7 @@ foreach net $tree_nets {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $gate_net
     place_clock_cell $buffer {*}[load_centre $gate_net] PLACED
+    incr group
   }
   puts "cts: $name drives ${name}_regs and [llength $gates] gates in $group groups"
 }
@@ -366,10 +431,11 @@ foreach name $first_level {
 }
 
 # Tree
-# Each tree net gets an 8-ary tree of its own. Its loads are halved by position, along
-# the longer side of their box, until no group holds more than 8, with the groups as
-# equal as the count allows. Each group gets a driver at its centre, and the drivers
-# are grouped again in the same way until the tree net drives 8 or fewer. Every load
+# Each tree net gets an 8-ary tree of its own. Its loads in each zone are halved by
+# position, along the longer side of their box, until no group holds more than 8, with
+# the groups as equal as the count allows. Each group gets a driver at its centre,
+# which lies in the group's zone, and the drivers are grouped again in the same way
+# until the tree net drives 8 or fewer. Every load
 # of a tree thus sits the same number of stages below its root, and no net needs a
 # dummy load or a repeater to balance it.
 proc pin_position {iterm} {
@@ -382,30 +448,15 @@ proc pin_position {iterm} {
   return [list $x $y]
 }
 
-proc split_groups {nodes size} {
-  set count [llength $nodes]
-  if {$count <= $size} {
-    return [list $nodes]
-  }
-  set xs [lmap node $nodes {lindex $node 1}]
-  set ys [lmap node $nodes {lindex $node 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $nodes]
-  set groups [expr {($count + $size - 1) / $size}]
-  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
-    [split_groups [lrange $sorted $first end] $size]]
-}
-
 proc pin_capacitance {iterm} {
   set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
   return [get_property [lindex [get_lib_pins $name] 0] capacitance]
 }
 
-# Load of a group driven from its centre: its pins and a star of wire to them
-proc group_load {group} {
-  lassign [group_centre $group] x y
+# Load of a group driven from its centre, or from the given point: its pins and a star
+# of wire to them
+proc group_load {group {at ""}} {
+  lassign [expr {$at eq "" ? [group_centre $group] : $at}] x y
   set wire 0
   set pins 0.0
   foreach node $group {
@@ -450,11 +501,11 @@ proc fit_groups {groups} {
   return $fitted
 }
 
-# A driver for one group, hung on the given net; the result is the driver's input as
-# a node of the level above.
-proc add_driver {net group name level} {
+# A driver for one group, hung on the given net, at the group's centre or the given
+# point; the result is the driver's input as a node of the level above.
+proc add_driver {net group name level {at ""}} {
   set block [ord::get_db_block]
-  set load [group_load $group]
+  set load [group_load $group $at]
   set limits [expr {$level == 0 ? $::clock_leaf_loads : $::clock_level_loads}]
   set master [driver_master $load $limits]
   if {$master eq ""} {
@@ -470,7 +521,7 @@ proc add_driver {net group name level} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
   [$buffer findITerm X] connect $child_net
   [$buffer findITerm A] connect $net
-  lassign [group_centre $group] x y
+  lassign [expr {$at eq "" ? [group_centre $group] : $at}] x y
   place_clock_cell $buffer [to_micron $x] [to_micron $y] PLACED
   return [list [$buffer findITerm A] $x $y]
 }
@@ -497,12 +548,22 @@ proc sram_subtree {net sram} {
   }
   set leaves {}
   set index 0
-  foreach group [split_groups $captures $::clock_cluster_size] {
+  foreach group [split_by_zone $captures $::clock_cluster_size] {
     lappend leaves [add_driver $net $group ${prefix}_l0_$index 0]
     incr index
   }
-  set groups [split_groups $leaves [expr {$::clock_cluster_size - 1}]]
-  lset groups 0 end+1 [list $clock_pin {*}[pin_position $clock_pin]]
+  # A_CLK joins a group of its own zone, or the first group if none is in it.
+  set groups [split_by_zone $leaves [expr {$::clock_cluster_size - 1}]]
+  set clock_node [list $clock_pin {*}[pin_position $clock_pin]]
+  set clock_group 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set member [lindex $groups $index 0]
+    if {[zone_of [lindex $member 1] [lindex $member 2]] eq [zone_of {*}[lrange $clock_node 1 2]]} {
+      set clock_group $index
+      break
+    }
+  }
+  lset groups $clock_group end+1 $clock_node
   if {[llength $groups] == 1} {
     return [list [add_driver $net [lindex $groups 0] ${prefix}_l1_0 1] 2]
   }
@@ -576,10 +637,35 @@ proc build_tree {net} {
       continue
     }
     set index 0
-    foreach group [fit_groups [split_groups $ready $::clock_cluster_size]] {
+    foreach group [fit_groups [split_by_zone $ready $::clock_cluster_size]] {
       lappend nodes [list {*}[add_driver $net $group ${name}_l${level}_$index $level] [expr {$level + 1}]]
       incr index
     }
+    incr level
+  }
+
+  # Zone heads
+  # Top nodes in more than one of channel N, the spine and channel S would share a net
+  # across a macro row. Each zone's top nodes then get a head of their own, one level
+  # up. The head of a channel or of the spine stands in the west or east region,
+  # whichever is nearer its nodes, level with them, so that its wires enter from the
+  # open end; the head of the west or east region stands at its nodes' centre.
+  set zones {}
+  foreach node $nodes {
+    dict lappend zones [zone_of [lindex $node 1] [lindex $node 2]] $node
+  }
+  set row_zones [lmap zone [dict keys $zones] {expr {$zone in $::zone_rows ? $zone : [continue]}}]
+  if {[llength $row_zones] > 1} {
+    set heads {}
+    dict for {zone members} $zones {
+      set at [group_centre $members]
+      if {$zone in $::zone_rows} {
+        lset at 0 [expr {[lindex $at 0] < [micron $::street_x] ? [micron $::zone_west_side] : [micron $::zone_east_side]}]
+      }
+      lappend heads [list {*}[add_driver $net $members ${name}_${zone} $level $at] [expr {$level + 1}]]
+    }
+    puts "cts: $name has a head for each of [join [dict keys $zones] {, }]"
+    set nodes $heads
     incr level
   }
 
@@ -601,6 +687,82 @@ foreach net $tree_nets {
   set levels [build_tree $net]
   puts "cts: [$net getName] $loads loads, $levels levels"
 }
+
+# Nets across the macro rows
+# A net below a branch head that joins more than one of channel N, the spine and
+# channel S would cross a macro row. The zone grouping keeps every net that a tree
+# forms within one zone, so only a driver placed at the centre of loads in several
+# zones can make one. Such a driver moves into the west or east region, whichever is
+# nearer its loads' centre, and the net's wires then reach the channels from their
+# open ends. The move can make the net above it cross in turn, so this repeats up to
+# the branch heads. A net still across the rows stops the stage.
+proc nets_below {heads} {
+  set found {}
+  set queue $heads
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      foreach output {X GCLK} {
+        set out [$inst findITerm $output]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+          continue
+        }
+        if {[$out getNet] ni $found} {
+          lappend found [$out getNet]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc crossing_zones {net} {
+  set zones {}
+  foreach iterm [$net getITerms] {
+    set zone [zone_of {*}[pin_position $iterm]]
+    if {$zone in $::zone_rows && $zone ni $zones} {
+      lappend zones $zone
+    }
+  }
+  return [expr {[llength $zones] > 1 ? $zones : {}}]
+}
+
+set heads [concat [lmap name $first_level {$block findNet $name}] [list [[$block findBTerm apb_pclk] getNet]]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  foreach net [nets_below $heads] {
+    set zones [crossing_zones $net]
+    if {[llength $zones] == 0} {
+      continue
+    }
+    set driver [[driver_of $net] getInst]
+    lassign [load_centre $net] x y
+    set side [expr {$x < $street_x ? $::zone_west_side : $::zone_east_side}]
+    place_clock_cell $driver $side $y PLACED
+    puts [format "cts: %s joins %s, its driver %s moves to (%.1f, %.1f)" \
+      [$net getName] [join $zones " and "] [$driver getName] $side $y]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+set crossing {}
+foreach net [nets_below $heads] {
+  if {[llength [crossing_zones $net]]} {
+    lappend crossing "[$net getName] ([join [crossing_zones $net] { and }])"
+  }
+}
+if {[llength $crossing]} {
+  error "cts: [llength $crossing] clock nets cross a macro row: [join $crossing {, }]"
+}
+puts "cts: [llength [nets_below $heads]] clock nets below the branch heads, none across a macro row"
 
 # Subtree balance
 # Below its first level each branch has a register tree and a tree under each
