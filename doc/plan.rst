@@ -278,7 +278,7 @@ buffers.
 
 Below the first level each branch splits in two. A branch head, a buf_16 at the
 centre of the branch's registers, drives the register tree, and a gate-group buffer
-drives each group of up to 8 fine-grain gates. A fine-grain gate sits at the centre
+drives each group of up to 8 fine-grain gates in one zone (below). A fine-grain gate sits at the centre
 of its registers and drives one buffer beside it, which drives the top of its own
 tree. The apb_pclk port is split the same way. A branch head or gate-group buffer
 more than 300 um from its branch buffer gets a buf_16 halfway, because those
@@ -297,6 +297,19 @@ least a buf_8, which is 0.05 ns faster than a buf_4 at the same load. Every regi
 below a level pays its delay, while its power is shared by 8 leaves or more. A group
 too wide for a buf_16 is halved again. All loads of one tree are the same number of
 stages below its root, so the tree needs no dummy loads and no balancing of its own.
+
+The macro rows part the core into five zones for the trees: the west region, channel
+N, the spine with the street, channel S and the east region. They meet at the west
+and east edges of the macro columns and at the middle of the spine's two macro rows,
+so that an SRAM's clock pin goes with the channel that it faces. A tree groups each
+zone's loads apart, so every leaf and every driver above it lies within one zone, and
+no net below a branch head crosses a macro row. Where a tree's top drivers lie in
+more than one of channel N, the spine and channel S, each zone's top drivers get a
+head of their own, one level up. A channel's head stands in the west or east region,
+whichever is nearer, level with its drivers, so that its wire enters from the
+channel's open end. The tree stage stops on any clock net below a branch head that
+joins two of those three zones. Only the ratio unit's tree needs heads, since its
+registers lie in the west region and both channels.
 
 An SRAM's A_CLK must never arrive after the 64 registers that capture its DOUT, and
 with 8 loads a driver it cannot share a leaf with all of them. Its capture registers

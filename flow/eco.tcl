@@ -201,19 +201,15 @@ foreach name $reopened {
 }
 
 # Register clock pins over the tree's slew target
-# The tree stage can group registers from both channels into one leaf. In the ninth
-# pass clk_ratio_regs_l0_155 drove six registers in channel N and two in channel S,
-# 470 um away across the macro rows, whose clock pins came to 0.45 ns of slew at slow
-# and 376 ps at typical. In the tenth pass clk_ratio_regs_l0_184, driven from the
-# spine, had six registers in channel N and two in channel S, all between 0.265 and
-# 0.285 ns at slow and up to 232 ps at typical, over sign-off's 150 ps though under the
-# tree's 0.35 ns limit. The pins are therefore judged against the tree's target of
-# 0.23 ns at slow, which is what 150 ps at typical comes to. A leaf with such pins is
-# split by the side of its driver that each register lies on, and each side with a pin
-# over the target moves to a buf_4 of its own at its registers' centre, driven from
-# the leaf driver's input net where that net has room. A driver left without loads
-# is removed. The nets lose their wires and are routed again in the round, with the
-# rule nets among them dropped from the record of clock wires that the round keeps.
+# Register clock-pin slew is held to the tree's target of 0.23 ns at slow, which is
+# what sign-off's 150 ps at typical comes to. The tree stage keeps each leaf within one
+# zone of the floorplan, so this is a guard: a leaf grouped across the macro rows once
+# came to 232 ps at typical. A leaf with a pin over the target is split by the side of
+# its driver that each register lies on, and each side with a pin over the target
+# moves to a buf_4 of its own at its registers' centre, driven from the leaf driver's
+# input net where that net has room. A driver left without loads is removed. The nets
+# lose their wires and are routed again in the round, with the rule nets among them
+# dropped from the record of clock wires that the round keeps.
 set clock_pin_slew_limit 0.35
 set register_pin_slew_limit $::clock_slew_target
 set far_nets {}
