@@ -11,8 +11,8 @@ file mkdir $reports
 # In the tenth pass the global-route stage's own reroutes left one gcell in channel
 # N one track over, while the same reroute in a new session on its saved database
 # left none. The nets that the stage's report names are therefore routed again here,
-# as in the global-route stage, and detailed routing starts only once no gcell is
-# over.
+# as in the global-route stage, with the report's items split on white space, and
+# detailed routing starts only once no gcell is over.
 set overflow 0
 if {[file exists $reports/grt_congestion.rpt]} {
   set overflow [route_violations $reports/grt_congestion.rpt]
@@ -30,7 +30,7 @@ if {$overflow > 0} {
     set in [open $reports/drt_congestion.rpt]
     foreach line [split [read $in] "\n"] {
       if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach item $sources {
+        foreach item [regexp -all -inline {\S+} $sources] {
           if {[regexp {^net:(.*)$} $item -> name]} {
             lappend names $name
           }
@@ -43,6 +43,9 @@ if {$overflow > 0} {
     global_route -start_incremental
     foreach name $names {
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "drt: the congestion report names net $name, which the database does not hold"
+      }
       set iterm [lindex [$net getITerms] 0]
       if {$iterm ne ""} {
         $iterm disconnect

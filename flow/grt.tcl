@@ -203,13 +203,15 @@ global_connect
 # routes for its jumpers and diodes. In the tenth pass it named one gcell one track
 # over in channel N, which the detailed-route stage refused. Every net that the
 # report names through a congested gcell is routed again with the others' usage in
-# place, and the report is written anew.
+# place, and the report is written anew. The report writes a bus bit's net with the
+# escaped brackets of its database name, so its items are split on white space and
+# not read as a Tcl list, which would drop the escapes.
 for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
   set names {}
   set in [open $reports/grt_congestion.rpt]
   foreach line [split [read $in] "\n"] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach item $sources {
+      foreach item [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.*)$} $item -> name]} {
           lappend names $name
         }
@@ -222,6 +224,9 @@ for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "grt: the congestion report names net $name, which the database does not hold"
+    }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
       $iterm disconnect
