@@ -439,6 +439,97 @@ set slew_limit [design_limit set_max_transition]
 set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
 repair_long_nets $eco_to
 set_max_transition $slew_limit [current_design]
+# Setup paths across the macro rows
+# A net with its driver in channel N and loads in channel S, or the other way, has to
+# go round the macro rows, through the street or the west region, and its wire runs
+# to about twice the distance between its pins. Setup repair sizes cells only, and
+# repair_design buffers by the Steiner tree, which runs straight over the macros. On
+# the eleventh pass's global route one such net in the ratio unit took 0.33 pF up the
+# street and set the worst setup path, at -0.869 ns. Every net on a path below the
+# setup target whose way round is longer than 800 um therefore gets a buf_16 for its
+# loads across the rows, where its way round meets the spine: at the street, or at
+# the west region's edge, whichever way is shorter.
+proc repair_row_crossings {prefix setup_target} {
+  set srams [find_srams]
+  set north_west [[dict get $srams "1 0"] getBBox]
+  set north_east [[dict get $srams "1 1"] getBBox]
+  set west [$north_west xMin]
+  set east [$north_east xMax]
+  set street_x [expr {([$north_west xMax] + [$north_east xMin]) / 2}]
+  set west_x [expr {$west - [micron [expr {$::macro_halo + 10}]]}]
+  set spine_y [expr {([[[dict get $srams "2 0"] getBBox] yMax] + [[[dict get $srams "1 2"] getBBox] yMin]) / 2}]
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set net [sta::sta_to_db_net [get_nets -quiet -of_objects $pin]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {$driver_x < $west || $driver_x > $east} {
+      continue
+    }
+    set across {}
+    set sum_x 0
+    set far_y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x >= $west && $x <= $east && ($y > $spine_y) != ($driver_y > $spine_y)} {
+        lappend across $iterm
+        incr sum_x $x
+        set far_y [expr {max($far_y, abs($y - $driver_y))}]
+      }
+    }
+    if {[llength $across] == 0} {
+      continue
+    }
+    set load_x [expr {$sum_x / [llength $across]}]
+    set by_street [expr {abs($driver_x - $street_x) + abs($load_x - $street_x)}]
+    set by_west [expr {abs($driver_x - $west_x) + abs($load_x - $west_x)}]
+    set junction_x [expr {$by_street <= $by_west ? $street_x : $west_x}]
+    set way [expr {min($by_street, $by_west) + $far_y}]
+    if {$way <= [micron 800]} {
+      continue
+    }
+    # insert_buffer stopped with SIGFPE in the legalizer (pointOffMacro) on such a net,
+    # so the buffer is made in the database. The round's legalization puts it on a
+    # site, and its supply pins are joined with the fill.
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${prefix}_across_$count]
+    set feed [odb::dbNet_create $block ${prefix}_across_net_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    foreach iterm $across {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    $buffer setLocation $junction_x $spine_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %s, %d loads across the rows, %.0f um round, buffered at (%.1f, %.1f)" $prefix \
+      $name [llength $across] [to_micron $way] [to_micron $junction_x] [to_micron $spine_y]]
+    incr count
+  }
+  puts "$prefix: $count nets across the macro rows buffered"
+  return $count
+}
+
 # On the routed database setup repair only sizes cells and swaps pins. Buffer removal
 # would take out the hold delay cells of the earlier stages, and new buffers bring
 # new wires and rebuffer chains. Sizing can make a hold path faster again, so hold is
@@ -458,6 +549,7 @@ proc repair_hold_both_modes {stage hold_margin setup_margin} {
 }
 
 hold_test_ports
+repair_row_crossings $eco_to $setup_target
 repair_timing -setup -setup_margin $setup_margin {*}$sizing_only \
   -max_utilization $::repair_utilization
 repair_hold_both_modes $eco_to $hold_margin $hold_setup_margin
