@@ -447,8 +447,10 @@ set_max_transition $slew_limit [current_design]
 # the eleventh pass's global route one such net in the ratio unit took 0.33 pF up the
 # street and set the worst setup path, at -0.869 ns. Every net on a path below the
 # setup target whose way round is longer than 800 um therefore gets a buf_16 for its
-# loads across the rows, where its way round meets the spine: at the street, or at
-# the west region's edge, whichever way is shorter.
+# loads across the rows on its way round, through the street or the west region,
+# whichever is shorter. The buffer keeps clear of the trunk's pins, whose via stacks
+# need room: in the street it stands at the mouth of the driver's channel, and in the
+# west region 60 um from the spine on the driver's side.
 proc repair_row_crossings {prefix setup_target} {
   set srams [find_srams]
   set north_west [[dict get $srams "1 0"] getBBox]
@@ -458,6 +460,8 @@ proc repair_row_crossings {prefix setup_target} {
   set street_x [expr {([$north_west xMax] + [$north_east xMin]) / 2}]
   set west_x [expr {$west - [micron [expr {$::macro_halo + 10}]]}]
   set spine_y [expr {([[[dict get $srams "2 0"] getBBox] yMax] + [[[dict get $srams "1 2"] getBBox] yMin]) / 2}]
+  set mouth_n [expr {[[[dict get $srams "1 2"] getBBox] yMax] + [micron [expr {$::macro_halo + 5}]]}]
+  set mouth_s [expr {[[[dict get $srams "2 0"] getBBox] yMin] - [micron [expr {$::macro_halo + 5}]]}]
   set nets [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
                       -group_path_count 1000 -endpoint_path_count 1] {
@@ -503,7 +507,14 @@ proc repair_row_crossings {prefix setup_target} {
     set load_x [expr {$sum_x / [llength $across]}]
     set by_street [expr {abs($driver_x - $street_x) + abs($load_x - $street_x)}]
     set by_west [expr {abs($driver_x - $west_x) + abs($load_x - $west_x)}]
-    set junction_x [expr {$by_street <= $by_west ? $street_x : $west_x}]
+    set north [expr {$driver_y > $spine_y}]
+    if {$by_street <= $by_west} {
+      set junction_x $street_x
+      set junction_y [expr {$north ? $mouth_n : $mouth_s}]
+    } else {
+      set junction_x $west_x
+      set junction_y [expr {$spine_y + ($north ? 1 : -1) * [micron 60]}]
+    }
     set way [expr {min($by_street, $by_west) + $far_y}]
     if {$way <= [micron 800]} {
       continue
@@ -520,10 +531,10 @@ proc repair_row_crossings {prefix setup_target} {
       $iterm disconnect
       $iterm connect $feed
     }
-    $buffer setLocation $junction_x $spine_y
+    $buffer setLocation $junction_x $junction_y
     $buffer setPlacementStatus PLACED
     puts [format "%s: %s, %d loads across the rows, %.0f um round, buffered at (%.1f, %.1f)" $prefix \
-      $name [llength $across] [to_micron $way] [to_micron $junction_x] [to_micron $spine_y]]
+      $name [llength $across] [to_micron $way] [to_micron $junction_x] [to_micron $junction_y]]
     incr count
   }
   puts "$prefix: $count nets across the macro rows buffered"
