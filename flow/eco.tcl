@@ -391,6 +391,101 @@ foreach name [lsort -unique $leaf_nets] {
   dict unset ::recorded_clock_wires $name
 }
 
+# Balance chains that routing made late
+# The tree stage balances its subtrees with buf_2 chains timed on placement
+# estimates, and a long chain comes out slower once routed. In the eleventh pass the
+# stream FIFOs' subtrees, behind ten stages, reached 2.53 ns at slow on the routed
+# database against a median register of 2.17 ns, and set the tree's skew at 0.609 ns
+# against 0.6. Arrivals are read at slow with the constraints' derates, and clock
+# gates pass through. A chain whose subtree's latest register arrives more than
+# 0.25 ns after the median register loses one stage from its end for each 0.13 ns, a
+# routed stage, that it is over. The chain's nets are routed again in the round.
+proc subtree_arrival {net} {
+  set latest -1e9
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]
+          && [$inst findITerm GCLK] eq "NULL"} {
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          set latest [expr {max($latest, $arrival)}]
+        }
+        continue
+      }
+      foreach output {X GCLK} {
+        set out [$inst findITerm $output]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+proc trim_balance_chains {prefix} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set chains [dict create]
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"
+        && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"} {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[regexp {^(.+)_delay_([0-9]+)_buf$} [$inst getName] -> chain stage]} {
+      dict lappend chains $chain [list $stage $inst]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set changed {}
+  set removed 0
+  dict for {chain stages} $chains {
+    set stages [lsort -integer -index 0 $stages]
+    set end [lindex $stages end 1]
+    set latest [subtree_arrival [[$end findITerm X] getNet]]
+    set over [expr {$latest - $median - 0.25}]
+    if {$over <= 0} {
+      continue
+    }
+    set count [expr {min([llength $stages], int(ceil($over / 0.13)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set stage [lindex $stages end-$i 1]
+      set input [[$stage findITerm A] getNet]
+      set output [[$stage findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      lappend changed [$input getName]
+      incr removed
+    }
+    puts [format "%s: balance chain %s, latest register %.3f ns against a median of %.3f ns, %d of %d stages removed" \
+      $prefix $chain $latest $median $count [llength $stages]]
+  }
+  puts "$prefix: $removed balance stages removed"
+  return $changed
+}
+
+foreach name [trim_balance_chains $eco_to] {
+  dict unset ::recorded_clock_wires $name
+}
+
 # Clock nets are left to the tree stage.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
