@@ -122,6 +122,40 @@ proc cell_count {} {
   return $count
 }
 
+# SPEF text without the D_NET sections of the named nets
+# A name that the name map lacks stops the stage, since the caller took it from the
+# extraction.
+proc spef_without_nets {text names} {
+  set map_start [string first "\n*NAME_MAP\n" $text]
+  set map_end [string first "\n*PORTS" $text $map_start]
+  if {$map_start < 0 || $map_end < 0} {
+    error "spef_without_nets: no name map ending at *PORTS"
+  }
+  set indices [dict create]
+  foreach line [split [string range $text $map_start $map_end] \n] {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index mapped]} {
+      dict set indices $mapped $index
+    }
+  }
+  foreach name $names {
+    set mapped [string map {[ \\[ ] \\] / \\/} $name]
+    if {![dict exists $indices $mapped] && ![dict exists $indices $name]} {
+      error "spef_without_nets: $name is not in the name map"
+    }
+    set index [expr {[dict exists $indices $mapped] ? [dict get $indices $mapped] : [dict get $indices $name]}]
+    set start [string first "\n*D_NET $index " $text]
+    if {$start < 0} {
+      error "spef_without_nets: no D_NET for $name ($index)"
+    }
+    set stop [string first "\n*END\n" $text $start]
+    if {$stop < 0} {
+      error "spef_without_nets: the D_NET of $name has no *END"
+    }
+    set text [string replace $text [expr {$start + 1}] [expr {$stop + 5}]]
+  }
+  return $text
+}
+
 # Both corners with the parasitics of the stage before
 # The SPEF is read rather than extracted here, because extraction in this session
 # leaves non-orthogonal wires in the database and the detailed router then stops with
@@ -159,6 +193,106 @@ foreach name [open_nets] {
 }
 puts "$eco_to: [llength $reopened] open nets to route again: $reopened"
 
+# Balance chains that routing made late
+# The tree stage balances its subtrees with buf_2 chains timed on placement
+# estimates, and a long chain comes out slower once routed. In the eleventh pass the
+# stream FIFOs' subtrees, behind ten stages, reached 2.53 ns at slow on the routed
+# database against a median register of 2.17 ns, and set the tree's skew at 0.609 ns
+# against 0.6. Arrivals are read at slow with the constraints' derates, and clock
+# gates pass through. A chain whose subtree's latest register arrives more than
+# 0.25 ns after the median register loses one stage from its end for each 0.13 ns, a
+# routed stage, that it is over. The chains change before the incremental global
+# route starts and the parasitics are estimated, since a net changed in the database
+# after that stops the next repair with EST-0104 (inconsistent parasitics state). The
+# global route at the start then routes the chains' nets with every other net, and
+# their old extracted parasitics are left out when the SPEF is read again.
+proc subtree_arrival {net} {
+  set latest -1e9
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]
+          && [$inst findITerm GCLK] eq "NULL"} {
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          set latest [expr {max($latest, $arrival)}]
+        }
+        continue
+      }
+      foreach output {X GCLK} {
+        set out [$inst findITerm $output]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+proc trim_balance_chains {prefix} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set chains [dict create]
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"
+        && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"} {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[regexp {^(.+)_delay_([0-9]+)_buf$} [$inst getName] -> chain stage]} {
+      dict lappend chains $chain [list $stage $inst]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set changed {}
+  set removed 0
+  dict for {chain stages} $chains {
+    set stages [lsort -integer -index 0 $stages]
+    set end [lindex $stages end 1]
+    set latest [subtree_arrival [[$end findITerm X] getNet]]
+    set over [expr {$latest - $median - 0.25}]
+    if {$over <= 0} {
+      continue
+    }
+    set count [expr {min([llength $stages], int(ceil($over / 0.13)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set stage [lindex $stages end-$i 1]
+      set input [[$stage findITerm A] getNet]
+      set output [[$stage findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      lappend changed [$input getName] [$output getName]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts [format "%s: balance chain %s, latest register %.3f ns against a median of %.3f ns, %d of %d stages removed" \
+      $prefix $chain $latest $median $count [llength $stages]]
+  }
+  puts "$prefix: $removed balance stages removed"
+  return [lsort -unique $changed]
+}
+
+set trimmed [trim_balance_chains $eco_to]
+foreach name $trimmed {
+  dict unset ::recorded_clock_wires $name
+}
+
 
 # Fill out
 remove_fillers
@@ -186,9 +320,21 @@ global_route -start_incremental
 # Routed nets keep their extracted parasitics, while every net that the repair changes
 # is estimated from its placement. Without the estimate a new net has no wire at all.
 # The estimate must follow the incremental start (else EST-0104), and the SPEF is read
-# again over it.
+# again over it. The nets of trimmed balance chains are left out of it, and the timer
+# then finds them unannotated, so they are timed without wire until the round's
+# extraction.
 estimate_parasitics -placement
-read_corner_spefs $eco_from
+if {[llength $trimmed]} {
+  set in [open $::out_dir/$eco_from.spef]
+  set text [read $in]
+  close $in
+  set out [open $::out_dir/${eco_from}_trimmed.spef w]
+  puts -nonewline $out [spef_without_nets $text $trimmed]
+  close $out
+  read_corner_spefs ${eco_from}_trimmed
+} else {
+  read_corner_spefs $eco_from
+}
 
 # Reconnecting a pin marks a reopened net for the incremental global route, so it gets
 # new guides.
@@ -388,101 +534,6 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 foreach name [lsort -unique $leaf_nets] {
-  dict unset ::recorded_clock_wires $name
-}
-
-# Balance chains that routing made late
-# The tree stage balances its subtrees with buf_2 chains timed on placement
-# estimates, and a long chain comes out slower once routed. In the eleventh pass the
-# stream FIFOs' subtrees, behind ten stages, reached 2.53 ns at slow on the routed
-# database against a median register of 2.17 ns, and set the tree's skew at 0.609 ns
-# against 0.6. Arrivals are read at slow with the constraints' derates, and clock
-# gates pass through. A chain whose subtree's latest register arrives more than
-# 0.25 ns after the median register loses one stage from its end for each 0.13 ns, a
-# routed stage, that it is over. The chain's nets are routed again in the round.
-proc subtree_arrival {net} {
-  set latest -1e9
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]
-          && [$inst findITerm GCLK] eq "NULL"} {
-        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-          set latest [expr {max($latest, $arrival)}]
-        }
-        continue
-      }
-      foreach output {X GCLK} {
-        set out [$inst findITerm $output]
-        if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  return $latest
-}
-
-proc trim_balance_chains {prefix} {
-  set block [ord::get_db_block]
-  set arrivals {}
-  set chains [dict create]
-  foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL" && [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"
-        && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"} {
-      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-        lappend arrivals $arrival
-      }
-    }
-    if {[regexp {^(.+)_delay_([0-9]+)_buf$} [$inst getName] -> chain stage]} {
-      dict lappend chains $chain [list $stage $inst]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set changed {}
-  set removed 0
-  dict for {chain stages} $chains {
-    set stages [lsort -integer -index 0 $stages]
-    set end [lindex $stages end 1]
-    set latest [subtree_arrival [[$end findITerm X] getNet]]
-    set over [expr {$latest - $median - 0.25}]
-    if {$over <= 0} {
-      continue
-    }
-    set count [expr {min([llength $stages], int(ceil($over / 0.13)))}]
-    for {set i 0} {$i < $count} {incr i} {
-      set stage [lindex $stages end-$i 1]
-      set input [[$stage findITerm A] getNet]
-      set output [[$stage findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $stage
-      odb::dbNet_destroy $output
-      lappend changed [$input getName]
-      incr removed
-    }
-    puts [format "%s: balance chain %s, latest register %.3f ns against a median of %.3f ns, %d of %d stages removed" \
-      $prefix $chain $latest $median $count [llength $stages]]
-  }
-  puts "$prefix: $removed balance stages removed"
-  return $changed
-}
-
-foreach name [trim_balance_chains $eco_to] {
   dict unset ::recorded_clock_wires $name
 }
 
