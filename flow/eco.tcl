@@ -204,8 +204,8 @@ puts "$eco_to: [llength $reopened] open nets to route again: $reopened"
 # routed stage, that it is over. The chains change before the incremental global
 # route starts and the parasitics are estimated, since a net changed in the database
 # after that stops the next repair with EST-0104 (inconsistent parasitics state). The
-# global route at the start then routes the chains' nets with every other net, and
-# their old extracted parasitics are left out when the SPEF is read again.
+# chains' nets are routed again in the round, and their old extracted parasitics are
+# left out when the SPEF is read again.
 proc subtree_arrival {net} {
   set latest -1e9
   set queue [list $net]
@@ -298,6 +298,9 @@ foreach name $trimmed {
 remove_fillers
 set cells_before [cell_count]
 set pins_before [net_pins]
+foreach name $trimmed {
+  dict unset pins_before $name
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -316,6 +319,23 @@ foreach {layer adjustment} $::layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# The trimmed chains' nets go to the incremental route: a load is reconnected, which
+# marks the net, ahead of the estimate, since a clock net reconnected after it stops the
+# next repair with EST-0104. Their old wires go with those of the other changed nets.
+foreach name $trimmed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 # Routed nets keep their extracted parasitics, while every net that the repair changes
 # is estimated from its placement. Without the estimate a new net has no wire at all.
