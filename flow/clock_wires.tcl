@@ -14,7 +14,10 @@
 # patch of a held leaf net, where 0.21 um is needed (the one miss of its sign-off run).
 # So the leaf nets are ordinary routed nets to the router, patches included, and the
 # round may re-route them; a trial on that pass's build with only the rule nets held
-# passed sign-off's routing and DRC checks. A rule net's patches are left out as well.
+# passed sign-off's routing and DRC checks. A held rule net's patches are read from a
+# DEF of the database and added to its special wires, since in the eleventh pass the
+# first round routed net11046 into the Metal3 patch of clk_trunk_street at a trunk
+# pin (a short) and net11045 0.17 um from its Metal2 patch.
 
 proc clock_wire_shapes {net} {
   set shapes {}
@@ -163,6 +166,43 @@ proc over_new_pins {shapes grid} {
   return 0
 }
 
+# Patches of routed nets, from a DEF of the database
+# Each patch is a rectangle relative to a point, on the layer of its line. Returns a
+# dict from each named net to its patches as layer name and box in database units.
+proc wire_patches {names} {
+  close [file tempfile def_file clock_wires.def]
+  write_def $def_file
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  file delete $def_file
+  set nets [string first "\nNETS " $text]
+  if {$nets < 0} {
+    error "wire_patches: the written DEF has no NETS section"
+  }
+  set patches [dict create]
+  foreach name $names {
+    set start [string first "\n    - $name " $text $nets]
+    if {$start < 0} {
+      error "wire_patches: $name is not in the written DEF"
+    }
+    set stop [string first "\n    - " $text [expr {$start + 1}]]
+    set found {}
+    foreach line [split [string range $text $start $stop] \n] {
+      if {![string match "* RECT (*" $line]} {
+        continue
+      }
+      if {![regexp {(?:\+ ROUTED|NEW) (\S+)(?: TAPER)? \(\s*(-?\d+)\s+(-?\d+)(?:\s+\d+)?\s*\) RECT \(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+          $line -> layer x y dx1 dy1 dx2 dy2]} {
+        error "wire_patches: unread patch of $name: [string trim $line]"
+      }
+      lappend found [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+    dict set patches $name $found
+  }
+  return $patches
+}
+
 # Hold
 # Only the nets with a non-default rule are held: the 9 trunk nets and the long nets
 # at double width. A rule net without a wire, or whose wire does not reach every pin,
@@ -189,6 +229,7 @@ proc hold_clock_wires {{access 1}} {
   set grid [new_pin_grid]
   set left {}
   set over_pins {}
+  set held {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} {
       continue
@@ -197,6 +238,12 @@ proc hold_clock_wires {{access 1}} {
       lappend left [$net getName]
       continue
     }
+    lappend held $net
+  }
+  set patches [wire_patches [lmap net $held {$net getName}]]
+  set patch_count 0
+  set tech [ord::get_db_tech]
+  foreach net $held {
     set shapes [clock_wire_shapes $net]
     if {[over_new_pins $shapes $grid]} {
       lappend over_pins [$net getName]
@@ -214,6 +261,13 @@ proc hold_clock_wires {{access 1}} {
           odb::dbSBox_create $special $layer {*}$box NONE
         }
       }
+    }
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer_name x1 y1 x2 y2
+      foreach box [special_boxes $x1 $y1 $x2 $y2] {
+        odb::dbSBox_create $special [$tech findLayer $layer_name] {*}$box NONE
+      }
+      incr patch_count
     }
 
     set guides {}
@@ -233,8 +287,8 @@ proc hold_clock_wires {{access 1}} {
     $net setSpecial
     dict set ::held_clock_wires [$net getName] [list $wire $guides $iterms $untouchable]
   }
-  puts "clock wires: [dict size $::held_clock_wires] clock nets with a non-default rule held,\
- [llength $left] without wire or open left to the router: $left"
+  puts "clock wires: [dict size $::held_clock_wires] clock nets with a non-default rule held\
+ with $patch_count patches, [llength $left] without wire or open left to the router: $left"
   if {[llength $over_pins] > 0} {
     puts "clock wires: held over pins of new or moved cells: $over_pins"
   }
