@@ -584,8 +584,8 @@ behind a buf_4 fed from a leaf driver moved into channel N. At fast they are 0.5
 and 1.338 ns. The trunk's layers fail with 35 pieces of trunk wire off Metal4 and
 Metal5 more than 0.6 um from a pin, and the trunk move left eight Metal3 runs in
 place. The tree's insertion counts into the Liberty views' arcs, so the chip's own
-balance against the views already includes it. The project's pending list is locked
-and empty, so these misses are listed in the README and here. Every other own check
+balance against the views already includes it. The project's pending list
+(signoff/pending) holds the own check's misses under the key clock_tree. Every other own check
 passes on the tenth pass: floorplan, power ratio, current density, layers in the
 GDS, derates in the constraints, the scan shift and the four-state run.
 

@@ -346,8 +346,12 @@ give 0.025 ns at typical, faster than needed, for four times the internal power,
 its 17 fF input is 4.6 times a buf_4's on the net above it.
 
 The trees hang under 69 roots (61 on clk), and groups that are not a multiple of 8
-leave part-filled leaves. The tree stage builds 757 leaf drivers (714 buf_4, and 40 buf_8 and 3 buf_16 where a group is wide), 163 drivers above them (149 buf_8 and 14 buf_16) and 331 buf_2 balance stages on clk, and 346 buf_2 stages with those of apb_pclk. The largest tree, the
-ratio unit's registers (1,687 pins), is 211 leaves, 27 and then 4 drivers under its
+leave part-filled leaves, more of them since groups stay within their zones. On the
+eleventh pass the tree stage builds 855 leaf drivers (826 buf_4, and 26 buf_8 and 3
+buf_16 where a group is wide), 199 drivers above them (185 buf_8 and 14 buf_16) and
+400 buf_2 balance stages on clk, and 420 buf_2 stages with those of apb_pclk. The
+largest tree, the ratio unit's registers (1,687 pins), is 213 leaves, 27 and then 4
+drivers, under its three zone heads (west region, channel N and channel S) below its
 branch head.
 
 Figures
@@ -369,7 +373,13 @@ budgets fails after any later change: the tree stage's placement estimates read
 more skew and slew than the routed tree, and the ECO rounds move the routed tree by
 a few picoseconds. The routed tree is therefore built to 0.50 ns of skew, 2.55 ns of
 insertion delay and 0.30 ns of slew at every tree pin at slow, and register clock
-pins to 130 ps at typical, and the ECO rounds may move it by at most 0.02 ns.
+pins to 130 ps at typical. The tree stage times its balance chains on placement
+estimates, and a long chain of buf_2 stages comes out slower once routed, so the ECO
+rounds take stages off the end of a chain whose subtree's latest register arrives
+more than 0.25 ns after the median register at slow, one stage for each 0.13 ns over.
+The rounds also split a leaf with a register clock pin over 0.23 ns at slow by the
+side of its driver, and put a buf_16 at the driver of a tree input over 0.35 ns. On
+the eleventh pass neither found a pin.
 
 The latest register's clock path, level by level, against the routed target of
 2.55 ns, is the own check's stage listing on the final database of the eighth pass

@@ -243,3 +243,13 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 954,677 um2 standard cells, 52.0% with macros
      - tenth_pass.rst
+   * - eleventh pass, commit 9f1d233, whole sign-off run (stopped)
+     - second ECO round and sign-off until DRC
+     - +0.193 flow
+     - 0
+     - +0.048 fast, func and shift
+     - 0 (one gcell one track over after global route, cleared at detailed route)
+     - not reached (sign-off FAIL: routing and LVS, one Metal3 short beside a patch of
+       the held trunk)
+     - 52% with macros, from the flow
+     - eleventh_pass.rst

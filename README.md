@@ -31,6 +31,16 @@ clocks failure called for (runs/tenth_pass.rst). It is the best routed database 
 the mended RTL, and its hand-off views are built from it. Release 1.2 remains the
 last signed-off build, with release 1.2's RTL and its faults.
 
+The eleventh pass (runs/eleventh_pass.rst) lays the tenth pass's RTL out again. The
+tree stage keeps every leaf and tree net within one of the floorplan's zones, so that
+no clock net below a branch head crosses a macro row, and the ECO rounds take stages
+off balance chains that routing made late. On its first build the own clock-tree
+check passed skew and insertion delay at slow (0.434 ns and 2.360 ns, with the
+flow's extraction), but the whole sign-off run failed routing and LVS on one short
+that the ECO rounds' router made beside a patch of the held trunk. The hold now
+carries the trunk's patches. The rounds have not been run to sign-off with it at this
+commit, so the eleventh pass is not signed off.
+
 The tenth pass mends three faults of release 1.2's RTL. The three receiver streams now
 transfer together into 8-deep FIFOs, so a discard of the FIFOs by rst_n or at START
 keeps the streams level and every bin pairs the beats of one pulse, and the gate
@@ -90,7 +100,7 @@ The RTL was frozen at commit 9037b68 (doc/plan.rst, RTL freeze). An RTL change a
 it needs a reason from a report, a review or a failing test, written in its run
 record. The tenth pass's RTL changes give theirs in runs/tenth_pass.rst.
 
-Ten passes have gone to GDS. The runs table (runs/index.rst) and one record a class
+Eleven passes have gone to GDS. The runs table (runs/index.rst) and one record a class
 say what each changed and gained: timing correlation (runs/correlation.rst),
 outline and floorplan (runs/floorplan.rst), clock tree (runs/clock_tree.rst), setup
 and hold (runs/setup_hold.rst), electrical rules (runs/electrical.rst), DRC
@@ -109,17 +119,18 @@ sign-off run of the pass called for. Setup after the ECO rounds is +0.156 ns, be
 release 1.2's +0.390 ns, with the ratio unit's path and the new tvalid to tready path
 the worst.
 
-The pending list (signoff/pending) is locked and empty, so a miss of the project's
-own checks is listed here and in the integration notes only. Open, for later jobs:
+The pending list (signoff/pending) lists the misses of the project's own clock-tree
+check under the key clock_tree. Open, for later jobs:
 
 | Item | Figure | Cause |
 |---|---|---|
-| clock skew and insertion at slow (own check, both modes) | 0.891 ns (limit 0.6) and 2.802 ns (limit 2.7), at u_ratio_unit.stage9_lead[0] | the ECO rounds moved clk_ratio_regs_l0_184's driver from the spine into channel N and fed its two channel-S registers through a buf_4 from there, so their clock crosses the macro rows twice; splitting the leaf from its parent net needs room there, which it had not |
-| clock trunk off Metal4 and Metal5 (own check) | 35 pieces more than 0.6 um from a pin; release 1.2 has 30 | Metal3 links between two pins, Metal2 offsets at Metal1 pins, eight Metal3 runs that the move left in place (six too close to another net, two between via stacks) |
+| eleventh pass not signed off | its first build's sign-off run failed routing and LVS on one short, net11046 through a Metal3 patch of clk_trunk_street at (1433.76, 840.00) um | the ECO rounds' router did not see the held trunk's patches; the hold now carries them, and the rounds have not been run to sign-off with it at this commit |
+| clock skew and insertion at slow (own check, both modes) | tenth pass 0.891 ns (limit 0.6) and 2.802 ns (limit 2.7), at u_ratio_unit.stage9_lead[0]; eleventh pass's first build 0.434 ns and 2.360 ns with the flow's extraction | the tenth pass's ECO rounds fed two channel-S registers from a leaf driver moved into channel N; the tree stage now keeps leaves within the macro rows' zones, and the ECO rounds trim balance chains that routing made late |
+| clock trunk off Metal4 and Metal5 (own check) | 32 pieces more than 0.6 um from a pin on the eleventh pass's first build (35 on the tenth pass, 30 on release 1.2) | Metal3 links between two pins, Metal2 offsets at Metal1 pins, five Metal3 runs that the move left in place (four where a Metal4 pad at the pin would come too close to another net, one where Metal5 would come too close to clk_trunk_west) |
 | ratio unit spread | 45.0% of its registers in the west region (64.3% in release 1.1's outline), the rest in both channels | the placer pulls it towards the lanes; its tree's uncommon path sets the worst setup paths; no fences (GPL-0304) |
-| leaves across the macro rows | the tree stage put six channel-N and two channel-S registers on one leaf driven from the spine | leaf grouping by place ignores the macro rows; the ECO rounds split such leaves by side once a pin is over 0.23 ns at slow |
 | scan hops between clock gates | about half of the hold delay cells | chains are stitched by place only, and gate subtrees are balanced at slow |
-| global-route overflow after repair | one gcell one track over, cleared only by a reroute in a new session | not traced; the detailed-route stage reroutes the named nets |
+| global-route overflow after repair | one gcell one track over, cleared only by a reroute in a new session (tenth and eleventh passes) | not traced; the detailed-route stage reroutes the named nets |
+| global-route setup estimate | -0.869 ns at the end of the eleventh pass's global-route stage, +0.169 ns once routed | after the stage's antenna repair one ratio-unit net's estimate took 0.33 pF round the macro rows; the ECO rounds buffer such nets where their way round meets the spine |
 | rst_n near a clk edge | the sources can be left one beat apart (review row G4) | tready falls with rst_n asynchronously; the interface specification (Clocks and resets) requires rst_n from a register clocked by clk |
 | mutants 27, 106, 110 | survive | each changes nothing that the specification rules on (data with res_tvalid 0, a redundant load enable, an earlier snapshot) |
 
