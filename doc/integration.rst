@@ -10,17 +10,22 @@ which is left to the chip. The block runs on two asynchronous clocks, clk at
 115 MHz for the streams and apb_pclk at 50 MHz for the register file, and is closed
 under the long-life rules described below.
 
-This document describes the tenth pass's build. The tenth pass joins the three
-receiver streams into one transfer, deepens the stream FIFOs to 8 entries, takes the
-resets off the crossings' command and status copies, and times hold on the crossings
-in shift. Its final database is eco2.odb after the two ECO rounds, built with the
-flow at commit d01116f, and its run of record is the whole sign-off run on that
-database, which gave SIGNOFF PASS. It is not a release, because the project's own
-clock-tree check fails on it (see Open items), so release 1.2 (the ninth pass) stays
-the last signed-off build. The outline, the pins, the supply straps and the scan
-chains below were measured on the tenth pass's routed databases and are the same in
-its final eco2.odb. The timing, clock, IR drop and power figures come from the
-tenth pass's run of record unless a figure names another run.
+This document describes the eleventh pass's build. The tenth pass joined the three
+receiver streams into one transfer, deepened the stream FIFOs to 8 entries, took the
+resets off the crossings' command and status copies, and timed hold on the crossings
+in shift. The eleventh pass lays the same RTL out again with a clock tree that stays
+within the macro rows' zones. Its final database is eco2.odb after the two ECO
+rounds, built with the flow at commit 4580f55, and its run of record is the whole
+sign-off run on that database, which gave SIGNOFF PASS. The project's own clock-tree
+check passes skew and insertion delay on it and fails on the trunk's layers, which
+the pending list carries (see Open items). No release run has been made for it, so it
+has no release number; release 1.2 (the ninth pass) is the last numbered release. The
+eleventh pass's flow made the same databases as the tenth pass's up to placement
+repair, since their inputs were the same, so the outline, the pins, the supply straps
+and the scan chains below, measured on the tenth pass's routed databases, hold for
+it; the pins and straps were read again from its LEF. The timing, clock, IR drop and
+power figures come from the eleventh pass's run of record unless a figure names
+another run.
 
 The outline and the pins changed from release 1.2. The stream FIFOs are now 8
 deep, so the block is 24.48 um wider and 18.90 um higher than release 1.2's
@@ -70,7 +75,7 @@ Every signal pin is a rectangle at the edge of the outline, 0.20 um along the ed
 and 0.72 um deep (clk is 0.40 um along the edge and 1.00 um deep). Pins on the west
 and east edges are on Metal3, and those on the south edge are on Metal2. Positions
 are the pin centres, measured from the block's lower left corner in the tenth
-pass's routed database.
+pass's routed database, and the same in the eleventh pass's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +170,11 @@ clk and apb_pclk are asynchronous. Every crossing between them lies inside the b
 (the command and status handshakes and the reset-seen synchronizers), so the chip
 sees each functional port timed on one clock only. The clock tree's budget from the
 clk pin to the registers is 2.7 ns at the slow corner, on the tree's own figures
-without derates. On the tenth pass the tree takes up to 2.802 ns, and 3.079 ns
-with the long-life late derates (1.338 ns at fast), at u_ratio_unit.stage9_lead[0]
-(scripts/check_clock_tree.tcl on the final database with its sign-off run's
-extraction). That is over the budget (see Open items). Release 1.2's tree took at
-most 2.479 ns. The Liberty views
+without derates. On the eleventh pass the tree takes up to 2.360 ns, and 2.613 ns
+with the long-life late derates (0.986 ns at fast), at
+u_rx_gate.g_fifo[0].entry[208] (scripts/check_clock_tree.tcl on the final database
+with its sign-off run's extraction), and apb_pclk's tree up to 1.096 ns. Release
+1.2's tree took at most 2.479 ns, and the tenth pass's 2.802 ns. The Liberty views
 count that delay into their arcs, so the chip balances its own tree against the
 views rather than against a separate latency figure.
 
@@ -230,7 +235,8 @@ lengths and last registers below were traced on the tenth pass's routed database
 and on the eco2.odb of each run of its ECO rounds, from each scan_out gate back to
 its scan_in gate through the registers' SCD pins and the buffers that repair added
 on the way. The three agree with each other and with the chains stage's log of
-that build, and differ only in the number of buffers. The nine chains hold 6,375
+that build, and differ only in the number of buffers. The eleventh pass's chains
+stage had the same inputs, and its chains were not traced again. The nine chains hold 6,375
 registers, 6,104 on clk and 271 on apb_pclk.
 
 .. list-table::
@@ -277,8 +283,8 @@ registers, 6,104 on clk and 271 on apb_pclk.
      - 271
      - u_cfg_sync.command_points[0]
 
-The shift simulation through every chain (scripts/run_scan_shift.sh, on the tenth
-pass's final netlist eco2.v) shifted each chain over its full length and found all
+The shift simulation through every chain (scripts/run_scan_shift.sh, on the eleventh
+pass's final netlist eco2.v) shifted each chain over the lengths above and found all
 6,375 scan registers on the chains.
 
 In shift the crossings between clk and apb_pclk are timed for hold like any other
@@ -286,10 +292,11 @@ path, because the tester runs both clocks from one source and in phase. The
 functional constraints keep their hold exceptions on the crossings, since the
 clocks are asynchronous in func, and the shift constraints do not. Any skew that
 the tester or the chip puts between the edges at the clk and apb_pclk pins
-therefore comes out of the crossings' hold slack in shift. In the tenth pass's sign-off
-timing, hold in shift is met at both corners (+0.103 ns at slow and +0.035 ns at
-fast), and the worst crossing has +0.053 ns at fast, from u_cfg_sync.command_pl[2]
-to u_cfg_sync.staged_pl[2]. Release 1.2 still excepted the crossings from hold in
+therefore comes out of the crossings' hold slack in shift. In the eleventh pass's
+sign-off timing, hold in shift is met at both corners (+0.141 ns at slow and +0.048 ns
+at fast). The worst crossing has +0.051 ns at fast, from u_cfg_sync.command_k[10] to
+u_cfg_sync.staged_k[10], in OpenSTA on the sign-off run's layout and fast extraction
+with the shift constraints. Release 1.2 still excepted the crossings from hold in
 shift.
 
 SRAM test pins
@@ -311,7 +318,7 @@ each end, from y = 10.71 um to y = 1675.17 um. The straps come in VSS and VDD pa
 2.0 um apart at a 100.8 um pitch. The first VSS strap starts at x = 15.94 um and the
 last VDD strap ends at x = 2441.54 um, so the westmost 15.9 um and the eastmost
 69.3 um of the block have no strap. These are the pin shapes of the tenth pass's
-routed database. The chip's grid must meet every strap from TopMetal2, with TopVia2
+routed database, and the same in the eleventh pass's LEF. The chip's grid must meet every strap from TopMetal2, with TopVia2
 at each crossing, so that the straps are held at the supply along their length.
 
 TopMetal2 is free over the whole block. The chip's straps there must keep the
@@ -333,14 +340,14 @@ targets table.
      - Value
      - Run
    * - static IR drop inside the block, worst rail
-     - 0.20% (2.36 mV)
-     - sign-off ir, tenth pass
+     - 0.15% (1.79 mV)
+     - sign-off ir, eleventh pass
    * - left for the chip's grid, pads to straps
-     - 1.80% (21.6 mV)
+     - 1.85% (22.2 mV)
      - from the figure above
    * - block power on the workload's steady accumulation, typical
-     - 58.0 mW (10.4 mW in the clock network, 6.2 mW in the SRAMs)
-     - sign-off power, tenth pass, and scripts/clock_power.tcl for the clock
+     - 57.8 mW (10.2 mW in the clock network, 6.2 mW in the SRAMs)
+     - sign-off power, eleventh pass, and scripts/clock_power.tcl for the clock
        network
 
 Long-life rules
@@ -375,7 +382,7 @@ func, with its SPEF and its func SDC read with and without the derates, shows ho
 much that is at the inputs. ``make input-slack`` (scripts/input_slack.tcl) reads the
 final database and sign-off's slow SPEF with the func SDC, then takes every derate
 away and times the same constraints again. It has not been run on the tenth
-pass. On release 1.2 (the ninth pass's final database and its sign-off run's slow
+or eleventh pass. On release 1.2 (the ninth pass's final database and its sign-off run's slow
 extraction):
 
 .. list-table::
@@ -405,9 +412,9 @@ netlist, SPEF and mode SDC, which carries the derates, as sign-off does.
 Figures of the release
 ----------------------
 
-The figures below are those of the tenth pass: the final database after the two ECO
-rounds, built by ``make signoff`` from commit d01116f, and the whole sign-off run on
-it. ``make integration-reports`` writes the lines behind them into
+The figures below are those of the eleventh pass: the final database after the two
+ECO rounds, built by ``make signoff`` from commit 4580f55, and the whole sign-off run
+on it. ``make integration-reports`` writes the lines behind them into
 build/rainy_avg/reports/integration, and runs/integration/ keeps those of this run.
 
 .. list-table::
@@ -417,58 +424,58 @@ build/rainy_avg/reports/integration, and runs/integration/ keeps those of this r
      - Value
      - Excerpt
    * - setup, func, slow, with the long-life derates
-     - +0.156 ns, u_ratio_unit.stage6_reciprocal[7] to u_ratio_unit.low_low_q[26]
+     - +0.193 ns, rx_b2_tvalid to rx_a_tready; between registers +0.314 ns,
+       u_ratio_unit.stage6_reciprocal[9] to u_ratio_unit.low_low_q[26] (sign-off slack)
      - timing.txt
    * - hold, func, slow and fast
-     - +0.103 ns (u_readout.reserved[2] to u_lane1.e6_word[30]), +0.035 ns
-       (u_rx_gate.join_b1[4] to u_rx_gate.g_fifo[1].entry[66])
+     - +0.141 ns (u_rx_gate.pulse_open to u_lane1.e4_new_sum_i[20]), +0.048 ns
+       (u_rx_gate.join_b1[29] to u_rx_gate.g_fifo[1].entry[180])
      - timing.txt
    * - setup and hold, shift, slow and fast
-     - setup +2.594 and +6.368 ns (rst_n, a path delay), hold +0.103 and +0.035 ns
+     - setup +2.548 and +6.353 ns (rst_n, a path delay), hold +0.141 and +0.048 ns
      - timing.txt
    * - clock skew and insertion at slow, clk, no derates
-     - 0.891 ns, 2.802 ns (3.079 ns with the derates), over the 0.6 and 2.7 ns
+     - 0.434 ns, 2.360 ns (2.613 ns with the derates), within the 0.6 and 2.7 ns
        limits
      - clock_tree.txt
    * - clock skew and insertion at slow, apb_pclk, no derates
-     - 0.115 ns, 1.050 ns (1.157 ns with the derates)
+     - 0.155 ns, 1.096 ns (1.208 ns with the derates)
      - clock_tree.txt
    * - data transition at slow, both modes
-     - 0.669 ns worst (u_lane1.request_ratio_q[5]/D), none over 0.75 ns
+     - 0.673 ns worst (u_lane2.request_readout_index[9]/D), none over 0.75 ns
      - transition.txt
    * - clock transition at slow, every tree pin
-     - clk 0.334 ns at clk_ratio_regs_l0_184_buf/A, apb_pclk 0.133 ns at
+     - clk 0.196 ns at _085938__l1_4_buf/A, apb_pclk 0.175 ns at
        apb_pclk_gates_0_buf/A, limit 0.35 ns
      - transition.txt
    * - register clock pins at typical (sign-off)
-     - 112.0 ps worst, limit 150 ps
+     - 114.9 ps worst (u_lane1.e5_reject), limit 150 ps
      - sign-off clocks
    * - trunk layers
-     - clk_trunk_street has 3.78 um of Metal2, 15.84 um of Metal3 and 847.32 um of
-       Metal4 in the final database; the report lists every trunk net by layer
+     - clk_trunk_street has 3.36 um of Metal2, 17.10 um of Metal3, 845.58 um of
+       Metal4 and 417.36 um of Metal5 in the final database; the report lists every
+       trunk net by layer
      - clock_layers.txt
    * - static IR drop
-     - VDD 0.197% (2.36 mV), VSS 0.110% (1.31 mV)
+     - VDD 0.149% (1.79 mV), VSS 0.100% (1.20 mV)
      - ir.txt
    * - DC current density, half the kit's limits
-     - worst 52% (VDD Metal1), 43% (VSS Metal1)
+     - worst 38% (VDD Metal1), 38% (VSS Metal1)
      - current_density.txt
    * - power, workload's steady window, typical
-     - 58.0 mW for the block (10.4 mW clock network, 6.2 mW SRAMs)
+     - 57.8 mW for the block (10.2 mW clock network, 6.2 mW SRAMs)
      - sign-off power, and scripts/clock_power.tcl on the run
    * - idle over load power, standard cells, typical, func
-     - 5.019 mW idle over 51.79 mW load, 9.7%, limit 15%
-     - scripts/check_power_ratio.py, run alone on the build
+     - 5.041 mW idle over 51.57 mW load, 9.8%, limit 15%
+     - scripts/check_power_ratio.py in the same ``make signoff``
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/rainy_avg/handoff from the final
 database after the two ECO rounds (eco2.odb, eco2.v and eco2.gds) and the committed files
-alone, in one OpenROAD session for each step. The sizes below are those of release
-1.2's views, written from the ninth pass's build. The tenth pass's views were
-written from its final database by the same command, and their sizes were not
-tabled.
+alone, in one OpenROAD session for each step. The sizes below are those of the
+eleventh pass's views, written from its build.
 
 .. list-table::
    :header-rows: 1
@@ -478,29 +485,29 @@ tabled.
      - Size
    * - rainy_avg.gds
      - the layout as sign-off judged it, a copy of eco2.gds
-     - 65.0 MB
+     - 67.8 MB
    * - rainy_avg.lef
      - abstract: outline, 280 signal pins, VDD and VSS on TopMetal1, obstructions
        on Metal1 to Metal5 over the whole outline
-     - 47 kB
+     - 48 kB
    * - rainy_avg.v
      - the netlist that sign-off judged, without fill (a copy of eco2.v)
-     - 6.4 MB
+     - 6.7 MB
    * - rainy_avg_sim.v
      - the same without decaps and antenna diodes, for simulation; tie cells kept
-     - 6.4 MB
+     - 6.7 MB
    * - rainy_avg_func.sdc, rainy_avg_shift.sdc
      - the block's constraints for each mode, as read on the built tree
-     - 172 kB each
+     - 173 kB (func) and 153 kB (shift)
    * - rainy_avg_func_model.sdc
      - the func constraints that the Liberty views were written from
      - 172 kB
    * - rainy_avg_CORNER.lib
      - Liberty timing model, one for each corner
-     - 197 kB each
+     - 206 kB each
    * - rainy_avg_CORNER.spef
      - parasitics, one for each corner
-     - 55.9 MB each
+     - 58.4 MB each
 
 .. list-table::
    :header-rows: 1
@@ -565,10 +572,11 @@ view.
 Release 1.1's LEF was checked after it was written: it has 280 signal pins, each a
 single rectangle on the outline (110 west on Metal3, 150 east on Metal3, 20 south on
 Metal2), VDD and VSS with 25 TopMetal1 rectangles each, obstructions on Metal1 to
-Metal5 only, and no TopMetal2. The tenth pass's routed database has the same 280
-signal pins on the same edges and layers, and 25 TopMetal1 straps for each supply.
-The tenth pass's LEF was written from its final database and was not checked
-beyond that.
+Metal5 only, and no TopMetal2. The eleventh pass's LEF has the same 280 signal pins
+on the same edges and layers, and 25 TopMetal1 rectangles for each supply; its pins
+were read for clk, rst_n, apb_pclk, apb_presetn, rx_b2_tuser[1], scan_en and
+scan_out[8] and sit where the Ports table gives them. Its obstructions were not
+checked.
 TopMetal1 carries only the straps, which the LEF gives as pins, so it has no
 obstruction. A chip router may use the gaps between the straps, keeping the
 TopMetal1 spacing to them.
@@ -576,25 +584,22 @@ TopMetal1 spacing to them.
 Open items
 ----------
 
-On the tenth pass sign-off has no open item, but the project's own clock-tree check
-fails at slow, in func and in shift, on three items. The tree's skew is 0.891 ns
-against 0.6 ns and its insertion delay 2.802 ns against 2.7 ns, both at
-u_ratio_unit.stage9_lead[0], one of two channel-S registers that the ECO rounds put
-behind a buf_4 fed from a leaf driver moved into channel N. At fast they are 0.514
-and 1.338 ns. The trunk's layers fail with 35 pieces of trunk wire off Metal4 and
-Metal5 more than 0.6 um from a pin, and the trunk move left eight Metal3 runs in
-place. The tree's insertion counts into the Liberty views' arcs, so the chip's own
-balance against the views already includes it. The project's pending list
-(signoff/pending) holds the own check's misses under the key clock_tree. Every other own check
-passes on the tenth pass: floorplan, power ratio, current density, layers in the
-GDS, derates in the constraints, the scan shift and the four-state run.
+On the eleventh pass sign-off has no open item, and the project's own clock-tree
+check fails at slow, in func and in shift, only on the trunk's layers: 32 pieces of
+trunk wire off Metal4 and Metal5 more than 0.6 um from a pin, against 30 on release
+1.2. The pieces are Metal3 and Metal2 of 0.20 um width at the trunk's gates and
+buffers (clock_layers.txt lists each trunk net by layer). They are in the
+extraction that the views and the figures above come from. The project's
+pending list (signoff/pending) holds the miss under the key clock_tree. Every other
+own check passes on the eleventh pass: floorplan, power ratio, current density,
+layers in the GDS, derates in the constraints, the scan shift and the four-state
+run.
 
-The first sign-off run of the tenth pass, on the eco2.odb of its first ECO rounds,
-failed on clocks: the register clock slew at typical reached 232.42 ps against the
-limit of 150 ps, at u_ratio_unit.stage9_lead[0]/CLK, with 8 of the 6,375 register
-clock pins over the limit. The ECO rounds now judge register clock pins against the
-tree's 0.23 ns target at slow, and the split that mended it is what costs the skew
-and insertion above.
+The tenth pass missed the tree's skew (0.891 ns) and insertion delay (2.802 ns) at
+u_ratio_unit.stage9_lead[0], one of two channel-S registers that its ECO rounds put
+behind a leaf driver moved into channel N. The eleventh pass's tree keeps every leaf
+within one zone of the floorplan, and its skew and insertion are those in the table
+above.
 
 On release 1.2 the other figures need no action from the chip. Setup has +0.390 ns
 at slow with the derates, against release 1.1's +0.170 ns. The routed tree's skew is

@@ -301,3 +301,25 @@ that limit a buf_16 driver. After that, on sign-off's extraction at slow, the tr
 read 0.494 ns of skew, 2.479 ns of insertion (2.730 ns with the derates) and 0.344 ns
 of slew at clk_ratio_regs_l0_155_buf/A, every A_CLK at least 0.157 ns ahead of its
 capture registers. The leaf grouping by place does not see the macro rows yet.
+
+Tenth and eleventh passes
+-------------------------
+
+The tenth pass (runs/tenth_pass.rst) grew the stream FIFOs, and its tree stage again
+put registers of channel N and channel S on one leaf. Its first sign-off run failed on
+their clock pins (232.42 ps at typical), and its ECO rounds moved the leaf's driver
+into channel N and fed the two channel-S registers through a buf_4 from there. The
+own check on sign-off's extraction then read 0.891 ns of skew and 2.802 ns of
+insertion at slow, both at u_ratio_unit.stage9_lead[0].
+
+The eleventh pass (runs/eleventh_pass.rst) groups leaves, levels and SRAM subtrees
+within five zones divided by the macro rows, with a head in each zone for a tree
+that spans more than one. The tree has 855 leaf drivers against the tenth pass's 757
+and 420 balance stages against 346. On the routed database the balance chains ahead
+of the stream FIFOs' subtrees came out late (0.609 ns of skew and 2.533 ns of
+insertion on the final stage's extraction), and the ECO rounds took ten stages off
+nine chains. On the sign-off run of the build at 4580f55 the tree read 0.434 ns of
+skew and 2.360 ns of insertion at slow (2.613 ns with the derates), 0.196 ns of slew,
+every A_CLK at least 0.157 ns ahead of its capture registers, and 0.152 ns and
+0.986 ns at fast. The clock network took 10.228 mW at typical on the steady
+accumulation, 1,520 cells on clk.

@@ -39,7 +39,8 @@ starts:
        in DRC once routing and LVS had failed
    * - 4580f55
      - held rule nets' router patches in their special wires
-     - both ECO rounds again
+     - both ECO rounds, GDS, the hand-off views, the whole sign-off run with
+       ``--record`` and the own checks
 
 Tree stage
 ----------
@@ -132,7 +133,8 @@ Metal1 pins. clk_lane_n_buf_in alone has nine of them, the router's jogs on the
 ECO rounds
 ----------
 
-The figures are those of the rounds at 9f1d233.
+The figures are those of the rounds at 9f1d233. The rounds at 4580f55 gave the same
+summaries to the last digit, and took 2212 s and 2001 s on 11 threads.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +207,83 @@ patch. On the routed database before the rounds net11046 had no wire there and
 net11045 passed 0.28 um east of the Metal2 patch. The hold now
 adds each held net's patches, read from a DEF of the database, to its special wires;
 on eco2.odb that is 391 patches on 39 nets.
+
+Sign-off run of the build at 4580f55
+------------------------------------
+
+The rounds at 4580f55 hold 391 patches of 39 rule nets (``clock wires: 39 clock nets
+with a non-default rule held with 391 patches``), and net11046 now passes 0.29 um
+from the Metal3 patch of clk_trunk_street. The whole sign-off run on that build, with
+``--record``, on 11 threads, ended in::
+
+    PASS  routing      6 of 6 items passed, 345 s
+    PASS  lvs          10 of 10 items passed, 603 s
+    PASS  drc          3 of 3 items passed, 2136 s
+    SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks (``make own-checks``, in the same ``make signoff``) passed
+floorplan, power ratio, current density, layers in the GDS, derates in the
+constraints, the scan shift through all nine chains and the four-state run. The
+clock-tree check, on sign-off's extraction, passed skew, insertion delay, tree slew
+and the SRAM clock lead in both modes at both corners, and failed only the trunk::
+
+    PASS skew func slow_1p08V_125C clk 0.434 ns over 6104 registers and 8 macro pins, earliest u_lane1.u_bank0.u_sram/A_CLK, latest u_rx_gate.g_fifo[0].entry[208]$_DFFE_PN0P_/CLK, limit 0.60
+    PASS insertion func slow_1p08V_125C clk 2.360 ns from the port to u_rx_gate.g_fifo[0].entry[208]$_DFFE_PN0P_/CLK, limit 2.70
+    FAIL trunk                    9 nets (...); 32 problems
+
+with the same figures in shift, 2.613 ns of insertion with the derates, 0.152 ns and
+0.986 ns at fast, tree slew 0.196 ns at slow and every A_CLK at least 0.157 ns ahead
+of its capture registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tenth pass
+     - Eleventh pass, build at 4580f55
+   * - setup, slow, func
+     - +0.156 ns (u_ratio_unit.low_low_q[26])
+     - +0.193 ns (rx_b2_tvalid to rx_a_tready); between registers +0.314 ns
+       (u_ratio_unit.stage6_reciprocal[9] to low_low_q[26])
+   * - hold, fast, func and shift
+     - +0.035 ns
+     - +0.048 ns (u_rx_gate.join_b1[29] to g_fifo[1].entry[180])
+   * - hold, slow
+     - +0.103 ns
+     - +0.141 ns
+   * - shift hold on a crossing, fast
+     - +0.053 ns
+     - +0.051 ns (u_cfg_sync.command_k[10] to staged_k[10])
+   * - clock skew, insertion at slow (own check)
+     - 0.891 ns, 2.802 ns
+     - 0.434 ns, 2.360 ns
+   * - trunk pieces off Metal4 and Metal5 (own check)
+     - 35
+     - 32
+   * - register clock pin slew, typical
+     - 112.0 ps
+     - 114.9 ps (u_lane1.e5_reject)
+   * - port skew, func, slow
+     - 0.340 ns
+     - 0.193 ns
+   * - power on the steady accumulation, typical
+     - 58.0 mW (10.4 mW in the clock network)
+     - 57.8 mW (10.2 mW in the clock network, 6.2 mW in the SRAMs)
+   * - idle over load power, standard cells
+     - 9.7%
+     - 9.8% (5.041 mW over 51.57 mW)
+   * - static IR drop
+     - 0.20% (2.36 mV)
+     - 0.15% (1.79 mV)
+   * - die, utilization
+     - 4.233 mm2, 52.03%
+     - 4.233 mm2, 52.02%
+   * - logic cells, flops
+     - 46,235, 6,375
+     - 46,235, 6,375
+
+The crossing figure is OpenSTA's worst hold path from apb_pclk to clk, timed on
+sign-off's layout and fast extraction with the shift constraints; the other way the
+worst crossing has +0.593 ns. Sign-off times every crossing in shift among its hold
+paths, and its worst hold there is the +0.048 ns above.
+
