@@ -267,6 +267,30 @@ proc shapes_near {layer box distance skip} {
   return [lsort -unique $found]
 }
 
+# Metal4 of a stack moved onto a pin, relative to the pin's Via2: the Metal4 landings
+# of the Via3 and Via4 that the stack takes from the old one (fix_trunk_access), and
+# the Metal4 patch that it takes there, shaped as the router's or 0.20 x 0.57 um
+proc via_rect {name layer} {
+  foreach box [[[ord::get_db_tech] findVia $name] getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  error "trunk_access: via $name has no shape on $layer"
+}
+
+proc stack_metal4_rects {items stack_x stack_y} {
+  set via3_items [item_at $items Metal3 Via3* $stack_x $stack_y]
+  set via4_items [item_at $items Metal4 Via4* $stack_x $stack_y]
+  set via3 [dict get [lindex $items [lindex $via3_items 0]] via]
+  set via4 [expr {[llength $via4_items] ? [dict get [lindex $items [lindex $via4_items 0]] via] : "Via4_YX"}]
+  set patch {-100 -570 100 0}
+  foreach index [patches_at $items Metal4 $stack_x $stack_y] {
+    set patch [dict get [lindex $items $index] rect]
+  }
+  return [list [via_rect $via3 Metal4] [via_rect $via4 Metal4] $patch]
+}
+
 proc fix_trunk_access {report_prefix} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -396,11 +420,21 @@ proc fix_trunk_access {report_prefix} {
         }
         incr index
       }
-      set metal4_spacing [[$rule getLayerRule [$tech findLayer Metal4]] getSpacing]
-      set pad [list [expr {$access_x - 600}] [expr {$access_y - 600}] [expr {$access_x + 600}] [expr {$access_y + 600}]]
-      set others [shapes_near Metal4 $pad $metal4_spacing $name]
+      # The stack's Metal4 at the pin is pin access at single width: the landings of its
+      # Via3 and Via4 and the minimum-area patch that the move adds there, each held to
+      # the layer's own spacing. A square of 1.2 um at the rule's double spacing refused
+      # four runs of the eleventh pass's first round whose nearest Metal4 lay 0.235 um
+      # and more from these shapes.
+      set metal4_spacing [[$tech findLayer Metal4] getSpacing]
+      set others {}
+      foreach rect [stack_metal4_rects $items $stack_x $stack_y] {
+        lassign $rect x1 y1 x2 y2
+        lappend others {*}[shapes_near Metal4 [list [expr {$access_x + $x1}] [expr {$access_y + $y1}] \
+          [expr {$access_x + $x2}] [expr {$access_y + $y2}]] $metal4_spacing $name]
+      }
+      set others [lsort -unique $others]
       if {[llength $others] && $conflict eq ""} {
-        set conflict "a Metal4 pad at the pin would come within $metal4_spacing of [join $others {, }]"
+        set conflict "the stack's Metal4 at the pin would come within $metal4_spacing of [join $others {, }]"
       }
       if {$conflict ne ""} {
         lappend refused [list $stack $access]
