@@ -15,7 +15,7 @@ receiver streams into one transfer, deepened the stream FIFOs to 8 entries, took
 resets off the crossings' command and status copies, and timed hold on the crossings
 in shift. The eleventh pass lays the same RTL out again with a clock tree that stays
 within the macro rows' zones. Its final database is eco2.odb after the two ECO
-rounds, built with the flow at commit 4580f55, and its run of record is the whole
+rounds, built with the flow at commit 01c9122, and its run of record is the whole
 sign-off run on that database, which gave SIGNOFF PASS. The project's own clock-tree
 check passes skew and insertion delay on it and fails on the trunk's layers, which
 the pending list carries (see Open items). No release run has been made for it, so it
@@ -170,8 +170,8 @@ clk and apb_pclk are asynchronous. Every crossing between them lies inside the b
 (the command and status handshakes and the reset-seen synchronizers), so the chip
 sees each functional port timed on one clock only. The clock tree's budget from the
 clk pin to the registers is 2.7 ns at the slow corner, on the tree's own figures
-without derates. On the eleventh pass the tree takes up to 2.360 ns, and 2.613 ns
-with the long-life late derates (0.986 ns at fast), at
+without derates. On the eleventh pass the tree takes up to 2.367 ns, and 2.621 ns
+with the long-life late derates (0.987 ns at fast), at
 u_rx_gate.g_fifo[0].entry[208] (scripts/check_clock_tree.tcl on the final database
 with its sign-off run's extraction), and apb_pclk's tree up to 1.096 ns. Release
 1.2's tree took at most 2.479 ns, and the tenth pass's 2.802 ns. The Liberty views
@@ -293,10 +293,10 @@ functional constraints keep their hold exceptions on the crossings, since the
 clocks are asynchronous in func, and the shift constraints do not. Any skew that
 the tester or the chip puts between the edges at the clk and apb_pclk pins
 therefore comes out of the crossings' hold slack in shift. In the eleventh pass's
-sign-off timing, hold in shift is met at both corners (+0.141 ns at slow and +0.048 ns
-at fast). The worst crossing has +0.051 ns at fast, from u_cfg_sync.command_k[10] to
-u_cfg_sync.staged_k[10], in OpenSTA on the sign-off run's layout and fast extraction
-with the shift constraints. Release 1.2 still excepted the crossings from hold in
+sign-off timing, hold in shift is met at both corners (+0.138 ns at slow and +0.042 ns
+at fast). The worst crossing has +0.050 ns at fast, from u_cfg_sync.command_k[10] to
+u_cfg_sync.staged_k[10], and +0.594 ns the other way (``make crossing-hold``, on the
+final database with the sign-off run's fast extraction and the shift constraints). Release 1.2 still excepted the crossings from hold in
 shift.
 
 SRAM test pins
@@ -413,7 +413,7 @@ Figures of the release
 ----------------------
 
 The figures below are those of the eleventh pass: the final database after the two
-ECO rounds, built by ``make signoff`` from commit 4580f55, and the whole sign-off run
+ECO rounds, built by ``make signoff`` from commit 01c9122, and the whole sign-off run
 on it. ``make integration-reports`` writes the lines behind them into
 build/rainy_avg/reports/integration, and runs/integration/ keeps those of this run.
 
@@ -428,14 +428,17 @@ build/rainy_avg/reports/integration, and runs/integration/ keeps those of this r
        u_ratio_unit.stage6_reciprocal[9] to u_ratio_unit.low_low_q[26] (sign-off slack)
      - timing.txt
    * - hold, func, slow and fast
-     - +0.141 ns (u_rx_gate.pulse_open to u_lane1.e4_new_sum_i[20]), +0.048 ns
-       (u_rx_gate.join_b1[29] to u_rx_gate.g_fifo[1].entry[180])
+     - +0.138 ns (u_rx_gate.bin_b2[9] to u_rx_gate.g_fifo[2].entry[195]), +0.042 ns
+       (u_rx_gate.join_b2[19] to u_ratio_unit.term_qq_high[3])
      - timing.txt
    * - setup and hold, shift, slow and fast
-     - setup +2.548 and +6.353 ns (rst_n, a path delay), hold +0.141 and +0.048 ns
+     - setup +2.548 and +6.353 ns (rst_n, a path delay), hold +0.138 and +0.042 ns
      - timing.txt
+   * - hold across the clocks, shift, fast
+     - +0.050 ns (apb_pclk to clk), +0.594 ns (clk to apb_pclk)
+     - crossing_hold.txt
    * - clock skew and insertion at slow, clk, no derates
-     - 0.434 ns, 2.360 ns (2.613 ns with the derates), within the 0.6 and 2.7 ns
+     - 0.442 ns, 2.367 ns (2.621 ns with the derates), within the 0.6 and 2.7 ns
        limits
      - clock_tree.txt
    * - clock skew and insertion at slow, apb_pclk, no derates
@@ -498,10 +501,10 @@ eleventh pass's views, written from its build.
      - 6.7 MB
    * - rainy_avg_func.sdc, rainy_avg_shift.sdc
      - the block's constraints for each mode, as read on the built tree
-     - 173 kB (func) and 153 kB (shift)
+     - 172 kB (func) and 152 kB (shift)
    * - rainy_avg_func_model.sdc
      - the func constraints that the Liberty views were written from
-     - 172 kB
+     - 171 kB
    * - rainy_avg_CORNER.lib
      - Liberty timing model, one for each corner
      - 206 kB each
@@ -585,9 +588,8 @@ Open items
 ----------
 
 On the eleventh pass sign-off has no open item, and the project's own clock-tree
-check fails at slow, in func and in shift, only on the trunk's layers: 32 pieces of
-trunk wire off Metal4 and Metal5 more than 0.6 um from a pin, against 30 on release
-1.2. The pieces are Metal3 and Metal2 of 0.20 um width at the trunk's gates and
+check fails at slow, in func and in shift, only on the trunk's layers: 30 pieces of
+trunk wire off Metal4 and Metal5 more than 0.6 um from a pin, as on release 1.2. The pieces are Metal3 and Metal2 of 0.20 um width at the trunk's gates and
 buffers (clock_layers.txt lists each trunk net by layer). They are in the
 extraction that the views and the figures above come from. The project's
 pending list (signoff/pending) holds the miss under the key clock_tree. Every other

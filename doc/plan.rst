@@ -440,7 +440,9 @@ them on Metal4. A Metal3 run from a pin to a stack some way off, a link between 
 pins on Metal2 or Metal3, and a Metal2 offset from Via1 to Via2 are therefore all
 trunk wire, and the own clock-tree check fails on each of them. Each ECO round moves
 a Metal3 run that ends in a stack onto Metal5 at the rule's width, over a new stack
-at its pin, where no other net's wire is in the way. Links between two pins and the
+at its pin, where no other net's wire is in the way: the new Metal5 keeps the rule's
+spacing, and the stack's Metal4 at the pin, its landings and patch, the layer's own
+spacing, since it is pin access at single width. Links between two pins and the
 offsets at Metal1 pins are not moved yet.
 
 Clock nets other than the trunk with a load more than 400 um from their driver get

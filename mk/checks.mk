@@ -65,6 +65,15 @@ input-slack:
 	  INPUT_SLACK_DIR=$(INPUT_SLACK_DIR) INPUT_SLACK_THREADS=$(CHECKS_THREADS) PLATFORM_DIR=$(INPUT_SLACK_PLATFORM) \
 	  openroad -no_init -no_splash -exit scripts/input_slack.tcl
 
+# Worst hold across the clocks in shift at fast, for the integration notes
+CROSSING_DB ?= $(CHECKS_DB)
+CROSSING_SPEF ?= $(CHECKS_SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: crossing-hold
+crossing-hold:
+	CROSSING_DB=$(CROSSING_DB) CROSSING_SPEF=$(CROSSING_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/crossing_hold.tcl
+
 # Every check runs, and the target fails if any did
 own-checks:
 	@failed=""; \

@@ -318,8 +318,10 @@ that spans more than one. The tree has 855 leaf drivers against the tenth pass's
 and 420 balance stages against 346. On the routed database the balance chains ahead
 of the stream FIFOs' subtrees came out late (0.609 ns of skew and 2.533 ns of
 insertion on the final stage's extraction), and the ECO rounds took ten stages off
-nine chains. On the sign-off run of the build at 4580f55 the tree read 0.434 ns of
-skew and 2.360 ns of insertion at slow (2.613 ns with the derates), 0.196 ns of slew,
-every A_CLK at least 0.157 ns ahead of its capture registers, and 0.152 ns and
-0.986 ns at fast. The clock network took 10.228 mW at typical on the steady
-accumulation, 1,520 cells on clk.
+nine chains. On the sign-off run of the build of record (flow at 01c9122) the tree
+read 0.442 ns of skew and 2.367 ns of insertion at slow (2.621 ns with the derates),
+0.196 ns of slew, every A_CLK at least 0.157 ns ahead of its capture registers, and
+0.152 ns and 0.987 ns at fast; the build at 4580f55 read 0.434 ns and 2.360 ns. The
+clock network took 10.229 mW at typical on the steady accumulation, 1,520 cells on
+clk. The trunk move there takes seven Metal3 runs to Metal5 and leaves three, and the
+own check counts 30 trunk pieces off Metal4 and Metal5, as on release 1.2.

@@ -41,6 +41,12 @@ starts:
      - held rule nets' router patches in their special wires
      - both ECO rounds, GDS, the hand-off views, the whole sign-off run with
        ``--record`` and the own checks
+   * - 01c9122
+     - the trunk move judges a stack's Metal4 at the pin by its real shapes at the
+       layer's spacing
+     - in a second build folder, a copy of the first up to final.odb: both ECO
+       rounds on 8 threads (cores 0 to 7), GDS, the hand-off views, the whole
+       sign-off run with ``--record`` and the own checks; the build of record
 
 Tree stage
 ----------
@@ -116,19 +122,36 @@ and stopped on ``DRT-0206 checkConnectivity error`` at _173279__delay_9.
 Trunk access
 ------------
 
-The first round's trunk move took five Metal3 runs to Metal5 and left five, four
-where a Metal4 pad at the pin would come too close to another net and one where the
-Metal5 would come too close to clk_trunk_west::
+At 4580f55 and before, the first round's trunk move took five Metal3 runs to Metal5
+and left five, four where a Metal4 pad at the pin would come too close to another net
+and one where the Metal5 would come too close to clk_trunk_west::
 
     trunk access: 5 Metal3 runs moved, 5 left in place
 
 The second round found the same five and moved none. On final.odb the own check
 counted 37 pieces of trunk wire off Metal4 and Metal5 more than 0.6 um from a pin,
-and 32 after the first round. The remaining kinds are those of release 1.2: the five
-runs left in place, Metal3 links between two pins with no stack (a root gate to its
-buf_16, the clk port to the root buffer), and Metal2 offsets from Via1 to Via2 at
-Metal1 pins. clk_lane_n_buf_in alone has nine of them, the router's jogs on the
-11 um link from u_cg_lane_n to its buf_16.
+and 32 after the rounds. The pad that refused four runs was a square of 1.2 um at
+the rule's double spacing (0.42 um). The stack's real Metal4 at the pin is the
+landings of its Via3 and Via4 (0.29 x 0.21 um) and a minimum-area patch (0.20 x
+0.57 um), pin access at single width. Read on the first build's eco2.odb, the
+nearest other Metal4 lay 0.235 um from those shapes at clk_trunk_east (2255.52,
+840.42) um and 0.715 um at clk_trunk (14.40, 841.26) um, while at clk_trunk_street
+(1430.88, 1263.78) and (1430.40, 417.90) um another net's Metal4 wire crosses the
+pin. From 01c9122 the move checks the real shapes at the layer's own spacing
+(0.21 um), and the first round moved seven runs and left three::
+
+    trunk access: 7 Metal3 runs moved, 3 left in place
+
+The second round moved none. The moved stack at clk_trunk_east stands 0.275 um from
+the Metal4 of _047461_ and lane1_rdata[62], closer than the rule's spacing and wider
+than the LEF's (clock_layers.txt lists 13 such pairs on Metal4, against 7 at
+4580f55). The own check on sign-off's extraction counted 30 pieces. The remaining
+kinds are those of release 1.2: the three runs left in place, Metal3 links between
+two pins with no stack (a root gate to its buf_16, the clk port to the root buffer),
+and Metal2 offsets from Via1 to Via2 at Metal1 pins. clk_lane_n_buf_in alone has
+nine of them, the router's jogs on the 11 um link from u_cg_lane_n to its buf_16;
+those links are routed by the detailed-route stage, before the ECO rounds, and were
+not moved.
 
 ECO rounds
 ----------
@@ -235,55 +258,137 @@ with the same figures in shift, 2.613 ns of insertion with the derates, 0.152 ns
 0.986 ns at fast, tree slew 0.196 ns at slow and every A_CLK at least 0.157 ns ahead
 of its capture registers.
 
+The figures of this build stand beside those of the build of record below.
+
+Build of record at 01c9122
+--------------------------
+
+The ECO rounds at 01c9122 ran on 8 threads from a copy of the first build folder up to
+final.odb, whose stages did not change. The first round took 2413 s and the second
+2094 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast, func
+     - Hold, fast, shift
+   * - first round, its own view
+     - +0.068
+     - +0.140
+     - +0.050
+     - +0.050
+   * - first round, extracted (eco.odb)
+     - +0.193
+     - +0.141
+     - +0.040
+     - +0.040
+   * - second round, its own view
+     - +0.165
+     - +0.141
+     - +0.050
+     - +0.050
+   * - second round, extracted (eco2.odb)
+     - +0.193
+     - +0.138
+     - +0.042
+     - +0.042
+
+The first round changed 435 nets and added 173 cells, and the second changed 46 and
+added 11; the trim, the buffers on nets round the rows and the patches held were as
+at 4580f55 (396 patches now, with the moved stacks). The second round ended with no
+antenna violation and no router violation. The whole sign-off run on this build, with
+``--record``, on 11 threads, ended in::
+
+    PASS  routing      6 of 6 items passed, 349 s
+    PASS  lvs          10 of 10 items passed, 645 s
+    PASS  drc          3 of 3 items passed, 2110 s
+    SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks in the same ``make signoff`` passed floorplan, power ratio (9.8%,
+5.041 mW over 51.57 mW), current density, layers in the GDS, derates, the scan shift
+and the four-state run. The clock-tree check passed skew, insertion, tree slew and
+the SRAM clock lead in both modes at both corners, and failed only the trunk::
+
+    PASS skew func slow_1p08V_125C clk 0.442 ns over 6104 registers and 8 macro pins, earliest u_lane1.u_bank0.u_sram/A_CLK, latest u_rx_gate.g_fifo[0].entry[208]$_DFFE_PN0P_/CLK, limit 0.60
+    PASS insertion func slow_1p08V_125C clk 2.367 ns from the port to u_rx_gate.g_fifo[0].entry[208]$_DFFE_PN0P_/CLK, limit 2.70
+    FAIL trunk                    9 nets (...); 30 problems
+
+with the same figures in shift, 2.621 ns of insertion with the derates, 0.152 ns and
+0.987 ns at fast, tree slew 0.196 ns at slow and every A_CLK at least 0.157 ns ahead
+of its capture registers.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Tenth pass
-     - Eleventh pass, build at 4580f55
+     - Build at 4580f55
+     - Build at 01c9122 (of record)
    * - setup, slow, func
      - +0.156 ns (u_ratio_unit.low_low_q[26])
-     - +0.193 ns (rx_b2_tvalid to rx_a_tready); between registers +0.314 ns
+     - +0.193 ns (rx_b2_tvalid to rx_a_tready); +0.314 ns between registers
+     - +0.193 ns (rx_b2_tvalid to rx_a_tready); +0.314 ns between registers
        (u_ratio_unit.stage6_reciprocal[9] to low_low_q[26])
    * - hold, fast, func and shift
      - +0.035 ns
-     - +0.048 ns (u_rx_gate.join_b1[29] to g_fifo[1].entry[180])
+     - +0.048 ns
+     - +0.042 ns (u_rx_gate.join_b2[19] to u_ratio_unit.term_qq_high[3])
    * - hold, slow
      - +0.103 ns
      - +0.141 ns
-   * - shift hold on a crossing, fast
+     - +0.138 ns
+   * - shift hold across the clocks, fast
      - +0.053 ns
-     - +0.051 ns (u_cfg_sync.command_k[10] to staged_k[10])
+     - +0.051 ns
+     - +0.050 ns (u_cfg_sync.command_k[10] to staged_k[10]; +0.594 ns the
+       other way)
    * - clock skew, insertion at slow (own check)
      - 0.891 ns, 2.802 ns
      - 0.434 ns, 2.360 ns
+     - 0.442 ns, 2.367 ns
    * - trunk pieces off Metal4 and Metal5 (own check)
      - 35
      - 32
+     - 30
    * - register clock pin slew, typical
      - 112.0 ps
+     - 114.9 ps
      - 114.9 ps (u_lane1.e5_reject)
    * - port skew, func, slow
      - 0.340 ns
      - 0.193 ns
+     - 0.199 ns
    * - power on the steady accumulation, typical
-     - 58.0 mW (10.4 mW in the clock network)
-     - 57.8 mW (10.2 mW in the clock network, 6.2 mW in the SRAMs)
+     - 58.0 mW (10.4 mW clock network)
+     - 57.8 mW (10.2 mW clock network)
+     - 57.8 mW (10.2 mW clock network, 6.2 mW SRAMs)
    * - idle over load power, standard cells
      - 9.7%
+     - 9.8%
      - 9.8% (5.041 mW over 51.57 mW)
    * - static IR drop
      - 0.20% (2.36 mV)
      - 0.15% (1.79 mV)
+     - 0.15% (1.79 mV)
    * - die, utilization
      - 4.233 mm2, 52.03%
+     - 4.233 mm2, 52.02%
      - 4.233 mm2, 52.02%
    * - logic cells, flops
      - 46,235, 6,375
      - 46,235, 6,375
+     - 46,235, 6,375
 
-The crossing figure is OpenSTA's worst hold path from apb_pclk to clk, timed on
-sign-off's layout and fast extraction with the shift constraints; the other way the
-worst crossing has +0.593 ns. Sign-off times every crossing in shift among its hold
-paths, and its worst hold there is the +0.048 ns above.
+The crossing figures of both builds come from OpenSTA on the final database with the
+sign-off run's fast extraction and the shift constraints, at 01c9122 by
+``make crossing-hold`` (runs/integration/crossing_hold.txt). Sign-off times every
+crossing in shift among its hold paths.
+
+The trunk item now lists as many pieces as release 1.2, and the own check still fails
+on it, so the pending row stays with the figure of this build. Setup stays below the
+rounds' 0.35 ns target: their setup repair only sizes cells, and the worst path runs
+pin to pin from rx_b2_tvalid through the gate's logic to rx_a_tready.
 

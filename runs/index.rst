@@ -253,7 +253,7 @@ area from the run's own report.
        the held trunk)
      - 52% with macros, from the flow
      - eleventh_pass.rst
-   * - eleventh pass, commit 4580f55, whole sign-off run of record
+   * - eleventh pass, commit 4580f55, whole sign-off run (trunk 32 pieces)
      - second ECO round, a whole sign-off run and the own checks
      - +0.193 sign-off (flow +0.193)
      - 0
@@ -261,4 +261,13 @@ area from the run's own report.
      - 0 (one gcell one track over after global route, cleared at detailed route)
      - 0 markers, extra rules included
      - 954,180 um2 standard cells, 52.0% with macros
+     - eleventh_pass.rst
+   * - eleventh pass, commit 01c9122, whole sign-off run of record (trunk 30 pieces)
+     - second ECO round, a whole sign-off run and the own checks
+     - +0.193 sign-off (flow +0.193)
+     - 0
+     - +0.042 fast, func and shift
+     - 0 (one gcell one track over after global route, cleared at detailed route)
+     - 0 markers, extra rules included
+     - 954,099 um2 standard cells, 52.0% with macros
      - eleventh_pass.rst

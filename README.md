@@ -17,7 +17,7 @@ drive, and routing is hidden.
 
 **The eleventh pass is signed off, with one own-check miss listed.** It lays the
 tenth pass's RTL out again (runs/eleventh_pass.rst). Its whole sign-off run of
-record, on the build of the flow at commit 4580f55, ended in
+record, on the build of the flow at commit 01c9122, ended in
 
     SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults,
     record
@@ -26,9 +26,9 @@ The tree stage keeps every leaf and tree net within one of the floorplan's zones
 that no clock net below a branch head crosses a macro row, and the ECO rounds take
 stages off balance chains that routing made late. The project's own clock-tree check
 passes skew and insertion delay at slow in both modes on sign-off's extraction
-(0.434 ns and 2.360 ns, against 0.891 ns and 2.802 ns on the tenth pass), and fails
-only on the trunk's layers: 32 pieces of trunk wire off Metal4 and Metal5 more than
-0.6 um from a pin, against the 30 of release 1.2 (signoff/pending). Every other own
+(0.442 ns and 2.367 ns, against 0.891 ns and 2.802 ns on the tenth pass), and fails
+only on the trunk's layers: 30 pieces of trunk wire off Metal4 and Metal5 more than
+0.6 um from a pin, as many as release 1.2 had (signoff/pending). Every other own
 check passes. No `--release` run has been made for it.
 
 The tenth pass mends three faults of release 1.2's RTL. The three receiver streams now
@@ -47,7 +47,7 @@ show each fault fail on release 1.2's RTL and pass on the tenth pass's
 
 The release 1.2 column is the ninth pass (runs/ninth_pass.rst, flow at commit
 e7b80cb), and the last column the eleventh pass (runs/eleventh_pass.rst, flow at
-commit 4580f55). Each is from its whole sign-off run and the project's own checks on
+commit 01c9122). Each is from its whole sign-off run and the project's own checks on
 the same build. "Own check" is a project script that sign-off does not replace.
 
 | Target | Required | Release 1.2 (ninth pass) | Eleventh pass | Run |
@@ -56,16 +56,16 @@ the same build. "Own check" is a project script that sign-off does not replace.
 | logic cells | at most 90,000 (plan about 45,000) | 44,999 | 46,235 | sign-off size |
 | die area | 4.05 to 4.30 mm2 | 4.145 mm2 (2486.40 x 1666.98 um) | 4.233 mm2 (2510.88 x 1685.88 um) | sign-off placement |
 | setup, slow corner, OCV and 6% end-of-life derate | WNS >= 0 | +0.390 ns | +0.193 ns (rx_b2_tvalid to rx_a_tready; +0.314 ns between registers) | sign-off slack |
-| hold, every corner, func and shift | slack >= 0 | +0.050 ns (fast) | +0.048 ns (fast); shift times the crossings between the clocks, worst crossing +0.051 ns at fast | sign-off slack |
-| flow against sign-off, same database | within 30 ps | within 1 ps (setup +0.390 ns, hold +0.123 ns slow and +0.050 ns fast in both) | the same to 1 ps (setup +0.193 ns, hold +0.141 ns slow and +0.048 ns fast in both, flow's summary of the second ECO round against sign-off's slack) | runs/correlation.rst method, second ECO round |
+| hold, every corner, func and shift | slack >= 0 | +0.050 ns (fast) | +0.042 ns (fast); shift times the crossings between the clocks, worst crossing +0.050 ns at fast (`make crossing-hold`) | sign-off slack |
+| flow against sign-off, same database | within 30 ps | within 1 ps (setup +0.390 ns, hold +0.123 ns slow and +0.050 ns fast in both) | the same to 1 ps (setup +0.193 ns, hold +0.138 ns slow and +0.042 ns fast in both, flow's summary of the second ECO round against sign-off's slack) | runs/correlation.rst method, second ECO round |
 | max transition, data | 0.75 ns | met, worst 0.671 ns | met, worst 0.673 ns | sign-off electrical |
 | capacitance and fanout | Liberty, SDC, fanout 8 | met | met | sign-off electrical |
 | clock-pin slew at typical | 150 ps | 106.6 ps worst | 114.9 ps worst | sign-off clocks |
-| port skew | 3% of the period or 0.5 ns | 0.238 ns | 0.193 ns (func, slow) | sign-off clocks |
-| clock skew, insertion delay at slow, no derates | 0.6 ns, 2.7 ns | 0.494 ns, 2.479 ns (2.730 ns with the derates) | 0.434 ns, 2.360 ns (2.613 ns with the derates) | own check scripts/check_clock_tree.tcl |
+| port skew | 3% of the period or 0.5 ns | 0.238 ns | 0.199 ns (func, slow) | sign-off clocks |
+| clock skew, insertion delay at slow, no derates | 0.6 ns, 2.7 ns | 0.494 ns, 2.479 ns (2.730 ns with the derates) | 0.442 ns, 2.367 ns (2.621 ns with the derates) | own check scripts/check_clock_tree.tcl |
 | clock slew at every tree pin, slow | 0.35 ns | 0.344 ns at clk_ratio_regs_l0_155_buf/A; 0.254 ns at fast | 0.196 ns at _085938__l1_4_buf/A; 0.119 ns at fast | own check scripts/check_clock_tree.tcl |
 | SRAM clock no later than its capture registers | A_CLK first | every A_CLK at least 0.157 ns ahead at slow, 0.065 ns at fast | every A_CLK at least 0.157 ns ahead at slow, 0.066 ns at fast | own check scripts/check_clock_tree.tcl |
-| clock trunks on Metal4 and Metal5, double width | all trunk nets | **failed**: 30 pieces off Metal4 and Metal5 more than 0.6 um from a pin (signoff/pending) | **failed**: 32 pieces off Metal4 and Metal5 more than 0.6 um from a pin (signoff/pending) | own check scripts/check_clock_tree.tcl |
+| clock trunks on Metal4 and Metal5, double width | all trunk nets | **failed**: 30 pieces off Metal4 and Metal5 more than 0.6 um from a pin (signoff/pending) | **failed**: 30 pieces off Metal4 and Metal5 more than 0.6 um from a pin (signoff/pending) | own check scripts/check_clock_tree.tcl |
 | idle over full-load power, standard cells | at most 15% | 7.1% (3.554 mW idle over 50.32 mW) | 9.8% (5.041 mW idle over 51.57 mW) | own check scripts/check_power_ratio.py, both at typical in func |
 | power on the steady accumulation | reported | 56.6 mW (9.7 mW clock network, 6.2 mW SRAMs) | 57.8 mW (10.2 mW clock network, 6.2 mW SRAMs) | sign-off power; clock network by level from `make clock-power` |
 | static IR drop | 2% per rail | 0.25% (3.04 mV) | 0.15% (1.79 mV) | sign-off ir |
@@ -111,7 +111,8 @@ insertion delay, because its ECO rounds split one leaf across the macro rows.
 The eleventh pass (runs/eleventh_pass.rst) lays the same RTL out again with the tree
 grouped by the floorplan's zones, buffers where a net's way round the macro rows meets
 the spine, balance chains trimmed on the routed tree, and the held trunk's router
-patches seen by the ECO rounds' router. Setup after the ECO rounds is +0.193 ns, on
+patches seen by the ECO rounds' router, and trunk via stacks moved onto their pins
+wherever the stack's own Metal4 keeps the layer's spacing. Setup after the ECO rounds is +0.193 ns, on
 the tvalid to tready path from the receivers' pins (+0.314 ns between registers),
 below release 1.2's +0.390 ns and the rounds' 0.35 ns target.
 
@@ -120,7 +121,7 @@ check under the key clock_tree. Open, for later jobs:
 
 | Item | Figure | Cause |
 |---|---|---|
-| clock trunk off Metal4 and Metal5 (own check) | 32 pieces more than 0.6 um from a pin on the eleventh pass (35 on the tenth pass, 30 on release 1.2) | Metal3 links between two pins, Metal2 offsets at Metal1 pins, five Metal3 runs that the move left in place (four where a Metal4 pad at the pin would come too close to another net, one where Metal5 would come too close to clk_trunk_west) |
+| clock trunk off Metal4 and Metal5 (own check) | 30 pieces more than 0.6 um from a pin on the eleventh pass (35 on the tenth pass, 30 on release 1.2) | Metal3 links between two pins (the root gates to their buf_16, the clk port to the root buffer), Metal2 offsets at Metal1 pins, three Metal3 runs that the move left in place (two where another net's Metal4 crosses the pin, one where Metal5 would come too close to clk_trunk_west) |
 | setup below the ECO rounds' target | +0.193 ns against 0.35 ns | the rounds' setup repair only sizes cells; the tvalid to tready path runs pin to pin through the gate's logic |
 | ratio unit spread | 45.0% of its registers in the west region (64.3% in release 1.1's outline), the rest in both channels | the placer pulls it towards the lanes; its tree's uncommon path sets the worst setup paths; no fences (GPL-0304) |
 | scan hops between clock gates | about half of the hold delay cells | chains are stitched by place only, and gate subtrees are balanced at slow |
@@ -131,10 +132,11 @@ check under the key clock_tree. Open, for later jobs:
 
 ## Release
 
-The eleventh pass's build is signed off: its flow ran from commit 4580f55, and the
+The eleventh pass's build is signed off: its flow ran from commit 01c9122, and the
 whole sign-off run with `--record` on that build gave SIGNOFF PASS and wrote
 runs/signoff.csv (runs/eleventh_pass.rst). No `--release` run was made for it, so it
-has no release number. The tenth pass's build (flow d01116f) is not a release,
+has no release number. An earlier build of the pass, flow at 4580f55, also gave
+SIGNOFF PASS, with 32 trunk pieces. The tenth pass's build (flow d01116f) is not a release,
 because the own clock-tree check failed on its skew and insertion delay. Release 1.2 is
 the ninth pass's build (flow e7b80cb, release run cd6c3c9). Each release builds again
 from its own commits. The ECO scripts of earlier passes are the flow's own stages,
@@ -149,6 +151,7 @@ and none is left over from a release.
 | 1.2 | e7b80cb (flow), cd6c3c9 (release run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults | outline at 52% for the smaller tree (4.145 mm2), antennas repaired before any wire is held, hold repair keeping the setup target, sizing-only setup repair, clock leaves split by slew; own clock-tree check fails on the trunk's layers at 0.6 um (listed) |
 | none (tenth pass) | d01116f (flow and sign-off run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | not run | streams that transfer together into 8-deep FIFOs, reset-free crossing copies with the command's request level, shift hold on the crossings, a leaf across the macro rows split by side; own clock-tree check fails on skew, insertion and the trunk's layers at slow (listed), so not signed off |
 | none (eleventh pass) | 4580f55 (flow and sign-off run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | not run | the same RTL with the tree grouped by the floorplan's zones, buffers on nets round the macro rows, balance chains trimmed on the routed tree, the held trunk's router patches; own clock-tree check passes skew and insertion, fails on the trunk's layers (32 pieces, listed) |
+| none (eleventh pass, build of record) | 01c9122 (flow and sign-off run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | not run | trunk stacks at pins judged by their real Metal4 at the layer's spacing, so two more Metal3 runs move to Metal5; own clock-tree check passes skew and insertion, fails on the trunk's layers (30 pieces, listed) |
 
 The repository holds the hand-off views below, built by `make handoff` from the
 eleventh pass's build at slow, typical and fast, and the documents: the plan (doc/plan.rst),
@@ -182,11 +185,12 @@ holds every result and can be a link to a cache folder.
 | `make cts`, `make grt`, `make drt`, `make final`, `make eco`, `make eco2`, `make gds` | the back end, each from the stage before; global routing puts antenna diodes at the trunk's input pins; the two ECO rounds repair electrical rules, setup and hold in both modes and antennas on the routed database, with the clock nets that carry a non-default rule held out of their router and every clock net compared at the end |
 | `make compare-clock-wires CLOCK_WIRES_BEFORE=final CLOCK_WIRES_AFTER=eco` | the ECO rounds' comparison of clock wires between two saved databases, in build/rainy_avg/reports |
 | `make setup-paths SETUP_PATHS_EARLIER=final SETUP_PATHS_LATER=eco2` | the 20 worst setup paths of the later database timed on the earlier one, with the cells added, resized or moved on them, in build/rainy_avg/reports |
-| `make signoff` | builds to GDS, runs the whole sign-off with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`); on 12 threads, from the ninth pass: about 56 minutes to the routed database, 21 and 12 for the ECO rounds, about 45 for sign-off (40 of them DRC) and 6 for the own checks; the eleventh pass on 11 threads: about 41 minutes to the routed database, 37 and 33 for the ECO rounds, 36 for sign-off and 12 for the own checks |
+| `make signoff` | builds to GDS, runs the whole sign-off with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`); on 12 threads, from the ninth pass: about 56 minutes to the routed database, 21 and 12 for the ECO rounds, about 45 for sign-off (40 of them DRC) and 6 for the own checks; the eleventh pass: about 41 minutes to the routed database on 11 threads, 40 and 35 for the ECO rounds on 8, and on 11 about 36 for sign-off and 12 for the own checks |
 | `make layout-picture` | the README's picture, runs/layout.png, from the final database |
 | `make handoff` | the hand-off views below, in build/rainy_avg/handoff |
 | `make integration-reports` | short excerpts for chip integration (timing, trunk layers, transition, skew, IR, current density) from `CHECKS_DB` and a whole sign-off run, in build/rainy_avg/reports/integration |
 | `make clock-power` | the clock network's power at typical by tree level, with the floor of the clock pins, from a sign-off run's layout, typical extraction and workload activity (`CLOCK_POWER_RUN`), in build/rainy_avg/reports/clock_power |
+| `make crossing-hold` | the worst hold path each way between clk and apb_pclk in shift at fast, from `CHECKS_DB` and a sign-off run's fast extraction, in build/checks/crossing_hold.rpt |
 | `make input-slack` | the worst setup and hold paths from the inputs at slow in func, with the long-life derates and without, for the integration notes |
 | `make model-test` | the reference model's tests |
 | `make crossing-test` | resets with a spread arrival at the command and status crossings, and apb_presetn after one to three commands with clk's view of it late, in Icarus on the RTL, in about twenty seconds |
