@@ -18,8 +18,8 @@ within the macro rows' zones. Its final database is eco2.odb after the two ECO
 rounds, built with the flow at commit 01c9122, and its run of record is the whole
 sign-off run on that database, which gave SIGNOFF PASS. The project's own clock-tree
 check passes skew and insertion delay on it and fails on the trunk's layers, which
-the pending list carries (see Open items). No release run has been made for it, so it
-has no release number; release 1.2 (the ninth pass) is the last numbered release. The
+the pending list carries (see Open items). It is release 1.3: the release run on the
+same build, from commit df3cbd9, gave SIGNOFF PASS. The
 eleventh pass's flow made the same databases as the tenth pass's up to placement
 repair, since their inputs were the same, so the outline, the pins, the supply straps
 and the scan chains below, measured on the tenth pass's routed databases, hold for

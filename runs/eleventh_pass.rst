@@ -387,6 +387,23 @@ sign-off run's fast extraction and the shift constraints, at 01c9122 by
 ``make crossing-hold`` (runs/integration/crossing_hold.txt). Sign-off times every
 crossing in shift among its hold paths.
 
+Release run
+-----------
+
+``signoff run signoff/rainy_avg.toml --release -j 11 --out build/signoff_release``
+on the same build, from a checkout of commit df3cbd9 (01c9122 with the records of
+the whole run, runs/signoff.csv, and the clock_tree row at 30 pieces in
+signoff/pending), ended in::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  routing      6 of 6 items passed, 372 s
+    PASS  drc          3 of 3 items passed, 721 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The build is release 1.3. CI (.ci/run on a clean clone of df3cbd9, empty HOME)
+ended ``ci: 6 passed, 0 failed``.
+
 The trunk item now lists as many pieces as release 1.2, and the own check still fails
 on it, so the pending row stays with the figure of this build. Setup stays below the
 rounds' 0.35 ns target: their setup repair only sizes cells, and the worst path runs

@@ -262,7 +262,7 @@ area from the run's own report.
      - 0 markers, extra rules included
      - 954,180 um2 standard cells, 52.0% with macros
      - eleventh_pass.rst
-   * - eleventh pass, commit 01c9122, whole sign-off run of record (trunk 30 pieces)
+   * - eleventh pass, commit 01c9122, whole sign-off run of record (trunk 30 pieces) and a release run from df3cbd9 (release 1.3)
      - second ECO round, a whole sign-off run and the own checks
      - +0.193 sign-off (flow +0.193)
      - 0

@@ -15,8 +15,8 @@ The picture is the final database of the eleventh pass
 (`make layout-picture`). Logic cells are coloured by the unit whose registers they
 drive, and routing is hidden.
 
-**The eleventh pass is signed off, with one own-check miss listed.** It lays the
-tenth pass's RTL out again (runs/eleventh_pass.rst). Its whole sign-off run of
+**Release 1.3, the eleventh pass, is signed off, with one own-check miss listed.** It
+lays the tenth pass's RTL out again (runs/eleventh_pass.rst). Its whole sign-off run of
 record, on the build of the flow at commit 01c9122, ended in
 
     SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults,
@@ -29,7 +29,7 @@ passes skew and insertion delay at slow in both modes on sign-off's extraction
 (0.442 ns and 2.367 ns, against 0.891 ns and 2.802 ns on the tenth pass), and fails
 only on the trunk's layers: 30 pieces of trunk wire off Metal4 and Metal5 more than
 0.6 um from a pin, as many as release 1.2 had (signoff/pending). Every other own
-check passes. No `--release` run has been made for it.
+check passes. The release run on the same build gave SIGNOFF PASS (30 passed).
 
 The tenth pass mends three faults of release 1.2's RTL. The three receiver streams now
 transfer together into 8-deep FIFOs, so a discard of the FIFOs by rst_n or at START
@@ -50,7 +50,7 @@ e7b80cb), and the last column the eleventh pass (runs/eleventh_pass.rst, flow at
 commit 01c9122). Each is from its whole sign-off run and the project's own checks on
 the same build. "Own check" is a project script that sign-off does not replace.
 
-| Target | Required | Release 1.2 (ninth pass) | Eleventh pass | Run |
+| Target | Required | Release 1.2 (ninth pass) | Release 1.3 (eleventh pass) | Run |
 | --- | --- | --- | --- | --- |
 | throughput per receiver (rx_msps) | 57.5 Msample/s | 57.504 Msample/s | 57.504 Msample/s | sign-off bench, workload run |
 | logic cells | at most 90,000 (plan about 45,000) | 44,999 | 46,235 | sign-off size |
@@ -132,13 +132,14 @@ check under the key clock_tree. Open, for later jobs:
 
 ## Release
 
-The eleventh pass's build is signed off: its flow ran from commit 01c9122, and the
+Release 1.3 is the eleventh pass's build: its flow ran from commit 01c9122, the
 whole sign-off run with `--record` on that build gave SIGNOFF PASS and wrote
-runs/signoff.csv (runs/eleventh_pass.rst). No `--release` run was made for it, so it
-has no release number. An earlier build of the pass, flow at 4580f55, also gave
-SIGNOFF PASS, with 32 trunk pieces. The tenth pass's build (flow d01116f) is not a release,
-because the own clock-tree check failed on its skew and insertion delay. Release 1.2 is
-the ninth pass's build (flow e7b80cb, release run cd6c3c9). Each release builds again
+runs/signoff.csv, and the release run on the same build, from a checkout of commit
+df3cbd9, gave SIGNOFF PASS as well (runs/eleventh_pass.rst). An earlier build of the
+pass, flow at 4580f55, also gave SIGNOFF PASS, with 32 trunk pieces, and is not a
+release. The tenth pass's build (flow d01116f) is not a release, because the own
+clock-tree check failed on its skew and insertion delay. Release 1.2 is the ninth
+pass's build (flow e7b80cb, release run cd6c3c9). Each release builds again
 from its own commits. The ECO scripts of earlier passes are the flow's own stages,
 and none is left over from a release.
 
@@ -151,7 +152,7 @@ and none is left over from a release.
 | 1.2 | e7b80cb (flow), cd6c3c9 (release run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults | outline at 52% for the smaller tree (4.145 mm2), antennas repaired before any wire is held, hold repair keeping the setup target, sizing-only setup repair, clock leaves split by slew; own clock-tree check fails on the trunk's layers at 0.6 um (listed) |
 | none (tenth pass) | d01116f (flow and sign-off run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | not run | streams that transfer together into 8-deep FIFOs, reset-free crossing copies with the command's request level, shift hold on the crossings, a leaf across the macro rows split by side; own clock-tree check fails on skew, insertion and the trunk's layers at slow (listed), so not signed off |
 | none (eleventh pass) | 4580f55 (flow and sign-off run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | not run | the same RTL with the tree grouped by the floorplan's zones, buffers on nets round the macro rows, balance chains trimmed on the routed tree, the held trunk's router patches; own clock-tree check passes skew and insertion, fails on the trunk's layers (32 pieces, listed) |
-| none (eleventh pass, build of record) | 01c9122 (flow and sign-off run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | not run | trunk stacks at pins judged by their real Metal4 at the layer's spacing, so two more Metal3 runs move to Metal5; own clock-tree check passes skew and insertion, fails on the trunk's layers (30 pieces, listed) |
+| 1.3 (eleventh pass) | 01c9122 (flow and sign-off run), df3cbd9 (release run) | SIGNOFF PASS rainy_avg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | SIGNOFF PASS rainy_avg: 30 passed; not applicable: frozen, rebuilt, levels, faults | the tenth pass's RTL (streams that transfer together into 8-deep FIFOs, reset-free crossing copies, shift hold on the crossings) on a new outline of 4.233 mm2, the tree grouped by the floorplan's zones, balance chains trimmed on the routed tree, trunk stacks at pins judged by their real Metal4 at the layer's spacing; own clock-tree check passes skew and insertion, fails on the trunk's layers (30 pieces, listed) |
 
 The repository holds the hand-off views below, built by `make handoff` from the
 eleventh pass's build at slow, typical and fast, and the documents: the plan (doc/plan.rst),
