@@ -237,7 +237,9 @@ Sign-off run of the build at 4580f55
 The rounds at 4580f55 hold 391 patches of 39 rule nets (``clock wires: 39 clock nets
 with a non-default rule held with 391 patches``), and net11046 now passes 0.29 um
 from the Metal3 patch of clk_trunk_street. The whole sign-off run on that build, with
-``--record``, on 11 threads, ended in::
+``--record``, on 11 threads, was made from a fresh clone of 7831bf9 (the same flow
+files) over the kept build folder, where make found every stage current, and ended
+in::
 
     PASS  routing      6 of 6 items passed, 345 s
     PASS  lvs          10 of 10 items passed, 603 s
