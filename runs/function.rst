@@ -88,8 +88,36 @@ after rst_n falls, which holds a state the engine really had), and the missing r
 of the readout FIFO entries (always written before they are marked valid). No port
 can show the first; the other two are allowed by the specification.
 
+Window close with a start in the eighth slot
+--------------------------------------------
+
+A gate that keeps every head in a window's eighth slot, instead of dropping the held
+starts with the others, passed every bench run. The catch-up still leaves the streams
+level, one beat earlier than the specification's gate, and in every earlier case the
+beat that the eighth slot drops carried no pulse start, so the extra beat was dropped
+by the next search and no output changed. The fault was made on a scratch copy of
+rx_gate.sv by turning ``pop | held`` into ``pop & held`` in the window-close branch.
+
+The alignment run now has a case in which the eighth slot drops a real pulse start. A
+lone false start on stream a sits at beat 8 of pulse 2, and b1 loses beat 10 of that
+pulse, so b1's start of pulse 3 is its head in the eighth slot. The specification's
+gate drops it there, so pulse 3 is lost and the second point takes pulses 4 to 6. A
+gate that keeps the heads pairs pulse 3 after the catch-up and ends one pulse early.
+The case is compared with the model, and the bench also checks that the model ends
+after 112 beats of stream a with one alignment error.
+
+On the RTL the case passes (64 words, 88 bins, counters 1 0 56). On the faulty copy it
+fails, with ``packet came before the sweep could end (5 of 6 pulses)`` and 32 of the
+64 words differing from the model. The beat-count check was seen to fail once, when a
+beat left on the bus by the case before shifted the stream by one (113 beats of
+stream a); the case now drains the sources before its START.
+
 Not covered
 -----------
+
+The new case closes its window at the eighth slot, where the span limit fires in the
+same slot. A close by the span limit alone, earlier in the window, with a start in
+the dropped beat, has no case of its own.
 
 The scan run shifts at the functional clock rates, not at 25 MHz, and runs on the
 RTL, where scan_in passes straight to scan_out through the test_mode gates. Chains on
